@@ -1,0 +1,62 @@
+# Lampwork-BGS functional mode
+
+# Times in ps, capacitance in fF.
+source /opt/signoff/sdc.tcl
+
+# core clock
+create_clock -name core_clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# APB clock
+create_clock -name apb_clk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 300 [get_clocks apb_clk]
+set_clock_uncertainty -hold 8 [get_clocks apb_clk]
+
+# Hold the scan controls at their functional values.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ISP stream
+set isp_inputs [get_ports {isp_tvalid isp_tdata[*] isp_tlast isp_tuser}]
+set_input_delay {*}[at_mean_arrival core_clk] -max 400 $isp_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $isp_inputs
+set_output_delay {*}[at_mean_arrival core_clk] -max 400 [get_ports isp_tready]
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports isp_tready]
+
+# AXI master
+set axi_inputs [get_ports -filter "direction == input" m_axi_*]
+set axi_outputs [get_ports -filter "direction == output" m_axi_*]
+set_input_delay {*}[at_mean_arrival core_clk] -max 550 $axi_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $axi_inputs
+set_output_delay {*}[at_mean_arrival core_clk] -max 550 $axi_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 $axi_outputs
+
+# APB and interrupt
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay {*}[at_mean_arrival apb_clk] -max 4000 $apb_inputs
+set_input_delay {*}[at_mean_arrival apb_clk] -min 0 $apb_inputs
+set_output_delay {*}[at_mean_arrival apb_clk] -max 4000 $apb_outputs
+set_output_delay {*}[at_mean_arrival apb_clk] -min 0 $apb_outputs
+
+# Bound the asynchronous resets to one period of their own clock. Each goes to a two-flop synchronizer.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# Bound the APB crossings to the receiving period. Request, acknowledge, reset and interrupt pass
+# two-flop synchronizers, and the held address, data and read data are stable before the qualifier arrives.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+
+# Scan data ports are only selected in shift mode, where the other constraint set times them.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

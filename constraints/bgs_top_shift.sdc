@@ -1,0 +1,45 @@
+# Lampwork-BGS scan shift mode
+
+# Times in ps, capacitance in fF.
+source /opt/signoff/sdc.tcl
+
+# shift clocks
+create_clock -name core_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+create_clock -name apb_clk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 300 [get_clocks apb_clk]
+set_clock_uncertainty -hold 8 [get_clocks apb_clk]
+
+# Hold the scan controls at their shift values.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# core-domain ports, with scan chains 0 to 14
+set core_inputs [get_ports {rst_n isp_tvalid isp_tdata[*] isp_tlast isp_tuser scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_outputs [get_ports {isp_tready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set core_inputs [concat $core_inputs [get_ports -filter "direction == input" m_axi_*]]
+set core_outputs [concat $core_outputs [get_ports -filter "direction == output" m_axi_*]]
+set_input_delay {*}[at_mean_arrival core_clk] -max 4000 $core_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $core_inputs
+set_output_delay {*}[at_mean_arrival core_clk] -max 4000 $core_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 $core_outputs
+
+# APB-domain ports, with scan chain 15
+set apb_inputs [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[15]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq scan_out[15]}]
+set_input_delay {*}[at_mean_arrival apb_clk] -max 4000 $apb_inputs
+set_input_delay {*}[at_mean_arrival apb_clk] -min 0 $apb_inputs
+set_output_delay {*}[at_mean_arrival apb_clk] -max 4000 $apb_outputs
+set_output_delay {*}[at_mean_arrival apb_clk] -min 0 $apb_outputs
+
+# Bound the crossings between the two shift clocks to one period. No chain crosses between them, and
+# the functional crossings pass synchronizers or held registers.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
