@@ -1,0 +1,175 @@
+#!/usr/bin/env python3
+"""Technology set-up for Lampwork-BGS, generated from the installed ASAP7 platform.
+
+Reads the platform's configuration, track and RC files and its Liberty cell names, and
+writes the project's own set-up into one folder. The set-up only removes or tightens
+what the platform gives, with two exceptions that the plan requires: the scan flop SDFH
+and the clock gate ICGx1 are allowed although the stock dont-use list bars SDF* and ICG*,
+because the kit's Liberty has no test_cell data for OpenROAD's scan commands, so the
+project swaps scan flops and instantiates its clock gates itself.
+"""
+
+import argparse
+import fnmatch
+import gzip
+import os
+import re
+import sys
+
+CORNERS = ["slow", "typical", "fast"]
+VT_TAGS = {"RVT": "R", "LVT": "L", "SLVT": "SL"}
+MACROS = ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x21"]
+
+# Vt flavours that synthesis and repair may use; SLVT stays out to hold its share under 28%
+SYNTH_VTS = ["RVT", "LVT"]
+
+# flops and latches that have no scan twin or no use here
+EXTRA_DONT_USE = [
+    "DFFHQx4_ASAP7_75t_*",
+    "DFFLQ*_ASAP7_75t_*",
+    "DFFASRHQN*_ASAP7_75t_*",
+    "DHLx*_ASAP7_75t_*",
+    "DLLx*_ASAP7_75t_*",
+    "SDFL*_ASAP7_75t_*",
+    "ICGx2*_ASAP7_75t_*",
+    "ICGx3*_ASAP7_75t_*",
+    "ICGx4*_ASAP7_75t_*",
+    "ICGx5*_ASAP7_75t_*",
+    "ICGx6*_ASAP7_75t_*",
+    "ICGx8*_ASAP7_75t_*",
+]
+
+# allowed against the stock list
+ALLOWED = ["SDFHx1_ASAP7_75t_*", "SDFHx2_ASAP7_75t_*", "SDFHx3_ASAP7_75t_*", "SDFHx4_ASAP7_75t_*", "ICGx1_ASAP7_75t_*"]
+
+CTS_BUFFERS = ["BUFx4_ASAP7_75t_L", "BUFx8_ASAP7_75t_L", "BUFx12f_ASAP7_75t_L"]
+
+
+def read_text(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        return handle.read()
+
+
+def make_variable(config, name):
+    values = []
+    joined = re.sub(r"\\\n", " ", config)
+    for line in joined.splitlines():
+        match = re.match(r"export\s+" + name + r"\s*\+?=\s*(.*)", line)
+        if match:
+            values += match.group(1).split()
+    return values
+
+
+def platform_libs(config, lib_dir, role, vt):
+    prefix = {"slow": "WC", "typical": "TC", "fast": "BC"}[role]
+    templates = make_variable(config, prefix + "_NLDM_LIB_FILES_T")
+    if len(templates) != 5:
+        sys.exit("tech_setup: %s_NLDM_LIB_FILES_T should list five files" % prefix)
+    files = [t.replace("$(LIB_DIR)", lib_dir).replace("PLACEHOLDER", VT_TAGS[vt]) for t in templates]
+    for path in files:
+        if not os.path.exists(path):
+            sys.exit("tech_setup: missing %s" % path)
+    return files
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    platform = args.platform
+    lib_dir = os.path.join(platform, "lib/NLDM")
+    os.makedirs(args.out, exist_ok=True)
+    print("tech_setup: platform %s" % platform)
+
+    # read the platform's lists
+    config = read_text(os.path.join(platform, "config.mk"))
+    stock_dont_use = make_variable(config, "DONT_USE_CELLS")
+    if not stock_dont_use:
+        sys.exit("tech_setup: no DONT_USE_CELLS in the platform configuration")
+    print("tech_setup: stock dont-use %s" % " ".join(stock_dont_use), flush=True)
+
+    # collect the cell names of every library in use
+    libs = {}
+    cells = set()
+    for role in CORNERS:
+        files = []
+        for vt in SYNTH_VTS:
+            for path in platform_libs(config, lib_dir, role, vt):
+                files.append(path)
+                cells.update(re.findall(r"^\s*cell\s*\(\s*(\w+)\s*\)", read_text(path), re.M))
+        for macro in MACROS:
+            path = os.path.join(lib_dir, macro + ".lib")
+            if not os.path.exists(path):
+                sys.exit("tech_setup: missing macro view %s" % path)
+            files.append(path)
+        libs[role] = files
+
+    # derive the dont-use list
+    def matches(patterns, cell):
+        return any(fnmatch.fnmatchcase(cell, pattern) for pattern in patterns)
+
+    dont_use = sorted(c for c in cells if matches(stock_dont_use + EXTRA_DONT_USE, c) and not matches(ALLOWED, c))
+    synth_dont_use = sorted(set(dont_use) | {c for c in cells if fnmatch.fnmatchcase(c, "SDFH*") or fnmatch.fnmatchcase(c, "ICG*")})
+    allowed = sorted(c for c in cells if matches(ALLOWED, c))
+    for cell in CTS_BUFFERS:
+        if cell not in cells:
+            sys.exit("tech_setup: clock buffer %s is not in the libraries" % cell)
+    print("tech_setup: %d cells, %d barred in layout, %d barred in synthesis, %d allowed against the stock list"
+          % (len(cells), len(dont_use), len(synth_dont_use), len(allowed)))
+
+    # copy the tracks, without the pad layer
+    tracks = []
+    for line in read_text(os.path.join(platform, "openRoad/make_tracks.tcl")).splitlines():
+        if line.startswith("make_tracks M"):
+            tracks.append(line)
+    if len(tracks) < 9:
+        sys.exit("tech_setup: track definitions incomplete")
+
+    # copy the per-layer RC, signal layers and vias
+    rc = []
+    for line in read_text(os.path.join(platform, "setRC.tcl")).splitlines():
+        if line.startswith("set_layer_rc") or line.startswith("set_wire_rc"):
+            rc.append(line)
+    if not any("-layer M7" in line for line in rc):
+        sys.exit("tech_setup: RC table lacks M7")
+
+    # write the set-up
+    header = "# Generated by scripts/tech_setup.py from %s; do not edit.\n" % platform
+    with open(os.path.join(args.out, "tracks.tcl"), "w") as handle:
+        handle.write(header + "\n".join(tracks) + "\n")
+    with open(os.path.join(args.out, "layer_rc.tcl"), "w") as handle:
+        handle.write(header + "\n".join(rc) + "\n")
+    with open(os.path.join(args.out, "setup.tcl"), "w") as handle:
+        handle.write(header)
+        handle.write("set tech_lef %s\n" % os.path.join(platform, "lef/asap7_tech_1x_201209.lef"))
+        cell_lefs = [os.path.join(platform, "lef/asap7sc7p5t_28_%s_1x_220121a.lef" % VT_TAGS[vt]) for vt in SYNTH_VTS]
+        macro_lefs = [os.path.join(platform, "lef/%s.lef" % m) for m in MACROS]
+        handle.write("set cell_lefs {%s}\n" % " ".join(cell_lefs))
+        handle.write("set macro_lefs {%s}\n" % " ".join(macro_lefs))
+        for role, files in libs.items():
+            handle.write("set %s_libs {%s}\n" % (role, " ".join(files)))
+        handle.write("set dont_use {%s}\n" % " ".join(dont_use))
+        handle.write("set synth_dont_use {%s}\n" % " ".join(synth_dont_use))
+        handle.write("set cts_buffers {%s}\n" % " ".join(CTS_BUFFERS))
+        handle.write("set gds_files {%s}\n" % " ".join(os.path.join(platform, "gds/asap7sc7p5t_28_%s_220121a.gds" % VT_TAGS[vt]) for vt in SYNTH_VTS))
+        handle.write("set site asap7sc7p5t\n")
+        handle.write("set tap_cell TAPCELL_ASAP7_75t_R\n")
+        handle.write("set tie_high {TIEHIx1_ASAP7_75t_R H}\n")
+        handle.write("set tie_low {TIELOx1_ASAP7_75t_R L}\n")
+        handle.write("set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}\n")
+        handle.write("set min_routing_layer M2\nset max_routing_layer M7\n")
+    with open(os.path.join(args.out, "setup.mk"), "w") as handle:
+        handle.write(header)
+        for role, files in libs.items():
+            handle.write("%s_LIBS = %s\n" % (role.upper(), " ".join(files)))
+        handle.write("SYNTH_DONT_USE = %s\n" % " ".join(synth_dont_use))
+    with open(os.path.join(args.out, "allowed.txt"), "w") as handle:
+        handle.write(header + "\n".join(allowed) + "\n")
+    print("tech_setup: wrote %s" % args.out)
+
+
+if __name__ == "__main__":
+    main()
