@@ -1,0 +1,38 @@
+# Lampwork-BGS synthesis script
+#
+# Words: TECH_DIR RTL_LIST SDC OUT_DIR THREADS
+
+lassign $argv tech_dir rtl_list sdc out_dir threads
+source $tech_dir/setup.tcl
+file mkdir $out_dir
+
+# libraries of the slow corner, macros last
+set_thread_count $threads
+read_liberty -dont_use $synth_dont_use {*}$slow_libs
+set_tie_cells -per_port -high $tie_high -low $tie_low
+set_port_buffer -none
+
+# design
+set in [open $rtl_list]
+set files [lsearch -all -inline -not [split [read $in] "\n"] {}]
+close $in
+read_rtl -top bgs_top -ignore_assertions {*}$files
+set_flatten_separator .
+
+# Keep every register of the source, so that sign-off's register-by-register check can follow the netlist.
+set_register_policy keep
+set_keep_registers
+
+# wires and constraints
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+flow_source $tech_dir/layer_rc.tcl
+read_sdc -read_dir /opt/signoff $sdc
+
+# build
+synthesize -stages $out_dir/stages
+write_netlist $out_dir/bgs_top.v
+report_cell_usage
+report_checks -path_count 5
