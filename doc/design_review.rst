@@ -1,0 +1,134 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in it.
+They worked concrete cases through it and reported only faults that they could show.
+A second review of the refined plan added six cases (S1 to S6).
+Every finding was fixed in the specification, and no requirement was eased.
+A run marked planned is named here and listed in the specification's verification plan, and it is not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A lane looks up line L while its prefetch fill is in flight, or in the cycle after L is allocated, and either reads the victim's mixtures or allocates L a second time.
+     - serious
+     - Every lookup is compared with the miss table and the previous cycle's allocation, and a match pins the line and waits for the fill's last beat.
+     - ``lookup_during_fill`` (planned), protocol model counterexamples
+   * - R2
+     - Three lanes that restart together all want bank 0 and the lookup port, and arbitration delivers the third lane's data at edge 7.
+     - serious
+     - Banks are scheduled in eight phases with one read and one write phase a lane, lookups have a slot rotation, and the worst case is derived.
+     - hit-latency assertion on every hit, ``restart_lanes`` (planned)
+   * - R3
+     - Lane writes bypass the tags, so a rewritten line is evicted as clean and its updates are lost.
+     - serious
+     - The lookup that gives a lane its line sets its dirty bit, and valid and dirty are flops.
+     - ``workload`` and ``flush_idle`` compare DRAM models with the reference model (planned)
+   * - R4
+     - Two lanes mark tiles 5 and 7 of one bitmap word one cycle apart, and the second read-modify-write clears bit 5.
+     - serious
+     - Marks collect in two 240-bit tile-row registers and each word is written once.
+     - ``bitmap_marks`` (planned)
+   * - R5
+     - A lane that looks up its next line only after its last write reaches about 0.57 updates a cycle.
+     - serious
+     - A lane owns its current and its next line and looks the next one up early.
+     - ``lane_rate``, ``workload`` figure ``px_per_kcycle`` (planned)
+   * - R6
+     - The 84 um macros do not fit the arm of about 73 um, and the bank row with halos overruns the inside corner.
+     - serious
+     - Two macro rows of facing pairs with 12 um channels and abutted backs, banks in the left column, the other tall macros in the right part of the band.
+     - CI floorplan check, first placement run record
+   * - R7
+     - A core reset alone with fills and a half-sent write-back outstanding leaves the NoC completing old beats into new transfers.
+     - serious
+     - ``rst_n`` is the AXI port's reset and the NoC port is reset with it, as the integration notes require, and an abort drains traffic while the SoC runs.
+     - ``reset_core`` with the memory model reset, ``abort`` (planned)
+   * - R8
+     - An APB access during a core reset holds PREADY low for the whole reset and is executed afterwards.
+     - serious
+     - The core reset crosses to pclk, the bridge answers PSLVERR and withdraws its request, the core waits for the request to fall, and ``rst_n`` lasts at least 4 pclk periods.
+     - ``reset_transfer``, ``first_access`` (planned)
+   * - R9
+     - Valid bits held in SRAM come up as ones, and registers behind a gate whose enable resets low never see the reset.
+     - serious
+     - Valid and dirty are flops, and ``bgs_clock_gate`` forces its enable on during reset.
+     - four-state simulation after reset, ``reset_both`` from a random start (planned)
+   * - R10
+     - A flush cleans line X while a lane is half way through it, and the rest of its updates are dropped as clean.
+     - serious
+     - Flush is accepted only while no pass runs and no line is pinned, and is refused with status otherwise.
+     - ``flush_busy``, ``flush_idle`` (planned)
+   * - R11
+     - The stock dont-use list bars SDF and ICG cells and the Liberty has no test_cell data, so a scan swap replaces nothing.
+     - serious
+     - The generated cell lists allow SDFH and ICGx1 with a written reason, and the project's own database scripts swap and stitch.
+     - scan shift simulation through all 16 chains
+   * - R12
+     - The scan swap and a later change of ``N_LANES`` move utilization by up to 2 points.
+     - minor
+     - The outline is sized from a scan netlist at the final ``N_LANES``.
+     - CI floorplan check
+   * - R13
+     - With every tile active, frame f+2 overwrites the slot that frame f still reads.
+     - minor
+     - The frame is dropped with overrun status and interrupt.
+     - ``overrun`` (planned)
+   * - R14
+     - Tile bursts taken at half rate raise the read load from 76% to 82%.
+     - minor
+     - Accepted and budgeted.
+     - ``workload`` figure ``px_per_kcycle`` (planned)
+   * - R15
+     - The sequencer's luma window and the mask writer's beat assembly hold about 3 Kbit of flops that the estimates left out.
+     - minor
+     - Estimates raised.
+     - first synthesis cell count by unit
+   * - R16
+     - A 19-bit absolute tag reaches only 8 GiB of models.
+     - minor
+     - A 21-bit tag counted from the model base.
+     - ``model_base_high`` (planned)
+   * - R17
+     - The first floorplan had a bank-to-lane wire of about 183 um.
+     - minor
+     - The new floorplan, with MX and R180 allowed.
+     - worst bank-to-lane path of the placement run
+   * - S1
+     - Nothing says who writes level 0 to DRAM or when, so a tile fetch can read a buffer that the next frame is overwriting.
+     - serious
+     - A level-0 handover, in which the writer waits for the release of frame f-2 and software writes ``L0_DONE`` after its B responses.
+     - ``l0_handover``, ``workload`` with the level-0 writer model (planned)
+   * - S2
+     - A lookup rotation of four slots makes a lane wait 3 cycles for its slot, and its hit arrives 7 cycles after the request.
+     - serious
+     - A rotation of ``N_LANES`` slots, with prefetches and tag writes in idle slots, and ``N_LANES`` at most 3. The worst case is (``N_LANES`` - 1) + 4 = 6 from the registered request.
+     - hit-latency assertion on every hit, ``restart_lanes`` (planned)
+   * - S3
+     - An abort stops the cache while lines are dirty and pinned, so updates are lost and later flushes are refused.
+     - serious
+     - Lanes finish and unpin their lines, every miss completes its write-back and fill, and all R and B are taken before ``abort_done``.
+     - ``abort`` (planned)
+   * - S4
+     - A flush leaves the lines valid, so after a change of ``model_base`` the old models still hit.
+     - serious
+     - Flush writes back and then invalidates, and software flushes before it changes the models or ``model_base``.
+     - ``flush_idle`` with a change of ``model_base`` (planned)
+   * - S5
+     - A core reset during an APB read clears the read data before the bridge completes, so the read returns zero without an error.
+     - serious
+     - The core's read-data register has no reset and is loaded only when a request is accepted, and the bridge answers PSLVERR while the core is in reset.
+     - ``reset_transfer`` (planned)
+   * - S6
+     - ``frame_done`` is raised before the mask writes have their B responses, so software can read a stale mask.
+     - serious
+     - ``frame_done`` follows the B response of every mask and refine-bitmap write.
+     - ``workload`` check of ``frame_done`` against the last mask B response (planned)
