@@ -1,0 +1,126 @@
+Floorplan and power grid
+========================
+
+``bgs_top`` is an L-shaped block. Its bounding box is 1.6 times as wide as it is tall, and the
+upper-right corner (40% of the width by 35% of the height) is left to the ISP statistics block.
+The die is the L polygon itself, and the core is the same L set in by 1.08 um (four rows).
+
+Size
+----
+
+The outline is computed by ``flow/floorplan.tcl`` from the netlist, never typed in. Every
+DFFHQNx1, x2 and x3 is counted at the area of its SDFH twin, because the scan swap follows the
+floorplan. The die height is then solved so that cells and macros fill 53% of the L core, and
+the height and width are snapped to whole rows (0.27 um) and sites (0.054 um).
+
+================================ ======================= =======================
+Figure                           Plan                    Stand-in netlist
+================================ ======================= =======================
+Cell area after the scan swap    about 9,500 um2         7,726 um2
+Macro area (19 macros)           22,600 um2              22,595 um2
+Die                              333 x 208 um            329.616 x 206.010 um
+Inside corner                    (200, 135)              (197.748, 133.920)
+L core area                      about 60,600 um2        57,246 um2
+Utilization on the L             53%                     53.0%
+================================ ======================= =======================
+
+The stand-in column is the layout of a register-rich netlist with the real ports and macro
+names, used until the units synthesize. Rerun the flow on the real netlist for final figures.
+
+Macros
+------
+
+All memories keep their pins (M4, on one vertical side) facing a channel, so they are placed
+R0, MY, MX or R180 and never turned by 90 degrees. They stand in facing pairs with a 12 um
+channel between the pin sides, and the backs of neighbouring pairs abut. A row of four pairs is
+182.1 um wide with widths rounded to whole sites.
+
+============================== ================================ ===========================
+Row                            Contents, from the left          Position
+============================== ================================ ===========================
+Bank row (left column)         ``u_cache.u_bank_0`` to ``_7``    from the left core edge, top
+                                                                flush with the core
+Lower row (right of the band)  ``u_sched.u_tile_buf_0/1``       22 um over the bottom edge,
+                               stacked, ``u_prop.u_bitmap_``    right end flush with the core
+                               ``coarse``, ``_refine``,
+                               ``u_pyramid.u_lb_0`` to ``_4``
+Tag arrays                     ``u_cache.u_tag_0``, ``_1``      stacked 6 um under the middle
+                               stacked                          of the bank row
+============================== ================================ ===========================
+
+The bank row reaches 84 um down from the top edge, deeper than the 72 um arm, so it stands in
+the left column where arm and band meet. Its channels open downward into the band, where the
+lanes and the crossbar are placed. The lower row lies under the notch, with the line buffers
+nearest the ISP pins. The 22 um under it is for the AXI master. Only the row ends facing the
+inside corner and the lanes carry a 2 um halo, cut out of the rows. One row is also cut above
+and under each macro, so that no rail runs along a macro edge where no strap reaches it.
+
+``flow/floorplan.tcl`` stops with an error if a macro leaves the L with its halo, if a macro
+taller than the arm stands in it, if a macro lies within 12 um of the inside corner, or if a
+pin is off its side.
+
+Pins
+----
+
+======================= ============================================ =======
+Ports                   Side                                         Layer
+======================= ============================================ =======
+``isp_*``               notch's horizontal edge, from 15 um beyond   M5
+                        the inside corner, 1.2 um apart
+``m_axi_*``             bottom                                       M5
+``apb_*``, ``irq``,     left                                         M4
+``scan_*``, clocks and
+resets
+======================= ============================================ =======
+
+Signals route on M2 to M7. M8 and M9 carry only the supply.
+
+Power grid
+----------
+
+The grid of ``flow/pdn.tcl`` has M1 and M2 rails on every row, sparse M5, M6 and M7 straps,
+and dense M8 and M9 straps. The M9 straps are the block's supply pins. Each memory has its own
+M5 straps (0.12 um every 2.4 um) over its M4 supply pins, joined to the M6 straps.
+
+================ ============ ============ =======================
+Layer            Width (um)   Pitch (um)   Cut pitch to next (um)
+================ ============ ============ =======================
+M1, M2 rails     0.018        0.54         default
+M5               0.12         12.96        default
+M6               0.288        10.24        0.078 (to M7)
+M7               0.544        12.8         default
+M8               1.6          10.0         0.114 (to M9)
+M9               1.6          10.0
+================ ============ ============ =======================
+
+The cut pitches keep the via arrays above M6 within the deck's spacing rules.
+
+The straps are sized for 3% of the 0.63 V SS supply (18.9 mV) on each rail. The memories take
+66.6 mW, and the logic is taken as 100 mW until the sign-off power run gives its figure. The
+block then draws 265 mA over about 56,000 um2 of core, a current density J of 4.7 uA/um2.
+Each layer is treated as straps of width w and pitch p that collect the current of their own
+strip and are fed by the layer above at its pitch P, so the drop along one layer is
+J p (R_s / w) P^2 / 8. The layer resistances are those of the technology set-up.
+
+================================ ====================================== =========
+Part of the path                 Figures                                Drop (mV)
+================================ ====================================== =========
+M1 and M2 rails in parallel      27.9 ohm/um, 0.54 um strip, P = 12.96   1.5
+Via stacks M2 to M5              33 uA through about 46 ohm              1.5
+M5 straps                        3.9 ohm/um, p = 12.96, P = 10.24        3.1
+Vias M5 to M6                    0.62 mA through about 3 ohm             1.9
+M6 straps                        1.3 ohm/um, p = 10.24, P = 12.8         1.3
+Vias M6 to M7                    0.62 mA through about 1.4 ohm           0.9
+M7 straps and above              0.74 ohm/um, p = 12.8, P = 10           1.0
+Total                                                                   11.2
+================================ ====================================== =========
+
+The sum is 1.8% of the supply. This leaves a third of the limit for uneven current, such as
+the memories and the densest logic. Note that the router's tables give M8 and M9 no resistance,
+so the drop analysis needs their values set before it can run.
+
+Pictures
+--------
+
+``make pictures`` draws ``build/flow/floorplan.png`` and ``build/flow/place.png`` from the
+stage DEFs, without the supply wires.

@@ -1,0 +1,54 @@
+# Scan flop swap
+
+source [file join [file dirname [info script]] settings.tcl]
+read_stage floorplan
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_enable
+}
+
+# Replace each DFFHQN with the SDFH of the same drive and Vt. The kit's scan flop has only QN,
+# so D, CLK and QN keep their nets, SE joins scan_en and SI waits for the stitch.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L)$} $master_name -> drive vt]} {
+    continue
+  }
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    lappend nets $pin [[$inst findITerm $pin] getNet]
+  }
+  set dont_touch [$inst isDoNotTouch]
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block $scan_master $name]
+  foreach {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "scan_swap: $swapped flops swapped to SDFH"
+
+# Report any flop that has no scan twin
+set plain 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match DFF* $master_name]} {
+    puts "scan_swap: error: [$inst getName] stays $master_name"
+    incr plain
+  }
+}
+if {$plain > 0} {
+  exit 1
+}
+
+write_stage scan_swap

@@ -1,0 +1,317 @@
+#!/usr/bin/env python3
+"""Placed-design check of bgs_top against the floorplan and scan targets."""
+
+import argparse
+import math
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
+ALLOWED_ORIENTATIONS = {"R0", "MY", "MX", "R180"}
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+
+def tcl_settings(path):
+    values = {}
+    for line in open(path):
+        match = re.match(r"set\s+(\w+)\s+(\S+)\s*$", line)
+        if match:
+            values[match.group(1)] = match.group(2)
+    return values
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = open(path).read()
+        for name, width, height in re.findall(r"^MACRO\s+(\S+)\s*$.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M):
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die_text = re.search(r"DIEAREA(.*?);", text, re.S).group(1)
+    die = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die_text)]
+    components = []
+    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S).group(1)
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name, master, _, x, y, orient = match.groups()
+            components.append((name, master, int(x) / units, int(y) / units, orient))
+        elif re.search(r"-\s+\S+\s+\S+", entry):
+            components.append((entry.split()[1], entry.split()[2], None, None, None))
+    pins = []
+    section = re.search(r"\nPINS \d+ ;(.*?)\nEND PINS", text, re.S).group(1)
+    for entry in section.split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name or "USE POWER" in entry or "USE GROUND" in entry:
+            continue
+        layer = re.search(r"LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        place = re.search(r"(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if not layer or not place:
+            pins.append((name.group(1), None, None, None))
+            continue
+        lx, ly, ux, uy = (int(v) / units for v in layer.groups()[1:])
+        x, y = int(place.group(2)) / units, int(place.group(3)) / units
+        pins.append((name.group(1).replace("\\", ""), layer.group(1), (x + lx, y + ly, x + ux, y + uy)))
+    nets = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    wire_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", nets.group(1))) if nets else set()
+    return die, components, pins, wire_layers
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sized", default=os.path.join(ROOT, "build/flow/scan_swap.def"))
+    parser.add_argument("--placed", default=os.path.join(ROOT, "build/flow/scan_stitch.def"))
+    parser.add_argument("--chains", default=os.path.join(ROOT, "build/flow/scan_chains.txt"))
+    parser.add_argument("--tech", default=os.path.join(ROOT, "build/tech"))
+    parser.add_argument("--sdc", nargs="*", default=[os.path.join(ROOT, "constraints/bgs_top_func.sdc"),
+                                                    os.path.join(ROOT, "constraints/bgs_top_shift.sdc")])
+    args = parser.parse_args()
+    failures = []
+
+    def fail(message):
+        print("check_placed: FAIL " + message)
+        failures.append(message)
+
+    settings = tcl_settings(os.path.join(ROOT, "flow/settings.tcl"))
+    tech = {}
+    for line in open(os.path.join(args.tech, "setup.tcl")):
+        match = re.match(r"set\s+(\w+)\s+(.*)$", line.strip())
+        if match:
+            tech[match.group(1)] = match.group(2).strip("{}").split()
+    sizes = lef_sizes(tech["cell_lefs"] + tech["macro_lefs"])
+    margin = float(settings["core_margin"])
+    halo = float(settings["row_end_halo"])
+    channel = float(settings["macro_channel"])
+    keepout = float(settings["corner_keepout"])
+
+    # outline
+    print("check_placed: reading " + args.placed)
+    die, components, pins, wire_layers = read_def(args.placed)
+    xs = sorted({x for x, _ in die})
+    ys = sorted({y for _, y in die})
+    if len(die) != 6 or len(xs) != 3 or len(ys) != 3:
+        fail("die is not an L of six corners: %s" % die)
+        return finish(failures)
+    die_width, die_height = xs[2], ys[2]
+    corner_x, corner_y = xs[1], ys[1]
+    if (corner_x, die_height) not in die or (die_width, corner_y) not in die:
+        fail("the notch is not at the upper right")
+    ratio = die_width / die_height
+    if abs(ratio - float(settings["aspect_ratio"])) > 0.01:
+        fail("bounding box is %.3f:1" % ratio)
+    if abs((die_width - corner_x) / die_width - float(settings["notch_width_share"])) > 0.01 or \
+       abs((die_height - corner_y) / die_height - float(settings["notch_height_share"])) > 0.01:
+        fail("notch is %.1f by %.1f um" % (die_width - corner_x, die_height - corner_y))
+    core = (margin, margin, die_width - margin, die_height - margin, corner_x - margin, corner_y - margin)
+    core_lx, core_ly, core_ux, core_uy, core_cx, core_cy = core
+    core_area = (core_ux - core_lx) * (core_cy - core_ly) + (core_cx - core_lx) * (core_uy - core_cy)
+    print("check_placed: die %.2f x %.2f um, inside corner (%.2f, %.2f), L core %.0f um2"
+          % (die_width, die_height, corner_x, corner_y, core_area))
+
+    # utilization of the scan netlist on the L
+    _, sized_components, _, _ = read_def(args.sized)
+    area = 0.0
+    for name, master, *_ in sized_components:
+        if master.startswith("TAPCELL") or master not in sizes:
+            continue
+        area += sizes[master][0] * sizes[master][1]
+    utilization = 100.0 * area / core_area
+    target = 100.0 * float(settings["utilization"])
+    print("check_placed: utilization of the scan netlist %.2f%% (target %.0f%%)" % (utilization, target))
+    if abs(utilization - target) > 1.0:
+        fail("utilization %.2f%% is more than a point from %.0f%%" % (utilization, target))
+
+    # macros
+    macros = []
+    for name, master, x, y, orient in components:
+        if not master.startswith("fakeram"):
+            continue
+        if x is None:
+            fail("macro %s is not placed" % name)
+            continue
+        width, height = sizes[master]
+        orientation = ORIENTATIONS.get(orient, orient)
+        macros.append((name, x, y, x + width, y + height, orientation))
+    if len(macros) != 19:
+        fail("%d macros, not 19" % len(macros))
+    arm_height = core_uy - core_cy
+    for name, lx, ly, ux, uy, orientation in macros:
+        if orientation not in ALLOWED_ORIENTATIONS:
+            fail("%s is turned %s" % (name, orientation))
+        if lx < core_lx - 1e-3 or ly < core_ly - 1e-3 or ux > core_ux + 1e-3 or uy > core_uy + 1e-3:
+            fail("%s leaves the core" % name)
+        if ux + halo > core_cx and uy + halo > core_cy:
+            fail("%s and its halo reach into the notch" % name)
+        if uy - ly > arm_height and ly >= core_cy:
+            fail("%s is taller than the arm and stands in it" % name)
+        dx = max(core_cx - ux, 0.0, lx - core_cx)
+        dy = max(core_cy - uy, 0.0, ly - core_cy)
+        if math.hypot(dx, dy) < keepout:
+            fail("%s is within %.0f um of the inside corner" % (name, keepout))
+    for first in macros:
+        for second in macros:
+            if first is second or second[1] < first[1]:
+                continue
+            overlap_y = min(first[4], second[4]) - max(first[2], second[2])
+            if overlap_y <= 0:
+                continue
+            gap = second[1] - first[3]
+            if gap < -1e-3:
+                fail("%s overlaps %s" % (first[0], second[0]))
+                continue
+            pins_right = first[5] in ("MY", "R180")
+            pins_left = second[5] in ("R0", "MX")
+            if (pins_right or pins_left) and gap < channel - 1e-3 and gap < 1.0:
+                if pins_right or pins_left:
+                    fail("%s and %s leave a %.2f um channel at a pin side" % (first[0], second[0], gap))
+            elif (pins_right or pins_left) and 1.0 <= gap < channel - 1e-3:
+                fail("%s and %s leave a %.2f um channel at a pin side" % (first[0], second[0], gap))
+    print("check_placed: %d macros checked" % len(macros))
+
+    # pins
+    top_layer = tech["max_routing_layer"][0]
+    for name, layer, box in [(p[0], p[1], p[2] if len(p) > 2 else None) for p in pins]:
+        if layer is None:
+            fail("pin %s is not placed" % name)
+            continue
+        if LAYER_ORDER.index(layer) > LAYER_ORDER.index(top_layer):
+            fail("pin %s is on %s, above %s" % (name, layer, top_layer))
+        lx, ly, ux, uy = box
+        if name.startswith("isp_"):
+            good = abs(uy - corner_y) < 1e-3 and lx >= corner_x + float(settings["isp_corner_distance"]) - 1e-3
+        elif name.startswith("m_axi_"):
+            good = ly < 1e-3
+        else:
+            good = lx < 1e-3
+        if not good:
+            fail("pin %s is off its side at (%.2f, %.2f)" % (name, lx, ly))
+    print("check_placed: %d pins checked" % len(pins))
+
+    # routing layers
+    if tech["min_routing_layer"][0] != "M2" or top_layer != "M7":
+        fail("routing layers are %s to %s, not M2 to M7" % (tech["min_routing_layer"][0], top_layer))
+    for layer in wire_layers:
+        if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > LAYER_ORDER.index("M7"):
+            fail("a signal wire runs on %s" % layer)
+
+    # scan chains
+    flops = {name.replace("\\", "") for name, master, *_ in components if master.startswith("SDFH")}
+    chained = []
+    numbers = []
+    for line in open(args.chains):
+        words = line.split()
+        if not words:
+            continue
+        numbers.append(int(words[0]))
+        names = [w.replace("\\", "") for w in words[1:]]
+        if not names:
+            fail("chain %s is empty" % words[0])
+            continue
+        last = names[-1]
+        if re.search(r"u_sync.*\.meta|u_rst_sync.*\.meta", last):
+            fail("chain %s ends on the synchronizer stage %s" % (words[0], last))
+        chained += names
+    if sorted(numbers) != list(range(16)):
+        fail("chains are %s, not 0 to 15" % numbers)
+    if len(chained) != len(set(chained)):
+        fail("a flop stands in two chains")
+    if set(chained) != flops:
+        fail("%d scan flops are in no chain, %d chain entries are no scan flop"
+             % (len(flops - set(chained)), len(set(chained) - flops)))
+    print("check_placed: %d chains over %d scan flops checked" % (len(numbers), len(chained)))
+
+    # constraints and supplies, in a fresh timing session
+    timing_checks(args, tech, fail)
+    return finish(failures)
+
+
+def openroad_session(lines):
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
+        handle.write("\n".join(lines + ["puts \"session done\""]) + "\n")
+        path = handle.name
+    result = subprocess.run(["openroad", "-no_splash", "-exit", path], capture_output=True, text=True)
+    os.unlink(path)
+    output = result.stdout + result.stderr
+    return result.returncode == 0 and "session done" in output, output
+
+
+def timing_checks(args, tech, fail):
+    design = ["read_lef %s" % tech["tech_lef"][0]]
+    design += ["read_lef %s" % lef for lef in tech["cell_lefs"] + tech["macro_lefs"]]
+    design += ["read_liberty %s" % lib for lib in tech["slow_libs"]]
+    design += ["read_def %s" % args.placed]
+
+    # Each mode in its own session. An endpoint fails only if no mode times it, because case
+    # analysis rightly leaves the scan inputs untimed in the functional mode.
+    unconstrained = None
+    for sdc in args.sdc:
+        print("check_placed: constraints %s" % os.path.relpath(sdc, ROOT))
+        ok, output = openroad_session(design + [
+            "read_sdc %s" % sdc,
+            # OpenSTA passes no edge through a clock gate whose SE is held at 1, which would leave
+            # every register behind it untimed in shift. Free SE here, as sign-off times them.
+            "set gates [get_cells * -filter \"ref_name =~ ICG*\"]",
+            "if {[llength $gates] > 0} { set_case_analysis 0 [get_pins -of_objects $gates -filter \"name == SE\"] }",
+            "check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks",
+        ])
+        if not ok:
+            fail("the timing session for %s stopped: %s" % (sdc, output[-400:]))
+            continue
+        pins = set()
+        listing = False
+        for line in output.splitlines():
+            if re.search(r"(not found|no match|matches nothing)", line, re.I):
+                fail("a constraint in %s matches nothing: %s" % (os.path.basename(sdc), line.strip()))
+            if re.search(r"unconstrained endpoint", line, re.I):
+                listing = True
+                continue
+            if listing and line.startswith(" "):
+                pins.add(line.strip())
+            else:
+                listing = False
+            if re.search(r"(no clock|multiple clock|combinational loop)", line, re.I):
+                fail("%s: %s" % (os.path.basename(sdc), line.strip()))
+        print("check_placed: %d endpoints untimed in this mode" % len(pins))
+        unconstrained = pins if unconstrained is None else unconstrained & pins
+    for pin in sorted(unconstrained or []):
+        fail("endpoint %s is timed in no mode" % pin)
+
+    # supplies
+    print("check_placed: supply connections")
+    ok, output = openroad_session(design + [
+        "foreach inst [[ord::get_db_block] getInsts] {",
+        "  foreach iterm [$inst getITerms] {",
+        "    set type [[$iterm getMTerm] getSigType]",
+        "    if {($type eq \"POWER\" || $type eq \"GROUND\") && [$iterm getNet] eq \"NULL\"} {",
+        "      puts \"unconnected supply: [$inst getName] [[$iterm getMTerm] getName]\"",
+        "    }",
+        "  }",
+        "}",
+        "foreach net {VDD VSS} { check_power_grid -net $net }",
+    ])
+    if not ok:
+        fail("the supply session stopped: %s" % output[-400:])
+    for line in output.splitlines():
+        if line.startswith("unconnected supply") or re.search(r"\[(ERROR|WARNING) PSM", line):
+            fail(line.strip())
+
+
+def finish(failures):
+    if failures:
+        print("check_placed: %d failures" % len(failures))
+        return 1
+    print("check_placed: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
