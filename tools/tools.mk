@@ -1,0 +1,72 @@
+# Tool commands of the Lampwork-BGS flow
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+PICTURE ?= openroad
+PYTHON ?= python3
+
+THREADS ?= 4
+TECH_DIR ?= build/tech
+FLOW_DIR ?= build/flow
+RTL_LIST ?= rtl/bgs_top.f
+FUNC_SDC ?= constraints/bgs_top_func.sdc
+NETLIST ?= $(FLOW_DIR)/synth/bgs_top.v
+
+export FLOW_TECH_DIR = $(abspath $(TECH_DIR))
+export FLOW_BUILD_DIR = $(abspath $(FLOW_DIR))
+export FLOW_NETLIST = $(abspath $(NETLIST))
+export FLOW_SDC = $(abspath $(FUNC_SDC))
+
+RTL_FILES = $(shell cat $(RTL_LIST) 2>/dev/null)
+
+# technology set-up
+$(TECH_DIR)/setup.tcl: scripts/tech_setup.py
+	$(PYTHON) scripts/tech_setup.py --out $(TECH_DIR)
+
+# synthesis
+$(FLOW_DIR)/synth/bgs_top.v: tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(TECH_DIR)/setup.tcl
+	mkdir -p $(FLOW_DIR)/synth
+	$(SYNTH) tools/synth.tcl $(TECH_DIR) $(RTL_LIST) $(FUNC_SDC) $(FLOW_DIR)/synth $(THREADS) > $(FLOW_DIR)/synth.log 2>&1
+
+# layout stages, each from the database before it
+PNR_COMMON = flow/settings.tcl $(TECH_DIR)/setup.tcl
+
+$(FLOW_DIR)/floorplan.odb: flow/floorplan.tcl $(PNR_COMMON) $(NETLIST) $(FUNC_SDC)
+	$(PNR) -exit flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1
+
+$(FLOW_DIR)/scan_swap.odb: flow/scan_swap.tcl $(PNR_COMMON) $(FLOW_DIR)/floorplan.odb
+	$(PNR) -exit flow/scan_swap.tcl > $(FLOW_DIR)/scan_swap.log 2>&1
+
+$(FLOW_DIR)/pdn.odb: flow/pdn.tcl $(PNR_COMMON) $(FLOW_DIR)/scan_swap.odb
+	$(PNR) -exit flow/pdn.tcl > $(FLOW_DIR)/pdn.log 2>&1
+
+$(FLOW_DIR)/gpl.odb: flow/global_place.tcl $(PNR_COMMON) $(FLOW_DIR)/pdn.odb $(FUNC_SDC)
+	$(PNR) -exit flow/global_place.tcl > $(FLOW_DIR)/gpl.log 2>&1
+
+$(FLOW_DIR)/scan_stitch.odb: flow/scan_stitch.tcl $(PNR_COMMON) $(FLOW_DIR)/gpl.odb
+	$(PNR) -exit flow/scan_stitch.tcl > $(FLOW_DIR)/scan_stitch.log 2>&1
+
+$(FLOW_DIR)/place.odb: flow/place.tcl $(PNR_COMMON) $(FLOW_DIR)/scan_stitch.odb $(FUNC_SDC)
+	$(PNR) -exit flow/place.tcl > $(FLOW_DIR)/place.log 2>&1
+
+# pictures, drawn by the open tool from each stage's DEF
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=$* $(PICTURE) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_$*.log 2>&1
+
+# floorplan and scan check of a stitched placement
+$(FLOW_DIR)/check_%.ok: $(FLOW_DIR)/%.odb scripts/check_placed.py $(FLOW_DIR)/scan_swap.odb
+	$(PYTHON) scripts/check_placed.py --placed $(FLOW_DIR)/$*.def --sized $(FLOW_DIR)/scan_swap.def \
+	  --chains $(FLOW_DIR)/scan_chains.txt --tech $(TECH_DIR) > $(FLOW_DIR)/check_$*.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/check_$*.log; exit 1; }
+	touch $@
+
+.PHONY: synth floorplan gpl place check_gpl check_place pictures
+synth: $(FLOW_DIR)/synth/bgs_top.v
+floorplan: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/pdn.odb
+gpl: $(FLOW_DIR)/scan_stitch.odb
+place: $(FLOW_DIR)/place.odb
+check_gpl: $(FLOW_DIR)/check_scan_stitch.ok
+check_place: $(FLOW_DIR)/check_place.ok
+pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/place.png
