@@ -1,0 +1,240 @@
+State cache protocol
+====================
+
+The state cache (``u_cache``) holds model lines for the lanes in two ways of 64 sets. It is
+write-back and allocates on a miss, with LRU replacement, as in Cache Unit Design (section 4) and
+the L1 cache hierarchy lab (Policies). One lookup port serves the lanes and the sequencer's
+prefetch. Misses wait in a miss table of 12 entries. Each entry owns its fill from AXI read client 0
+and the write-back of its victim on AXI write client 0. This section describes the protocol that
+the lookup pipeline, the miss table, the fill and the write-back follow, and the two Murphi models
+that check it.
+
+Lookup pipeline
+---------------
+
+A lookup takes two cycles.
+
+In the *slot cycle* the rotation counter names the owner lane. If that lane has ``lookup_valid``
+set, its lookup is taken, unless its set has too few usable ways or the miss table too few free
+entries (see below). A way is usable when it is neither pinned nor being filled. A taken lookup
+raises ``lookup_taken`` in the same cycle, and both tag arrays capture the set. The line is also
+compared with every open miss-table entry, and the result is registered. A slot in which no lane
+lookup is taken is offered first to a pending tag write and then, if the owner lane does not
+request at all, to the prefetch.
+
+In the *tag cycle* both tags are read and compared, and the outcome is one of the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outcome
+     - condition
+     - lane lookup
+     - prefetch
+   * - hit
+     - a valid way holds the line
+     - pin the way, set dirty, ``lookup_hit``, speculative read performed
+     - LRU update only
+   * - join
+     - the slot-cycle match, or the allocation of the previous cycle, names the line
+     - pin the filling way, set dirty, ``lookup_done`` after the last fill beat
+     - LRU update only
+   * - allocate
+     - neither
+     - as join, on a new entry
+     - new entry, no pin
+
+An allocation chooses an empty usable way, else the LRU way if it is usable, else the other way.
+It clears the way's valid bit at once and records the victim's line and dirty state in the entry.
+The new tag is written later, in a free slot. The way becomes valid again when the sixteenth fill
+beat is written to the banks, and only then does any lookup hit it.
+
+The slot-cycle check counts the lookup that is in its tag cycle, because that lookup may still pin
+or allocate a way. A lookup of the same set is therefore taken only if both of its ways are usable,
+and any lookup only if two miss-table entries are free. A refused lane request waits for its next
+slot. A refused request is the only case in which a hit can take longer than the hit-latency limit
+of the specification. The cache's own assertion exempts it and checks every other hit.
+
+Miss table, fill and write-back
+-------------------------------
+
+An entry is open from allocation until its fill is complete and, if its victim was dirty, until the
+victim's B response has arrived. The following rules hold for every entry.
+
+#. The victim is read out of the banks, in mixture order in the write-back phase of each bank,
+   before any fill beat of the entry is accepted.
+#. The fill's read request waits while any entry has an unanswered write-back of the same line,
+   because AXI does not order a read after a write.
+#. Fill beats are accepted only after the entry's tag has been written.
+#. Read requests go out in allocation order, and R beats return in that order, since all fills use
+   one ID. B responses return in AW order for the same reason.
+
+Flush and drain
+---------------
+
+A flush (``flush_start``) is accepted only while the cache is idle and no line is pinned. It walks
+the 64 sets, writes back every valid dirty line, waits for every B response, then clears every
+valid and dirty bit and pulses ``flush_done``.
+
+While ``drain`` is set the cache takes no prefetch, but lane lookups are still served. ``idle`` is
+set when no entry is open, no write-back is queued or in flight, no B response is outstanding and
+no flush runs.
+
+Model check
+-----------
+
+Two Murphi models check the protocol. You run them with ``make model`` (or
+``model/murphi/run.sh``), which needs the rumur package and a C compiler and installs nothing.
+The script prints progress every 15 seconds, then each model's verdict and state count. It
+fails if rumur is missing, if a check fails, or if a model runs longer than 5 minutes.
+
+``cache_messages.m`` models the messages: lookups by two lanes and a prefetch, pins, miss-table
+matches, the victim read-out, fill beats, write-backs, B responses, flush and abort (drain). Memory
+answers reads and writes in any order relative to each other. A message that arrives in a state
+that does not expect it is an error. Data is tracked as freshness, so that every copy of a mixture
+(bank, read-out buffer, W and R bursts, DRAM) is marked stale when a lane writes the mixture.
+
+``cache_pipeline.m`` models the lookup pipeline cycle by cycle: the slot rotation, the tag cycle,
+the miss-table compare in the slot cycle, the compare with the previous cycle's allocation, pins,
+the tag write in a free slot, fill completion and release. It contains the stalls and bypasses
+described above and no others.
+
+The models check the following properties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - property
+   * - ownership
+     - a pinned or filling way is never a victim, two lanes never own one way, a lane never
+       writes a way that a fill writes
+   * - data
+     - a lane reads only the last write of each mixture, so it never reads a victim's data and no
+       update is lost, and a fill never overwrites a newer copy
+   * - order
+     - victim read-out before the first fill beat, fill read after the B of the line's write-back,
+       flush ends after the last B with memory holding every last write, and then invalidates
+   * - deadlock
+     - no reachable state without a successor, and from every state a waiting lane can get its
+       line, a drain and a flush can end, and a prefetch can be taken
+
+Sizes and results (3 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - time
+   * - ``cache_messages.m``
+     - 2 lanes with one line slot each, prefetch, 1 set, 2 ways, 3 lines, 2 entries, 1 beat a line
+     - 1,669,507
+     - 30 s
+   * - ``cache_pipeline.m``
+     - 2 lanes with one line slot each, prefetch, 2 slots, 1 set, 2 ways, 3 lines, 2 entries
+     - 253,832
+     - 150 s, mostly the liveness checks
+
+The models leave out the following.
+
+* A lane holds one line, not two. Two lines of one lane in one set are covered by two lanes.
+* A line has one beat in the message model. A two-beat version ran once in 171 s
+  (7,954,259 states, no error), which is too close to the time limit for routine runs.
+* Bank phases, the realignment buffer and the timing of single bank accesses are not modelled.
+  The bank schedule is checked in simulation by assertions (one writer per bank, the hit latency).
+* Fills complete one at a time and in order. The pipeline model lets any open entry complete.
+* AXI errors, resets and the third lane.
+
+Decisions forced by the models
+------------------------------
+
+#. An entry stays open until its victim's B response has arrived, even after its fill is complete.
+   The write-back does not wait for the fill, and the fill does not wait for the B.
+#. The miss table is compared in the slot cycle, and the tag cycle also compares the allocation
+   of the previous cycle, which is not yet in the table the slot cycle saw.
+#. The slot-cycle check counts the lookup in its tag cycle (two usable ways in the same set, two
+   free entries).
+#. A lookup that joins an entry in the cycle of the entry's last fill beat gets ``lookup_done`` in
+   the next cycle directly.
+#. A fill is not completed before its tag is written. The slot-cycle match relies on this, because
+   an entry that closes before the tag cycle must show up there as a hit.
+#. A tag write may use the slot of a refused lane. Otherwise lanes that are refused in every slot
+   starve the tag writes, and the fills they wait for never complete.
+#. A lane that joins a fill sets the dirty bit, as a lane that hits or allocates does.
+
+Counterexamples and tests
+-------------------------
+
+The first complete run of the message model found a deadlock, in which the write-back of a victim
+could only be sent while its entry was still filling. Every other scenario below was found by
+turning one rule off in a model, which shows that the rule is needed. The model files keep these
+rules as constants at the top, so you can repeat each run. Each scenario is a directed test of the
+cache, listed with the check that it must pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 55 27
+
+   * - test
+     - events
+     - check
+   * - fill before B
+     - 1. Lanes rewrite lines A and B of set 7, filling both ways.
+       2. Line C of set 7 evicts dirty A. Memory holds A's B for 400 cycles.
+       3. C's fill completes before A's B.
+     - the entry stays open until A's B, idle rises afterwards, memory holds A
+   * - lookup after allocation
+     - 1. The prefetch of line A is taken in cycle t and allocates in cycle t+1.
+       2. A lane's lookup of A is taken in cycle t+1 (sweep the lane start from two cycles before
+          to three cycles after the prefetch, at three rotation phases).
+     - exactly one read request for A, the lane gets ``lookup_done`` and A's data
+   * - lookup during fill
+     - 1. The prefetch of line A allocates.
+       2. A lane looks A up 40 to 200 cycles later, while the fill is open.
+     - one read request for A, ``lookup_done`` after the last beat, no hit on the victim's data
+   * - last usable way
+     - 1. Lane 0 holds line A of set s.
+       2. The prefetch of line C of set s allocates the other way.
+       3. Lane 2's lookup of line B of set s comes in the next slot (sweep 0 to 5 cycles).
+     - B's lookup is refused while C's lookup is in its tag cycle, then served, no assertion fires
+   * - join on last beat
+     - 1. The prefetch of line A allocates.
+       2. A lane's lookup of A is taken so that its tag cycle falls on A's last fill beat (sweep the
+          lane start over 140 to 184 cycles after the prefetch).
+     - the lane gets ``lookup_done`` one cycle later and A's data
+   * - tag write starved
+     - 1. Prefetches of lines A and B of set s allocate both ways.
+       2. All lanes at once look up lines C, D and E of set s and are refused in every slot.
+     - the tag writes of A and B are done in refused slots, both fills complete, all lanes finish
+   * - pinned victim
+     - 1. Lanes 0 and 1 miss lines C and D of set s and pin both ways while their fills wait 600
+          cycles.
+       2. The sequencer prefetches line E of set s.
+     - the prefetch is not taken until a way is released
+   * - fill before read-out
+     - 1. Dirty line A is in the LRU way of set s.
+       2. Line C evicts A. Memory answers C's read after 2 cycles and holds W ready low.
+     - no fill beat is accepted before A's sixteenth read-out, A reaches memory intact
+   * - refetch before B
+     - 1. Dirty lines A and B of set s are evicted by C. Memory holds B responses for 400 cycles.
+       2. Lanes look A and B up again at once.
+     - no read of A or B leaves before its B response, the lanes read the rewritten data
+   * - join sets dirty
+     - 1. The prefetch of line A allocates.
+       2. A lane joins A's fill, rewrites A and releases it.
+       3. Lines B, C and D of the same set evict A.
+     - memory holds the lane's writes to A
+   * - second allocation
+     - 1. A lane misses line A and its fill is open.
+       2. The prefetch of A arrives.
+     - A is allocated once, the prefetch joins it
+   * - flush after B
+     - 1. Lanes rewrite 60 lines. Memory holds every B for 300 cycles.
+       2. The sequencer flushes.
+     - ``flush_done`` comes after the last B, memory equals the reference, the next lookup misses
+
+Each test also compares memory with the reference model after a final flush, and runs with the
+cache's assertions enabled: hit latency on every hit that was not refused, one writer per bank,
+no pinned or filling victim, and no fill beat before its victim's read-out.
