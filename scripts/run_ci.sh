@@ -1,0 +1,50 @@
+#!/bin/bash
+# CI steps of Lampwork-BGS
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# run one step, log it and count it
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "ci: $name ..."
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $log:"
+    tail -25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# reference model
+step model_tests make test-model
+
+# sign-off groups on the sources
+step signoff_function make signoff-function
+
+# synthesis and the layout through global placement and scan stitch
+step synthesis make synth
+step global_place make gpl
+step floorplan_check make check_gpl
+
+# equivalence of the stitched netlist with the RTL
+step equivalence make eqcheck
+
+# constraints and taps on the placed design
+step signoff_early make early
+
+for name in "${failures[@]}"; do
+  echo "ci: failed step $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,51 @@
+include = "signoff/bgs_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/bgs_top.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/bgs_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bgs_top_shift.sdc"]
+
+# memories
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_64x21"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains in the layout database"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized by two flops in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in scan mode the reset comes straight from its port, which the tester drives in step with the shift clocks"
+
+# power
+[power]
+workload = "test=workload"
