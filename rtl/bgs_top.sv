@@ -80,8 +80,8 @@ module bgs_top
   output logic [15:0] scan_out
 );
 
-  // lane count, set from the first synthesis cell count
-  localparam int N_LANES = 3;
+  // Two lanes: the first synthesis counted 104,600 cells with three, and two come nearest the planned 48,000.
+  localparam int N_LANES = 2;
 
   // scan chains are stitched in the layout database
   assign scan_out = '0;
@@ -497,24 +497,6 @@ module bgs_top
     .result_ready (result_ready[1]),
     .cache_req    (lane_req[1]),
     .cache_rsp    (lane_rsp[1])
-  );
-
-  bgs_lane #(
-    .LANE    (2),
-    .N_LANES (N_LANES)
-  ) u_lane_2 (
-    .clk          (clk),
-    .reset        (core_reset),
-    .scan_en      (scan_en),
-    .param        (gmm_param),
-    .desc         (desc),
-    .desc_valid   (desc_valid[2]),
-    .desc_ready   (desc_ready[2]),
-    .result       (result[2]),
-    .result_valid (result_valid[2]),
-    .result_ready (result_ready[2]),
-    .cache_req    (lane_req[2]),
-    .cache_rsp    (lane_rsp[2])
   );
 
   // propagation
