@@ -21,7 +21,6 @@
     "rtl/bgs_pyramid_fifo.sv",
     "rtl/bgs_pyramid_writer.sv",
     "rtl/bgs_pyramid.sv",
-    "rtl/bgs_lane_pad.sv",
     "rtl/bgs_lane_results.sv",
     "rtl/bgs_lane.sv",
     "rtl/bgs_cache_xbar.sv",

@@ -55,14 +55,69 @@ and any lookup only if two miss-table entries are free. A refused lane request w
 slot. A refused request is the only case in which a hit can take longer than the hit-latency limit
 of the specification. The cache's own assertion exempts it and checks every other hit.
 
+Bank schedule
+-------------
+
+The eight state banks are scheduled, not arbitrated. The cache counts the bank phase
+p = cycle mod 8 (``phase``), which every lane sees in the same cycle. In phase p the owner of
+phase q accesses bank (p - q) mod 8, so each owner reaches every bank once in eight cycles and
+never waits for one.
+
+Lane k owns read phase k and write phase (k + D) mod 8, where D = (4 + ``GMM_LAT``) mod 8. A
+mixture read in cycle c passes the three bank-path edges, the lane input register and the
+``GMM_LAT`` stages of the datapath, and is written in cycle c + 4 + ``GMM_LAT``. That cycle's write
+phase addresses the bank the mixture was read from, so the lane needs no delay registers before its
+write. With ``GMM_LAT`` = 8, D is 4, and the last write of a line comes 12 cycles after its last
+read.
+
+The phases that no lane owns are dealt to fill and write-back in turn, fill first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - 2 lanes
+     - 3 lanes
+   * - 0
+     - lane 0 read
+     - lane 0 read
+   * - 1
+     - lane 1 read
+     - lane 1 read
+   * - 2
+     - fill
+     - lane 2 read
+   * - 3
+     - write-back
+     - fill
+   * - 4
+     - lane 0 write
+     - lane 0 write
+   * - 5
+     - lane 1 write
+     - lane 1 write
+   * - 6
+     - fill
+     - lane 2 write
+   * - 7
+     - write-back
+     - write-back
+
+Fill writes at most one beat a cycle from its 8-beat realignment buffer, taking the first of its
+phases whose bank has a beat waiting. Write-back reads the victim in mixture order, each mixture in
+a write-back phase of its bank. The read phases and the write phases must not overlap, and fill and
+write-back need at least one phase each. The cache asserts this (``schedule_valid``) from the first
+clock edge, and each lane checks its own offset (``check_phases``). A ``GMM_LAT`` that puts D below
+``N_LANES`` or above 8 - ``N_LANES`` is therefore rejected, and so are four lanes.
+
 Miss table, fill and write-back
 -------------------------------
 
 An entry is open from allocation until its fill is complete and, if its victim was dirty, until the
 victim's B response has arrived. The following rules hold for every entry.
 
-#. The victim is read out of the banks, in mixture order in the write-back phase of each bank,
-   before any fill beat of the entry is accepted.
+#. The victim is read out of the banks, in mixture order and each mixture in a write-back phase
+   of its bank, before any fill beat of the entry is accepted.
 #. The fill's read request waits while any entry has an unanswered write-back of the same line,
    because AXI does not order a read after a write.
 #. Fill beats are accepted only after the entry's tag has been written.
@@ -143,7 +198,8 @@ The models leave out the following.
 * A line has one beat in the message model. A two-beat version ran once in 171 s
   (7,954,259 states, no error), which is too close to the time limit for routine runs.
 * Bank phases, the realignment buffer and the timing of single bank accesses are not modelled.
-  The bank schedule is checked in simulation by assertions (one writer per bank, the hit latency).
+  The bank schedule is checked in simulation by assertions (one writer per bank, fill and
+  write-back in their own phases, the hit latency).
 * Fills complete one at a time and in order. The pipeline model lets any open entry complete.
 * AXI errors, resets and the third lane.
 
@@ -197,16 +253,18 @@ cache, listed with the check that it must pass.
    * - last usable way
      - 1. Lane 0 holds line A of set s.
        2. The prefetch of line C of set s allocates the other way.
-       3. Lane 2's lookup of line B of set s comes in the next slot (sweep 0 to 5 cycles).
+       3. The last lane's lookup of line B of set s comes in the next slot (sweep 0 to 5 cycles,
+          from both slot parities).
      - B's lookup is refused while C's lookup is in its tag cycle, then served, no assertion fires
    * - join on last beat
      - 1. The prefetch of line A allocates.
        2. A lane's lookup of A is taken so that its tag cycle falls on A's last fill beat (sweep the
-          lane start over 140 to 184 cycles after the prefetch).
+          lane start over 120 to 199 cycles after the prefetch, taking the lanes in turn).
      - the lane gets ``lookup_done`` one cycle later and A's data
    * - tag write starved
      - 1. Prefetches of lines A and B of set s allocate both ways.
-       2. All lanes at once look up lines C, D and E of set s and are refused in every slot.
+       2. The lanes at once look up lines C, D and E of set s and are refused in every slot (with
+          two lanes, lane 1 takes D and E).
      - the tag writes of A and B are done in refused slots, both fills complete, all lanes finish
    * - pinned victim
      - 1. Lanes 0 and 1 miss lines C and D of set s and pin both ways while their fills wait 600

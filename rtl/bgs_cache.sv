@@ -3,6 +3,7 @@
 module bgs_cache
   import bgs_pkg::*;
   import bgs_cache_pkg::*;
+  import bgs_gmm_pkg::*;
 #(
   parameter int N_LANES = 3
 ) (
@@ -48,6 +49,41 @@ module bgs_cache
 
   localparam int ENTRIES = 12;
   localparam int ENTRY_W = $clog2(ENTRIES);
+
+  // Lane k reads in phase k and writes in phase k + WRITE_OFFSET. The offset is the read to
+  // write distance of a lane (4 + GMM_LAT) modulo 8, so every write lands in the bank of its read.
+  localparam int WRITE_OFFSET = (4 + GMM_LAT) % 8;
+  localparam logic [7:0] READ_PHASES = lane_phases(0);
+  localparam logic [7:0] WRITE_PHASES = lane_phases(WRITE_OFFSET);
+  localparam logic [7:0] FILL_PHASES = shared_phases(READ_PHASES | WRITE_PHASES, 1'b0);
+  localparam logic [7:0] WB_PHASES = shared_phases(READ_PHASES | WRITE_PHASES, 1'b1);
+
+  // mark the phases of all lanes at an offset
+  function automatic logic [7:0] lane_phases(input int offset);
+    logic [7:0] mask;
+
+    mask = '0;
+    for (int k = 0; k < N_LANES; k++) begin
+      mask[(k + offset) % 8] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  // deal the unused phases to fill and write-back in turn
+  function automatic logic [7:0] shared_phases(input logic [7:0] used, input logic second);
+    logic [7:0] mask;
+    logic turn;
+
+    mask = '0;
+    turn = 1'b0;
+    for (int q = 0; q < 8; q++) begin
+      if (!used[q]) begin
+        mask[q] = turn == second;
+        turn = !turn;
+      end
+    end
+    return mask;
+  endfunction
 
   logic [2:0] phase;
 
@@ -97,9 +133,11 @@ module bgs_cache
 
   // fill and write-back bank ports
   logic fill_we;
+  logic [2:0] fill_bank;
   logic [7:0] fill_addr;
   logic [DATA_W-1:0] fill_data;
   logic wb_re;
+  logic [2:0] wb_bank;
   logic [7:0] wb_addr;
   logic [DATA_W-1:0] wb_rdata;
 
@@ -174,7 +212,10 @@ module bgs_cache
   );
 
   bgs_cache_xbar #(
-    .N_LANES (N_LANES)
+    .N_LANES      (N_LANES),
+    .WRITE_OFFSET (WRITE_OFFSET),
+    .FILL_PHASES  (FILL_PHASES),
+    .WB_PHASES    (WB_PHASES)
   ) u_xbar (
     .clk           (clk),
     .reset         (reset),
@@ -187,9 +228,11 @@ module bgs_cache
     .lane_rd_valid (lane_rd_valid),
     .lane_rd_data  (lane_rd_data),
     .fill_we       (fill_we),
+    .fill_bank     (fill_bank),
     .fill_addr     (fill_addr),
     .fill_data     (fill_data),
     .wb_re         (wb_re),
+    .wb_bank       (wb_bank),
     .wb_addr       (wb_addr),
     .wb_rdata      (wb_rdata),
     .bank_ce       (bank_ce),
@@ -200,7 +243,7 @@ module bgs_cache
   );
 
   bgs_cache_fill #(
-    .N_LANES (N_LANES),
+    .PHASES  (FILL_PHASES),
     .ENTRIES (ENTRIES)
   ) u_fill (
     .clk                (clk),
@@ -226,12 +269,13 @@ module bgs_cache
     .rd_data            (rd_data),
     .rd_last            (rd_last),
     .fill_we            (fill_we),
+    .fill_bank          (fill_bank),
     .fill_addr          (fill_addr),
     .fill_data          (fill_data)
   );
 
   bgs_cache_wb #(
-    .N_LANES (N_LANES),
+    .PHASES  (WB_PHASES),
     .ENTRIES (ENTRIES)
   ) u_wb (
     .clk            (clk),
@@ -252,6 +296,7 @@ module bgs_cache
     .flush_wb_line  (flush_wb_line),
     .flush_wb_way   (flush_wb_way),
     .wb_re          (wb_re),
+    .wb_bank        (wb_bank),
     .wb_addr        (wb_addr),
     .wb_rdata       (wb_rdata),
     .wr_req_valid   (wr_req_valid),
@@ -387,6 +432,11 @@ module bgs_cache
     .rdata (bank_rdata[7])
   );
 
+  // Check the schedule from the first edge, because an elaboration error would need a
+  // system task.
+  schedule_valid: assert property (@(posedge clk)
+    (READ_PHASES & WRITE_PHASES) == '0 && FILL_PHASES != '0 && WB_PHASES != '0);
+
   // hit latency: count the edges a lookup waits for its slot
   logic [N_LANES-1:0][2:0] slot_wait;
   logic [N_LANES-1:0][2:0] wait_at_take;
@@ -442,7 +492,7 @@ module bgs_cache
 
   for (genvar k = 0; k < N_LANES; k++) begin : g_latency
     slot_in_time: assert property (@(posedge clk) disable iff (reset)
-      timed_hit[k] |-> 32'(wait_at_take[k]) + 4 <= 6);
+      timed_hit[k] |-> 32'(wait_at_take[k]) + 4 <= N_LANES + 3);
 
     data_in_time: assert property (@(posedge clk) disable iff (reset)
       timed_hit_delay[k][2] |-> lane_rsp[k].rd_valid);

@@ -3,10 +3,9 @@
 module bgs_cache_fill
   import bgs_pkg::*;
 #(
-  parameter int N_LANES = 3,
+  parameter logic [7:0] PHASES = 8'b0000_1000,
   parameter int ENTRIES = 12,
-  localparam int ENTRY_W = $clog2(ENTRIES),
-  localparam int FILL_PHASE = 2 * N_LANES
+  localparam int ENTRY_W = $clog2(ENTRIES)
 ) (
   input  logic clk,
   input  logic reset,
@@ -37,6 +36,7 @@ module bgs_cache_fill
 
   // bank writes
   output logic fill_we,
+  output logic [2:0] fill_bank,
   output logic [7:0] fill_addr,
   output logic [DATA_W-1:0] fill_data
 );
@@ -68,11 +68,9 @@ module bgs_cache_fill
   logic line_toggle;
   logic [1:0][ENTRY_W-1:0] line_entry;
   logic [1:0][3:0] written;
-  logic [2:0] fill_bank;
   logic write_line;
 
   assign rd_req_len = 4'd15;
-  assign fill_bank = phase - 3'(FILL_PHASE);
 
   // queue allocations for their read request
   always_ff @(posedge clk) begin
@@ -154,7 +152,7 @@ module bgs_cache_fill
   assign rd_ready = return_count != '0
                  && entry_readout_done[return_entry]
                  && entry_tag_written[return_entry]
-                 && (!buffer_valid[beat[2:0]] || fill_bank == beat[2:0]);
+                 && (!buffer_valid[beat[2:0]] || (fill_we && fill_bank == beat[2:0]));
   assign accept = rd_valid && rd_ready;
 
   always_ff @(posedge clk) begin
@@ -180,8 +178,19 @@ module bgs_cache_fill
     end
   end
 
-  // write each beat in the fill phase of its bank
-  assign fill_we = buffer_valid[fill_bank];
+  // Write one buffered beat a cycle, taking the first fill phase whose bank holds one. The bank
+  // stays on a fill phase while nothing is written, because the crossbar loads its address from it.
+  always_comb begin
+    fill_we = 1'b0;
+    fill_bank = '0;
+    for (int q = 0; q < 8; q++) begin
+      if (PHASES[q] && !fill_we) begin
+        fill_bank = phase - 3'(q);
+        fill_we = buffer_valid[phase - 3'(q)];
+      end
+    end
+  end
+
   assign fill_addr = buffer_addr[fill_bank];
   assign fill_data = buffer_data[fill_bank];
   assign write_line = buffer_line[fill_bank];
@@ -194,7 +203,7 @@ module bgs_cache_fill
       for (int b = 0; b < 8; b++) begin
         if (accept && beat[2:0] == 3'(b)) begin
           buffer_valid[b] <= 1'b1;
-        end else if (fill_bank == 3'(b)) begin
+        end else if (fill_we && fill_bank == 3'(b)) begin
           buffer_valid[b] <= 1'b0;
         end
       end

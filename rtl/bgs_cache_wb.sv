@@ -3,10 +3,9 @@
 module bgs_cache_wb
   import bgs_pkg::*;
 #(
-  parameter int N_LANES = 3,
+  parameter logic [7:0] PHASES = 8'b1000_0000,
   parameter int ENTRIES = 12,
   localparam int ENTRY_W = $clog2(ENTRIES),
-  localparam int WB_PHASE = 2 * N_LANES + 1,
   localparam int B_DEPTH = 16,
   localparam int W_DEPTH = 4
 ) (
@@ -34,6 +33,7 @@ module bgs_cache_wb
 
   // bank reads
   output logic wb_re,
+  output logic [2:0] wb_bank,
   output logic [7:0] wb_addr,
   input  logic [DATA_W-1:0] wb_rdata,
 
@@ -83,7 +83,6 @@ module bgs_cache_wb
   logic data_push;
   logic data_pop;
   logic [5:0] w_credit;
-  logic [2:0] wb_bank;
 
   // B responses come back in AW order
   logic [B_DEPTH-1:0] b_flush_queue;
@@ -93,7 +92,6 @@ module bgs_cache_wb
   logic [4:0] b_count;
 
   assign wr_req_len = 4'd15;
-  assign wb_bank = phase - 3'(WB_PHASE);
 
   // queue dirty victims
   always_ff @(posedge clk) begin
@@ -175,8 +173,9 @@ module bgs_cache_wb
   // send the address while the B queue has room
   assign wr_req_valid = job_valid && aw_state == AW_SEND && b_count != 5'(B_DEPTH);
 
-  // read the victim out in mixture order, in the write-back phase of each bank
-  assign wb_re = job_valid && !job_read_out && wb_bank == job_beat[2:0]
+  // read the victim out in mixture order, in a write-back phase of each bank
+  assign wb_bank = job_beat[2:0];
+  assign wb_re = job_valid && !job_read_out && PHASES[phase - wb_bank]
               && 3'(data_count) + 3'(read_pipe[0]) + 3'(read_pipe[1]) < 3'(W_DEPTH);
   assign wb_addr = {job_line[5:0], job_way, job_beat[3]};
   assign readout_valid = wb_re && job_beat == 4'd15 && !job_flush;

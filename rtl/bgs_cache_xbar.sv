@@ -4,8 +4,9 @@ module bgs_cache_xbar
   import bgs_pkg::*;
 #(
   parameter int N_LANES = 3,
-  localparam int FILL_PHASE = 2 * N_LANES,
-  localparam int WB_PHASE = 2 * N_LANES + 1
+  parameter int WRITE_OFFSET = 4,
+  parameter logic [7:0] FILL_PHASES = 8'b0000_1000,
+  parameter logic [7:0] WB_PHASES = 8'b1000_0000
 ) (
   input  logic clk,
   input  logic reset,
@@ -22,9 +23,11 @@ module bgs_cache_xbar
 
   // fill writes and write-back reads
   input  logic fill_we,
+  input  logic [2:0] fill_bank,
   input  logic [7:0] fill_addr,
   input  logic [DATA_W-1:0] fill_data,
   input  logic wb_re,
+  input  logic [2:0] wb_bank,
   input  logic [7:0] wb_addr,
   output logic [DATA_W-1:0] wb_rdata,
 
@@ -38,7 +41,7 @@ module bgs_cache_xbar
 
   logic [N_LANES-1:0][1:0] read_pipe;
   logic [N_LANES-1:0][2:0] lane_wr_bank;
-  logic [2:0] fill_bank;
+  logic [1:0][2:0] wb_bank_pipe;
 
   // step the bank phase
   always_ff @(posedge clk) begin
@@ -62,27 +65,28 @@ module bgs_cache_xbar
         bank_ce[b] <= 1'b0;
         bank_we[b] <= 1'b0;
         for (int k = 0; k < N_LANES; k++) begin
-          if (owner == 3'(2 * k)) begin
+          if (owner == 3'(k)) begin
             bank_ce[b] <= lane_rd_go[k];
           end
-          if (owner == 3'(2 * k + 1)) begin
+          if (owner == 3'(k + WRITE_OFFSET)) begin
             bank_ce[b] <= lane_wr_go[k];
             bank_we[b] <= lane_wr_go[k];
           end
         end
-        if (owner == 3'(FILL_PHASE)) begin
-          bank_ce[b] <= fill_we;
-          bank_we[b] <= fill_we;
+        if (fill_we && fill_bank == 3'(b)) begin
+          bank_ce[b] <= 1'b1;
+          bank_we[b] <= 1'b1;
         end
-        if (owner == 3'(WB_PHASE)) begin
-          bank_ce[b] <= wb_re;
+        if (wb_re && wb_bank == 3'(b)) begin
+          bank_ce[b] <= 1'b1;
         end
       end
     end
   end
 
   // Address and data registers are loaded every cycle without a reset, because the
-  // request registers above qualify them.
+  // request registers above qualify them. Fill and write-back name only banks in their
+  // own phases, so their selects never meet a lane's.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
       logic [2:0] owner;
@@ -91,15 +95,15 @@ module bgs_cache_xbar
       bank_addr[b] <= wb_addr;
       bank_wdata[b] <= fill_data;
       for (int k = 0; k < N_LANES; k++) begin
-        if (owner == 3'(2 * k)) begin
+        if (owner == 3'(k)) begin
           bank_addr[b] <= lane_rd_addr[k];
         end
-        if (owner == 3'(2 * k + 1)) begin
+        if (owner == 3'(k + WRITE_OFFSET)) begin
           bank_addr[b] <= lane_wr_addr[k];
           bank_wdata[b] <= lane_wr_data[k];
         end
       end
-      if (owner == 3'(FILL_PHASE)) begin
+      if (fill_bank == 3'(b)) begin
         bank_addr[b] <= fill_addr;
       end
     end
@@ -121,20 +125,31 @@ module bgs_cache_xbar
   always_ff @(posedge clk) begin
     for (int k = 0; k < N_LANES; k++) begin
       if (read_pipe[k][1]) begin
-        lane_rd_data[k] <= bank_rdata[phase - 3'd2 - 3'(2 * k)];
+        lane_rd_data[k] <= bank_rdata[phase - 3'd2 - 3'(k)];
       end
     end
   end
 
-  assign wb_rdata = bank_rdata[phase - 3'd2 - 3'(WB_PHASE)];
+  // return write-back reads from the bank they named
+  always_ff @(posedge clk) begin
+    wb_bank_pipe <= {wb_bank_pipe[0], wb_bank};
+  end
+
+  assign wb_rdata = bank_rdata[wb_bank_pipe[1]];
 
   // one writer per bank
   always_comb begin
     for (int k = 0; k < N_LANES; k++) begin
-      lane_wr_bank[k] = phase - 3'(2 * k + 1);
+      lane_wr_bank[k] = phase - 3'(k + WRITE_OFFSET);
     end
-    fill_bank = phase - 3'(FILL_PHASE);
   end
+
+  // fill and write-back in their own phases
+  fill_phase: assert property (@(posedge clk) disable iff (reset)
+    fill_we |-> FILL_PHASES[phase - fill_bank]);
+
+  wb_phase: assert property (@(posedge clk) disable iff (reset)
+    wb_re |-> WB_PHASES[phase - wb_bank]);
 
   for (genvar k = 0; k < N_LANES; k++) begin : g_writer_check
     fill_and_lane: assert property (@(posedge clk) disable iff (reset)

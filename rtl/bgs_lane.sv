@@ -22,15 +22,16 @@ module bgs_lane
   input  cache_to_lane_t cache_rsp
 );
 
-  // A mixture read in phase p is written back in phase p + 1, which addresses the same bank.
-  // The read to write distance is 3 (bank path) + 1 (lane input) + GMM_LAT + PAD = 1 mod 8.
-  localparam int PAD = ((5 - GMM_LAT) % 8 + 8) % 8;
-  localparam logic [2:0] READ_PHASE = 3'(2 * LANE);
+  // A mixture is written 4 + GMM_LAT cycles after its read (bank path, lane input and datapath).
+  // The write phase trails the read phase by that distance modulo 8, so the write needs no delay
+  // to reach the bank it was read from.
+  localparam int WRITE_OFFSET = (4 + GMM_LAT) % 8;
+  localparam logic [2:0] READ_PHASE = 3'(LANE);
+  localparam logic [2:0] WRITE_PHASE = 3'(LANE + WRITE_OFFSET);
   localparam int RESULT_DEPTH = 3;
 
-  // A line stays pinned for its 16 reads plus the read to write distance. Above GMM_LAT 5 the
-  // distance is 17, and full rate then needs three pinned lines, so a third pin is used when the
-  // slot fields are two bits wide.
+  // A line stays pinned for its 16 reads and the read to write distance. A third pin is used
+  // when the slot fields are two bits wide.
   localparam int SLOT_W = $bits(cache_req.lookup_slot);
   localparam int PINS = (SLOT_W == 1) ? 2 : 3;
 
@@ -153,9 +154,7 @@ module bgs_lane
   line_result_t push_result;
 
   // write back
-  logic pad_valid;
-  logic [6:0] pad_control;
-  logic [127:0] pad_data;
+  logic write_valid;
   slot_t write_slot;
   logic [3:0] write_index;
   logic write_last;
@@ -235,7 +234,7 @@ module bgs_lane
 
   // finish a slot after its last write and result
   for (genvar p = 0; p < PINS; p++) begin : g_finish
-    assign slot_finish[p] = (write_done[p] || (pad_valid && write_last && write_slot == slot_t'(p)))
+    assign slot_finish[p] = (write_done[p] || (write_valid && write_last && write_slot == slot_t'(p)))
                          && (result_done[p] || (push && result_slot == slot_t'(p)));
   end
 
@@ -292,7 +291,7 @@ module bgs_lane
           write_done[p] <= 1'b0;
           result_done[p] <= 1'b0;
         end else begin
-          if (pad_valid && write_last && write_slot == slot_t'(p)) begin
+          if (write_valid && write_last && write_slot == slot_t'(p)) begin
             write_done[p] <= 1'b1;
           end
           if (push && result_slot == slot_t'(p)) begin
@@ -546,32 +545,17 @@ module bgs_lane
     .count        (result_count)
   );
 
-  // align updated mixtures to the write phase
-  bgs_lane_pad #(
-    .DEPTH     (PAD),
-    .CONTROL_W (7),
-    .DATA_W    (128)
-  ) u_pad (
-    .clk         (clk),
-    .gated_clk   (gated_clk),
-    .reset       (reset),
-    .in_valid    (gmm_valid && gmm_update),
-    .in_control  ({out_slot, out_index, out_last_write}),
-    .in_data     (gmm_mix),
-    .out_valid   (pad_valid),
-    .out_control (pad_control),
-    .out_data    (pad_data)
-  );
-
-  assign write_slot = slot_t'(pad_control[6:5]);
-  assign write_index = pad_control[4:1];
-  assign write_last = pad_control[0];
+  // write updated mixtures in the lane's write phase
+  assign write_valid = gmm_valid && gmm_update;
+  assign write_slot = slot_t'(out_slot);
+  assign write_index = out_index;
+  assign write_last = out_last_write;
 
   // Clear the write fields between writes, because the datapath tag is unknown while it is empty.
-  assign cache_req.wr_en = pad_valid;
-  assign cache_req.wr_slot = pad_valid ? write_slot : '0;
-  assign cache_req.wr_half = pad_valid && write_index[3];
-  assign cache_req.wr_data = pad_data;
+  assign cache_req.wr_en = write_valid;
+  assign cache_req.wr_slot = write_valid ? write_slot : '0;
+  assign cache_req.wr_half = write_valid && write_index[3];
+  assign cache_req.wr_data = gmm_mix;
 
   // release the pin in the cycle after the last write
   always_ff @(posedge clk) begin
@@ -579,8 +563,8 @@ module bgs_lane
       release_en <= 1'b0;
       release_slot <= '0;
     end else begin
-      release_en <= pad_valid && write_last;
-      if (pad_valid && write_last) begin
+      release_en <= write_valid && write_last;
+      if (write_valid && write_last) begin
         release_slot <= write_slot;
       end
     end
@@ -603,7 +587,7 @@ module bgs_lane
 
   // check each write lands in the bank of its read
   check_write_bank : assert property (@(posedge clk) disable iff (reset)
-    cache_req.wr_en |-> cache_rsp.phase - READ_PHASE - 3'd1 == write_index[2:0]);
+    cache_req.wr_en |-> cache_rsp.phase - WRITE_PHASE == write_index[2:0]);
 
   // check writes of pinned lines only
   check_write_pinned : assert property (@(posedge clk) disable iff (reset)
@@ -615,6 +599,10 @@ module bgs_lane
 
   // check release follows the last write
   check_release : assert property (@(posedge clk) disable iff (reset)
-    cache_req.release_en |-> $past(pad_valid && write_last) && $past(write_slot) == cache_req.release_slot);
+    cache_req.release_en |-> $past(write_valid && write_last) && $past(write_slot) == cache_req.release_slot);
+
+  // check the read and write phases of all lanes apart
+  check_phases : assert property (@(posedge clk)
+    WRITE_OFFSET >= N_LANES && WRITE_OFFSET + N_LANES <= 8);
 
 endmodule
