@@ -283,8 +283,10 @@ module bgs_pyramid
   assign lb_wdata = {5'd0, sum_1[1], 5'd0, sum_1[0], pair_row};
 
   always_ff @(posedge data_clk) begin
-    if (stage_valid[1] && !stage_odd_row[1] && pair_beat != 2'd3) begin
-      pair_row[32 * pair_beat +: 32] <= {5'd0, sum_1[1], 5'd0, sum_1[0]};
+    for (int beat = 0; beat < 3; beat++) begin
+      if (stage_valid[1] && !stage_odd_row[1] && pair_beat == 2'(beat)) begin
+        pair_row[32 * beat +: 32] <= {5'd0, sum_1[1], 5'd0, sum_1[0]};
+      end
     end
   end
 
@@ -375,8 +377,10 @@ module bgs_pyramid
   assign push_data[0] = {6'd0, level1_4[1], 6'd0, level1_4[0], level1_row};
 
   always_ff @(posedge data_clk) begin
-    if (stage_valid[4] && level1_beat != 2'd3) begin
-      level1_row[32 * level1_beat +: 32] <= {6'd0, level1_4[1], 6'd0, level1_4[0]};
+    for (int beat = 0; beat < 3; beat++) begin
+      if (stage_valid[4] && level1_beat == 2'(beat)) begin
+        level1_row[32 * beat +: 32] <= {6'd0, level1_4[1], 6'd0, level1_4[0]};
+      end
     end
   end
 
@@ -401,8 +405,10 @@ module bgs_pyramid
   assign level1_pair_read = stage_valid[5] & stage_odd_level1_row[5] & (level1_pair_beat == 3'd0);
 
   always_ff @(posedge data_clk) begin
-    if (stage_valid[5] && !stage_odd_level1_row[5] && level1_pair_beat != 3'd7) begin
-      level1_pair_row[16 * level1_pair_beat +: 16] <= {5'd0, sum_5};
+    for (int beat = 0; beat < 7; beat++) begin
+      if (stage_valid[5] && !stage_odd_level1_row[5] && level1_pair_beat == 3'(beat)) begin
+        level1_pair_row[16 * beat +: 16] <= {5'd0, sum_5};
+      end
     end
   end
 
@@ -461,8 +467,10 @@ module bgs_pyramid
   assign push_data[1] = {6'd0, level2_8, level2_row};
 
   always_ff @(posedge data_clk) begin
-    if (stage_valid[8] && level2_beat != 3'd7) begin
-      level2_row[16 * level2_beat +: 16] <= {6'd0, level2_8};
+    for (int beat = 0; beat < 7; beat++) begin
+      if (stage_valid[8] && level2_beat == 3'(beat)) begin
+        level2_row[16 * beat +: 16] <= {6'd0, level2_8};
+      end
     end
   end
 
