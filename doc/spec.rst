@@ -402,7 +402,7 @@ Units
      - ``u_cache``
      - tag lookup, LRU, pinning, miss table, fill and write-back, eight-bank crossbar (``u_bank_0`` to ``u_bank_7``, ``u_tag_0``, ``u_tag_1``)
    * - GMM lanes
-     - ``u_lane_0`` to ``u_lane_2``
+     - ``u_lane_0`` and ``u_lane_1``
      - classify, update and sort, refine compares
    * - propagation
      - ``u_prop``
@@ -414,9 +414,9 @@ Units
      - ``u_mask``
      - mask packing and write-out, coarse results to ``u_prop``
 
-The number of lanes ``N_LANES`` is 2 or 3, planned 3.
-The hit-latency bound in `Bank schedule and hit latency`_ excludes 4.
-After the first synthesis ``N_LANES`` is set to come nearest 48,000 cell instances.
+The number of lanes ``N_LANES`` is 2.
+The first synthesis counted about 104,600 cell instances with three lanes and about 86,900 with two, so two lanes come nearest the planned 48,000.
+The hit-latency bound in `Bank schedule and hit latency`_ excludes four lanes.
 
 Lines of a pass are numbered q = 0, 1, 2 and so on, and line q goes to lane q mod ``N_LANES``.
 A lane takes a line descriptor (model line, pass, refine flag, the 16 pixels and, for a refine line, their 64 children) and returns the line's mask bits.
@@ -531,18 +531,21 @@ An abort during a flush lets the flush complete, so ``flush_done`` comes before 
 Bank schedule and hit latency
 =============================
 
-Three lanes at full rate need six of the eight bank accesses in every cycle, so the banks are scheduled rather than arbitrated.
-The phase is p = cycle mod 8.
-Lane k owns read phase 2 k and write phase 2 k + 1:
+Lanes at full rate need two of the eight bank accesses in every cycle each, so the banks are scheduled rather than arbitrated.
+The phase is p = cycle mod 8, and in phase p the owner of phase q accesses bank (p - q) mod 8.
+A lane writes a mixture 4 + ``GMM_LAT`` cycles after its read (three bank-path edges, the lane input register and the datapath).
+Lane k owns read phase k and write phase (k + D) mod 8, where D = (4 + ``GMM_LAT``) mod 8, which is 4 with ``GMM_LAT`` = 8:
 
-- In phase p, lane k reads bank (p - 2 k) mod 8.
-- In phase p, lane k writes bank (p - 2 k - 1) mod 8.
-- Phases 2 ``N_LANES`` to 7 belong to fill and write-back, which also take any cycle in which the owning lane does not access its bank.
+- In phase p, lane k reads bank (p - k) mod 8.
+- In phase p, lane k writes bank (p - k - D) mod 8.
+- The phases that no lane owns go to fill and write-back in turn, fill first. With two lanes fill owns phases 2 and 6 and write-back phases 3 and 7. With three lanes fill owns phase 3 and write-back phase 7.
 
+The read phases 0 to ``N_LANES`` - 1 and the write phases D to D + ``N_LANES`` - 1 must not overlap, and fill and write-back need one phase each, so D must lie between ``N_LANES`` and 8 - ``N_LANES``.
+An assertion checks this from the first clock edge.
 In every cycle the owners address eight different banks, so no access ever waits once a lane is in step.
 A lane owns one bank for reading in every cycle and takes its line's mixtures in rotation order, starting with whichever bank it owns, because every line has two mixtures in each bank.
-A mixture read in phase p is written back through the lane's write phase of the same bank, which comes 8 j + 1 cycles later.
-Fill and write-back beats arrive in mixture order, so they pass through an 8-beat realignment buffer.
+The write phase in the cycle of a mixture's write addresses the bank of its read, so a lane writes without delay registers, and a line stays pinned until 12 cycles after its last read.
+Fill and write-back beats arrive in mixture order, so they pass through an 8-beat realignment buffer. Fill writes at most one beat a cycle, in the first of its phases whose bank has a beat waiting.
 
 Read path
 ---------
@@ -907,10 +910,10 @@ Main sizes and margins
      - R carries one line every 16 cycles, so covering 150 + 16 cycles of latency and burst takes ceil(166 / 16) = 11 lines in flight. 12 entries cover a read latency of up to 176 cycles.
    * - prefetch window
      - 48 lines
-     - at 3 lanes and 16 cycles a line, 48 lines are 256 cycles ahead of the lanes, more than the 166 cycles of a fill. 48 plus the lanes' own lines stay below the 64 sets.
+     - at 2 lanes and 16 cycles a line, 48 lines are 384 cycles ahead of the lanes, more than the 166 cycles of a fill. 48 plus the lanes' own 4 lines stay below the 64 sets.
    * - hit latency
-     - 6 cycles at 3 lanes
-     - (``N_LANES`` - 1) + 4, no margin at 3 lanes, 1 cycle at 2
+     - 5 cycles at 2 lanes
+     - (``N_LANES`` - 1) + 4, 1 cycle of margin at 2 lanes
    * - AXI read load
      - 82%
      - 18% margin at a quarter of the tiles active
