@@ -6,7 +6,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
 They worked concrete cases through it and reported only faults that they could show.
 A second review of the refined plan added six cases (S1 to S6).
 Every finding was fixed in the specification, and no requirement was eased.
-A run marked planned is named here and listed in the specification's verification plan, and it is not built yet.
+The testbench runs named in the last column are in the testbench's run list. A cover marked four-state or unit is a check outside the top-level testbench, named in the README's list of checks.
 
 .. list-table::
    :header-rows: 1
@@ -21,27 +21,27 @@ A run marked planned is named here and listed in the specification's verificatio
      - A lane looks up line L while its prefetch fill is in flight, or in the cycle after L is allocated, and either reads the victim's mixtures or allocates L a second time.
      - serious
      - Every lookup is compared with the miss table and the previous cycle's allocation, and a match pins the line and waits for the fill's last beat.
-     - ``lookup_during_fill`` (planned), protocol model counterexamples
+     - ``lookup_during_fill``, the protocol model counterexamples, hit-latency assertion
    * - R2
      - Three lanes that restart together all want bank 0 and the lookup port, and arbitration delivers the third lane's data at edge 7.
      - serious
      - Banks are scheduled in eight phases with one read and one write phase a lane, lookups have a slot rotation, and the worst case is derived.
-     - hit-latency assertion on every hit, ``restart_lanes`` (planned)
+     - hit-latency assertion on every hit, the start of every pass in every run (all lanes restart in one cycle)
    * - R3
      - Lane writes bypass the tags, so a rewritten line is evicted as clean and its updates are lost.
      - serious
      - The lookup that gives a lane its line sets its dirty bit, and valid and dirty are flops.
-     - ``workload`` and ``flush_idle`` compare DRAM models with the reference model (planned)
+     - ``workload``, ``flush`` and ``abort`` compare the models in DRAM with the reference model
    * - R4
      - Two lanes mark tiles 5 and 7 of one bitmap word one cycle apart, and the second read-modify-write clears bit 5.
      - serious
      - Marks collect in two 240-bit tile-row registers and each word is written once.
-     - ``bitmap_marks`` (planned)
+     - ``bitmap_marks``
    * - R5
      - A lane that looks up its next line only after its last write reaches about 0.57 updates a cycle.
      - serious
      - A lane owns its current and its next line and looks the next one up early.
-     - ``lane_rate``, ``workload`` figure ``px_per_kcycle`` (planned)
+     - ``workload`` figure ``px_per_kcycle``; a separate lane-rate run is not built
    * - R6
      - The 84 um macros do not fit the arm of about 73 um, and the bank row with halos overruns the inside corner.
      - serious
@@ -51,22 +51,22 @@ A run marked planned is named here and listed in the specification's verificatio
      - A core reset alone with fills and a half-sent write-back outstanding leaves the NoC completing old beats into new transfers.
      - serious
      - ``rst_n`` is the AXI port's reset and the NoC port is reset with it, as the integration notes require, and an abort drains traffic while the SoC runs.
-     - ``reset_core`` with the memory model reset, ``abort`` (planned)
+     - ``reset_core`` with the memory model reset, ``abort``
    * - R8
      - An APB access during a core reset holds PREADY low for the whole reset and is executed afterwards.
      - serious
      - The core reset crosses to pclk, the bridge answers PSLVERR and withdraws its request, the core waits for the request to fall, and ``rst_n`` lasts at least 4 pclk periods.
-     - ``reset_transfer``, ``first_access`` (planned)
+     - ``reset_transfer``, ``reset_core`` and ``reset_apb`` (an access in the first cycle after each reset)
    * - R9
      - Valid bits held in SRAM come up as ones, and registers behind a gate whose enable resets low never see the reset.
      - serious
      - Valid and dirty are flops, and ``bgs_clock_gate`` forces its enable on during reset.
-     - four-state simulation after reset, ``reset_both`` from a random start (planned)
+     - ``reset_both`` from a random start; the four-state simulation after reset is not built yet
    * - R10
      - A flush cleans line X while a lane is half way through it, and the rest of its updates are dropped as clean.
      - serious
      - Flush is accepted only while no pass runs and no line is pinned, and is refused with status otherwise.
-     - ``flush_busy``, ``flush_idle`` (planned)
+     - ``flush`` (refused while busy, accepted while idle)
    * - R11
      - The stock dont-use list bars SDF and ICG cells and the Liberty has no test_cell data, so a scan swap replaces nothing.
      - serious
@@ -81,12 +81,12 @@ A run marked planned is named here and listed in the specification's verificatio
      - With every tile active, frame f+2 overwrites the slot that frame f still reads.
      - minor
      - The frame is dropped with overrun status and interrupt.
-     - ``overrun`` (planned)
+     - ``overrun``
    * - R14
      - Tile bursts taken at half rate raise the read load from 76% to 82%.
      - minor
      - Accepted and budgeted.
-     - ``workload`` figure ``px_per_kcycle`` (planned)
+     - ``workload`` figure ``px_per_kcycle``
    * - R15
      - The sequencer's luma window and the mask writer's beat assembly hold about 3 Kbit of flops that the estimates left out.
      - minor
@@ -96,7 +96,7 @@ A run marked planned is named here and listed in the specification's verificatio
      - A 19-bit absolute tag reaches only 8 GiB of models.
      - minor
      - A 21-bit tag counted from the model base.
-     - ``model_base_high`` (planned)
+     - ``model_base_high``
    * - R17
      - The first floorplan had a bank-to-lane wire of about 183 um.
      - minor
@@ -106,29 +106,29 @@ A run marked planned is named here and listed in the specification's verificatio
      - Nothing says who writes level 0 to DRAM or when, so a tile fetch can read a buffer that the next frame is overwriting.
      - serious
      - A level-0 handover, in which the writer waits for the release of frame f-2 and software writes ``L0_DONE`` after its B responses.
-     - ``l0_handover``, ``workload`` with the level-0 writer model (planned)
+     - ``bitmap_marks`` (a write of ``L0_DONE`` naming another frame is ignored), every run's frames wait for ``L0_DONE``
    * - S2
      - A lookup rotation of four slots makes a lane wait 3 cycles for its slot, and its hit arrives 7 cycles after the request.
      - serious
-     - A rotation of ``N_LANES`` slots, with prefetches and tag writes in idle slots, and ``N_LANES`` at most 3. The worst case is (``N_LANES`` - 1) + 4 = 6 from the registered request.
-     - hit-latency assertion on every hit, ``restart_lanes`` (planned)
+     - A rotation of ``N_LANES`` slots, with prefetches and tag writes in idle slots, and ``N_LANES`` at most 3. The worst case is (``N_LANES`` - 1) + 4, which is 5 with the two lanes built.
+     - hit-latency assertion on every hit, the start of every pass in every run (all lanes restart in one cycle)
    * - S3
      - An abort stops the cache while lines are dirty and pinned, so updates are lost and later flushes are refused.
      - serious
      - Lanes finish and unpin their lines, every miss completes its write-back and fill, and all R and B are taken before ``abort_done``.
-     - ``abort`` (planned)
+     - ``abort``
    * - S4
      - A flush leaves the lines valid, so after a change of ``model_base`` the old models still hit.
      - serious
      - Flush writes back and then invalidates, and software flushes before it changes the models or ``model_base``.
-     - ``flush_idle`` with a change of ``model_base`` (planned)
+     - ``flush`` (new models in DRAM are used after a flush)
    * - S5
      - A core reset during an APB read clears the read data before the bridge completes, so the read returns zero without an error.
      - serious
      - The core's read-data register has no reset and is loaded only when a request is accepted, and the bridge answers PSLVERR while the core is in reset.
-     - ``reset_transfer`` (planned)
+     - ``reset_transfer``
    * - S6
      - ``frame_done`` is raised before the mask writes have their B responses, so software can read a stale mask.
      - serious
      - ``frame_done`` follows the B response of every mask and refine-bitmap write.
-     - ``workload`` check of ``frame_done`` against the last mask B response (planned)
+     - every run's scoreboard, with a memory model that applies writes only when it sends B
