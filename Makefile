@@ -5,7 +5,7 @@ include tools/tools.mk
 SIGNOFF ?= signoff
 CONFIG = signoff/bgs_top.toml
 
-.PHONY: all setup test-model bench model eqcheck early ci signoff clean
+.PHONY: all setup test-model bench unit-cache model eqcheck early ci signoff clean
 
 all: place
 
@@ -18,6 +18,10 @@ test-model:
 # testbench runs on the RTL
 bench:
 	tests/run_bench.sh
+
+# cache unit tests, with the protocol model counterexamples
+unit-cache:
+	tests/unit/cache/run.sh 2
 
 # cache protocol model check, outside CI
 model:

@@ -29,6 +29,9 @@ step() {
 # reference model
 step model_tests make test-model
 
+# cache unit tests and protocol counterexample replays
+step cache_unit make unit-cache
+
 # sign-off groups on the sources
 step signoff_function make signoff-function
 
