@@ -75,7 +75,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 15,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=reset_core +stall=10",

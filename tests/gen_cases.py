@@ -165,8 +165,9 @@ def case_full_line():
     tiles_x, tiles_y = 240, 1
     param = bgs.DEFAULT_PARAM
 
-    # straddle the boundary of the two refine bitmap words and touch both frame edges
+    # straddle the boundary of the two refine bitmap words, touch both frame edges and fill the upper half of a word
     blocks = [(0, 4, 12, 20), (32 * 37 + 6, 6, 20, 20), (32 * 128 - 10, 8, 20, 16), (32 * 240 - 14, 10, 14, 20)]
+    blocks += [tile_block(tile, 0) for tile in (70, 101, 124, 197)]
     images = [frame_image(tiles_x, tiles_y, 0, []), frame_image(tiles_x, tiles_y, 1, blocks)]
     write_config(folder / "config.hex", tiles_x, tiles_y, param, len(images))
     history = run_sequence(folder, tiles_x, tiles_y, param, images, set())
@@ -174,10 +175,39 @@ def case_full_line():
     # sample the models, all lines of the active tiles and every 29th line
     geo = bgs.Geometry(tiles_x, tiles_y)
     picked = set(range(0, geo.lines, 29))
-    for tile in (0, 1, 37, 127, 128, 239):
+    for tile in (0, 1, 37, 70, 101, 124, 127, 128, 197, 239):
         picked |= set(range(geo.level2_lines + 16 * tile, geo.level2_lines + 16 * tile + 16))
         picked |= {4 * (tile // 2)}
     write_model_sample(folder / "models_after1_sample.hex", history[1], sorted(picked), "sampled models after frame 1")
+
+
+def spread_images(tiles_x, tiles_y, frames):
+    """Two luma levels a 4 x 4 block, then each frame near one of them or anywhere in the range."""
+    rng = np.random.default_rng(2718)
+    shape = (8 * tiles_y, 8 * tiles_x)
+    first = rng.integers(64, 960, shape)
+    step = rng.integers(150, 400, shape)
+    second = np.where(first + step <= 1023, first + step, first - step)
+    levels = [first, second]
+    for frame in range(2, frames):
+        pick = rng.choice(3, shape, p=[0.45, 0.45, 0.1])
+        offset = rng.integers(-90, 91, shape)
+        anywhere = rng.integers(0, 1024, shape)
+        levels.append(np.where(pick == 0, first + offset, np.where(pick == 1, second + offset, anywhere)))
+    return [np.clip(np.kron(level, np.ones((4, 4), dtype=np.int64)), 0, 1023).astype(np.uint16) for level in levels]
+
+
+def case_spread():
+    folder = CASES / "spread"
+    folder.mkdir(parents=True, exist_ok=True)
+    print(f"case {folder.name}")
+    tiles_x, tiles_y = 8, 4
+    param = bgs.GmmParam(alpha_shift=3, match_thresh=109, bg_thresh=2867, var_init=0x1234, var_min=0x0040, weight_init=205)
+
+    # spread pixel-to-mean distances over every Gaussian, around the match threshold and far beyond it
+    images = spread_images(tiles_x, tiles_y, 6)
+    write_config(folder / "config.hex", tiles_x, tiles_y, param, len(images))
+    run_sequence(folder, tiles_x, tiles_y, param, images, {len(images) - 1})
 
 
 def case_small():
@@ -200,6 +230,7 @@ def main():
     case_adjacent()
     case_full_line()
     case_small()
+    case_spread()
     return 0
 
 
