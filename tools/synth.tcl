@@ -16,7 +16,9 @@ set_port_buffer -none
 set in [open $rtl_list]
 set files [lsearch -all -inline -not [split [read $in] "\n"] {}]
 close $in
-read_rtl -top bgs_top -ignore_assertions {*}$files
+# Fix the values that the language leaves open as the design is read, so that the equivalence
+# reference and the netlist agree on them.
+read_rtl -top bgs_top -ignore_assertions -undefined fixed {*}$files
 set_flatten_separator .
 
 # Keep every register of the source, so that sign-off's register-by-register check can follow the netlist.
@@ -31,8 +33,9 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 flow_source $tech_dir/layer_rc.tcl
 read_sdc -read_dir /opt/signoff $sdc
 
-# build
-synthesize -stages $out_dir/stages
+# Build, and write the design as read with the flip-flops under their netlist names. That file is
+# the reference of the equivalence check, whose registers pair by name.
+synthesize -stages $out_dir/stages -words $out_dir/bgs_top_words.v
 write_netlist $out_dir/bgs_top.v
 report_cell_usage
 report_checks -path_count 5

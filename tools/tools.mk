@@ -51,6 +51,11 @@ $(FLOW_DIR)/scan_stitch.odb: flow/scan_stitch.tcl $(PNR_COMMON) $(FLOW_DIR)/gpl.
 $(FLOW_DIR)/place.odb: flow/place.tcl $(PNR_COMMON) $(FLOW_DIR)/scan_stitch.odb $(FUNC_SDC)
 	$(PNR) -exit flow/place.tcl > $(FLOW_DIR)/place.log 2>&1
 
+# equivalence of the stitched placement with the RTL
+EQ_DIR ?= build/eq
+eqcheck: $(FLOW_DIR)/scan_stitch.odb
+	PNR=$(PNR) EQUIV=$(EQUIV) THREADS=$(THREADS) tools/eqcheck.sh $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/synth/stages $(EQ_DIR)
+
 # pictures, drawn by the open tool from each stage's DEF
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=$* $(PICTURE) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_$*.log 2>&1
@@ -62,7 +67,7 @@ $(FLOW_DIR)/check_%.ok: $(FLOW_DIR)/%.odb scripts/check_placed.py $(FLOW_DIR)/sc
 	  || { tail -20 $(FLOW_DIR)/check_$*.log; exit 1; }
 	touch $@
 
-.PHONY: synth floorplan gpl place check_gpl check_place pictures
+.PHONY: synth floorplan gpl place eqcheck check_gpl check_place pictures
 synth: $(FLOW_DIR)/synth/bgs_top.v
 floorplan: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/pdn.odb
 gpl: $(FLOW_DIR)/scan_stitch.odb

@@ -1,0 +1,109 @@
+#!/bin/bash
+# Equivalence of a placed netlist with the RTL
+#
+# Usage: tools/eqcheck.sh DATABASE STAGES_DIR WORK_DIR
+
+set -euo pipefail
+database=$(realpath "$1")
+stages=$(realpath "$2")
+work=$(realpath -m "$3")
+root=$(realpath "$(dirname "$0")/..")
+threads=${THREADS:-6}
+budget=${EQCHECK_BUDGET:-900}
+cd "$root"
+libs=$(sed -n 's/^set slow_libs {\(.*\)}$/\1/p' build/tech/setup.tcl)
+
+# Refuse a register that synthesis merged or tied off. The word-level reference writes such a bit as a
+# wire of its twin or a constant, so the proof would take that on trust.
+trusted=$(awk -F'\t' '/^# source/ { body = 1; next } body && !($2 == "kept" || ($2 == "removed" && $6 == "unused"))' \
+  "$stages/ladder.txt" | head -5)
+if [ -n "$trusted" ]; then
+  echo "eqcheck: registers that the reference takes on trust:"
+  echo "$trusted"
+  echo "eqcheck: FAIL"
+  exit 1
+fi
+
+# start from empty inputs
+rm -rf "$work/in"
+mkdir -p "$work/in"
+
+# write the placed netlist without taps and fill
+echo "eqcheck: writing the netlist of $database"
+cat > "$work/write_netlist.tcl" <<TCL
+read_db $database
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L FILLER* DECAP*} $work/netlist_full.v
+TCL
+${PNR:-laypnr} -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1
+
+# Take scan_out off both designs, since the RTL ties it to zero and the stitch drives it from the chains.
+remove_port() {
+  python3 - "$1" "$2" scan_out <<'PY'
+import re, sys
+source, target, port = sys.argv[1:]
+text = open(source).read()
+top = text.index("module bgs_top")
+close = text.index(");", top)
+ports = [p.strip() for p in text[text.index("(", top) + 1:close].split(",")]
+if port not in ports:
+    sys.exit(f"eqcheck: no {port} port in {source}")
+header = "module bgs_top(" + ", ".join(p for p in ports if p != port) + ");"
+body = text[close + 2:]
+output = re.compile(r"\boutput\s+(\[[^\]]+\]\s+)?" + port + r"\s*;")
+if re.search(r"\bwire\s+(\[[^\]]+\]\s+)?" + port + r"\s*;", body):
+    body, count = output.subn("", body, count=1)
+else:
+    body, count = output.subn(lambda m: "wire " + (m.group(1) or "") + port + ";", body, count=1)
+if count != 1:
+    sys.exit(f"eqcheck: no declaration of {port} in {source}")
+open(target, "w").write(text[:top] + header + body)
+PY
+}
+remove_port "$work/netlist_full.v" "$work/in/netlist.v"
+
+# The reference is the RTL as read by the same synthesis run, in word cells, with each flip-flop
+# under its name in the netlist.
+remove_port "$(dirname "$stages")/bgs_top_words.v" "$work/in/reference.v"
+
+# take synthesis's inner stages as hints
+cp -r "$stages" "$work/in/stages"
+
+# job
+# Registers pair one to one by name, since synthesis keeps every register of the source.
+# coarse_cells is words because the reference holds its logic in word cells. Its named flip-flops
+# are what lets the registers pair.
+# control_rule is off because clk and pclk are asynchronous. The crossings and any pulse on a clock
+# or reset are left to the clock-domain crossing check of sign-off.
+# scan_en and scan_mode are held at 0, so only the functional mode is proved. The chains need a shift
+# simulation of their own.
+cat > "$work/job.yaml" <<YAML
+input_paths:
+  - ['in/reference.v']
+  - ['in/netlist.v']
+verilog_design1_top: 'bgs_top'
+verilog_design2_top: 'bgs_top'
+liberty_files: [$(echo $libs | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]
+coarse_cells: words
+registers: paired
+golden_x: free
+clock: ['clk', 'pclk']
+control_rule: off
+constants: {scan_en: 0, scan_mode: 0}
+hints: ['in/stages']
+threads: $threads
+budget_wall_s: $budget
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+YAML
+
+# prove
+echo "eqcheck: proving on $threads threads, log in $work/eqcheck.log"
+cd "$work"
+status=0
+${EQUIV:-eqcheck} --config job.yaml > run.log 2>&1 || status=$?
+grep -v 'search is at work' run.log | tail -8
+if [ $status -ne 0 ]; then
+  echo "eqcheck: FAIL (exit $status)"
+  exit 1
+fi
+echo "eqcheck: PASS"
