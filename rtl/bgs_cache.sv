@@ -47,7 +47,7 @@ module bgs_cache
   input  logic wr_done
 );
 
-  localparam int ENTRIES = 12;
+  localparam int ENTRIES = 16;
   localparam int ENTRY_W = $clog2(ENTRIES);
 
   // Lane k reads in phase k and writes in phase k + WRITE_OFFSET. The offset is the read to

@@ -95,6 +95,7 @@ module bgs_sched
   // row fetch
   logic fetch_active;
   logic [4:0] fetch_row;
+  logic [2:0] request_gap;
   logic [6:0] outstanding;
   logic request_taken;
   logic beat_taken;
@@ -284,7 +285,13 @@ module bgs_sched
       fetch_active <= 1'b0;
       rd_req_valid <= 1'b0;
       outstanding <= '0;
+      request_gap <= '0;
     end else begin
+      // Space the row requests eight cycles apart, the rate at which the buffer takes them, so that a tile does not hold up the line reads queued behind it.
+      if (request_gap != '0) begin
+        request_gap <= request_gap - 3'd1;
+      end
+
       if (walk_state == WALK_PUSH && !entry_valid[tail_buf] && !fetch_active && !abort) begin
         fetch_active <= 1'b1;
         fetch_row <= '0;
@@ -293,12 +300,15 @@ module bgs_sched
       end else if (request_taken) begin
         fetch_row <= fetch_row + 5'd1;
         rd_req_addr <= rd_req_addr + {26'd0, row_tiles, 6'd0};
+        rd_req_valid <= 1'b0;
+        request_gap <= '1;
         if (fetch_row == 5'd31 || abort || walk_state == WALK_DRAIN) begin
           fetch_active <= 1'b0;
-          rd_req_valid <= 1'b0;
         end
       end else if (abort && !rd_req_valid) begin
         fetch_active <= 1'b0;
+      end else if (fetch_active && !rd_req_valid && request_gap == '0 && walk_state != WALK_DRAIN) begin
+        rd_req_valid <= 1'b1;
       end
 
       // count requests without their last beat

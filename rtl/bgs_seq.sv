@@ -118,6 +118,8 @@ module bgs_seq
   logic begin_slot;
   logic start_frame;
   logic start_slot;
+  logic chain_frame;
+  logic next_committed;
 
   // tile count by shift and add
   logic [2:0] setup_step;
@@ -141,10 +143,12 @@ module bgs_seq
 
   // line engine
   logic lines_start;
-  logic lines_fine;
-  logic [COUNT_W-1:0] lines_first;
-  logic [COUNT_W-1:0] lines_last;
-  logic [ADDR_W-1:0] lines_base;
+  logic lines_resume;
+  logic lines_chain;
+  logic lines_issued;
+  logic [ADDR_W-1:0] coarse_base;
+  logic [ADDR_W-1:0] fine_base;
+  logic lines_coarse_done;
   logic lines_done;
   logic reads_idle;
 
@@ -156,12 +160,15 @@ module bgs_seq
     end
   end
 
-  // start the oldest ready frame
-  assign start_frame = (state == IDLE) && enable && !flush_active && !cmd_flush && !cmd_abort && (slot_ready != '0);
-  assign start_slot = (slot_ready == 2'b11) ? oldest_ready : slot_ready[1];
+  // start a committed frame, or else the oldest ready one
+  assign start_frame = (state == IDLE) && !cmd_abort && (next_committed || (enable && !flush_active && !cmd_flush && (slot_ready != '0)));
+  assign start_slot = next_committed ? !frame_slot : (slot_ready == 2'b11) ? oldest_ready : slot_ready[1];
+
+  // Commit to the other slot's frame once every read of this frame is issued, so that its first reads overlap the end of this frame.
+  assign chain_frame = (state == FINE) && lines_issued && !lines_done && !next_committed && slot_ready[!frame_slot] && enable && !cmd_abort;
 
   // a flush needs an idle engine with nothing pinned
-  assign flush_accept = cmd_flush && (state == IDLE) && !flush_active && !abort_active && !pinned_any;
+  assign flush_accept = cmd_flush && (state == IDLE) && !next_committed && !flush_active && !abort_active && !pinned_any;
 
   // abort ends once reads, cache, pyramid, scheduler and mask writer are quiet
   assign abort_finish = (state == ABORT) && reads_idle && (idle_cycles == 4'd15) && mask_done_seen && act_end &&
@@ -257,7 +264,9 @@ module bgs_seq
       dilate_start <= 1'b0;
       pass_abort <= 1'b0;
       lines_start <= 1'b0;
-      lines_fine <= 1'b0;
+      lines_resume <= 1'b0;
+      lines_chain <= 1'b0;
+      next_committed <= 1'b0;
       abort_active <= 1'b0;
       cache_drain <= 1'b0;
       ev_frame_done <= 1'b0;
@@ -274,6 +283,8 @@ module bgs_seq
       dilate_start <= 1'b0;
       pass_abort <= 1'b0;
       lines_start <= 1'b0;
+      lines_resume <= 1'b0;
+      lines_chain <= 1'b0;
       ev_frame_done <= 1'b0;
       ev_abort_done <= 1'b0;
 
@@ -288,8 +299,19 @@ module bgs_seq
       end
 
       case (state)
+        // a committed frame has its line counts and bases already
         IDLE: begin
-          if (start_frame) begin
+          if (start_frame && next_committed) begin
+            state <= COARSE;
+            frame_slot <= start_slot;
+            next_committed <= 1'b0;
+            lines_resume <= 1'b1;
+            coarse_start <= 1'b1;
+            mask_frame_start <= 1'b1;
+            coarse_results_seen <= 1'b0;
+            fine_results_seen <= 1'b0;
+            mask_done_seen <= 1'b0;
+          end else if (start_frame) begin
             state <= SETUP;
             frame_slot <= start_slot;
             coarse_start <= 1'b1;
@@ -323,30 +345,29 @@ module bgs_seq
           state <= SETUP_START;
         end
 
+        // Run both passes as one line stream, so that the fine prefetches and luma reads fill the gap at the pass boundary.
         SETUP_START: begin
           state <= COARSE;
           lines_start <= 1'b1;
-          lines_fine <= 1'b0;
-          lines_first <= '0;
-          lines_last <= coarse_last;
-          lines_base <= cfg.l2_base[frame_slot];
+          fine_last <= fine_lines + coarse_last;
+          coarse_base <= cfg.l2_base[frame_slot];
+          fine_base <= cfg.l1_base[frame_slot];
         end
 
         COARSE: begin
-          if (lines_done && !lines_start) begin
+          if (lines_coarse_done) begin
             state <= COARSE_WAIT;
           end
         end
 
         COARSE_WAIT: begin
-          if (coarse_results_seen && cache_idle && !pinned_any) begin
+          if (coarse_results_seen && !pinned_any) begin
             state <= DILATE;
             dilate_start <= 1'b1;
           end
         end
 
         DILATE: begin
-          fine_last <= fine_lines + coarse_last;
           if (dilate_done) begin
             state <= LEVEL0_WAIT;
           end
@@ -356,16 +377,18 @@ module bgs_seq
           if (l0_ready[frame_slot]) begin
             state <= FINE;
             fine_start <= 1'b1;
-            lines_start <= 1'b1;
-            lines_fine <= 1'b1;
-            lines_first <= COUNT_W'({tile_count, 2'b00});
-            lines_last <= fine_last;
-            lines_base <= cfg.l1_base[frame_slot];
+            lines_resume <= 1'b1;
           end
         end
 
         FINE: begin
-          if (lines_done && !lines_start) begin
+          if (chain_frame) begin
+            next_committed <= 1'b1;
+            lines_chain <= 1'b1;
+            coarse_base <= cfg.l2_base[!frame_slot];
+            fine_base <= cfg.l1_base[!frame_slot];
+          end
+          if (lines_done && !lines_resume) begin
             state <= FINE_WAIT;
           end
         end
@@ -404,6 +427,7 @@ module bgs_seq
         abort_active <= 1'b1;
         cache_drain <= 1'b1;
         pass_abort <= 1'b1;
+        next_committed <= 1'b0;
         mask_done_seen <= 1'b0;
         idle_cycles <= '0;
       end
@@ -437,11 +461,15 @@ module bgs_seq
     .reset        (reset),
     .tiles_x      (cfg.tiles_x),
     .start        (lines_start),
-    .fine         (lines_fine),
-    .first_line   (lines_first),
-    .last_line    (lines_last),
-    .luma_base    (lines_base),
+    .coarse_last  (coarse_last),
+    .last_line    (fine_last),
+    .coarse_base  (coarse_base),
+    .fine_base    (fine_base),
+    .chain        (lines_chain),
+    .resume       (lines_resume),
     .stop         (abort_active),
+    .issued       (lines_issued),
+    .coarse_done  (lines_coarse_done),
     .done         (lines_done),
     .reads_idle   (reads_idle),
     .rd_req_valid (rd_req_valid),
@@ -468,5 +496,9 @@ module bgs_seq
     .tb_rd_addr   (tb_rd_addr),
     .tb_rd_data   (tb_rd_data)
   );
+
+  // Fine lines wait for the level-0 handover, and a chained frame for its own start. A descriptor may still be offered in the first cycle of an abort.
+  assert property (@(posedge clk) disable iff (reset) (desc_valid != '0 && desc.fine) |-> (state == ABORT) || (state == FINE && l0_ready[frame_slot]));
+  assert property (@(posedge clk) disable iff (reset) (desc_valid != '0 && !desc.fine) |-> (state == ABORT) || (state == COARSE));
 
 endmodule

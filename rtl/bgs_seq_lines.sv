@@ -10,13 +10,17 @@ module bgs_seq_lines
   input  logic reset,
   input  logic [7:0] tiles_x,
 
-  // pass control
+  // frame control
   input  logic start,
-  input  logic fine,
-  input  logic [COUNT_W-1:0] first_line,
+  input  logic [COUNT_W-1:0] coarse_last,
   input  logic [COUNT_W-1:0] last_line,
-  input  logic [ADDR_W-1:0] luma_base,
+  input  logic [ADDR_W-1:0] coarse_base,
+  input  logic [ADDR_W-1:0] fine_base,
+  input  logic chain,
+  input  logic resume,
   input  logic stop,
+  output logic issued,
+  output logic coarse_done,
   output logic done,
   output logic reads_idle,
 
@@ -54,7 +58,8 @@ module bgs_seq_lines
 
   // prefetch window and luma slots
   localparam int PREFETCH_LINES = 48;
-  localparam int LUMA_SLOTS = 8;
+  localparam int LUMA_SLOTS = 16;
+  localparam int SLOT_W = $clog2(LUMA_SLOTS);
   localparam int LANE_W = $clog2(N_LANES);
 
   // a slot of level-1 luma is under 16 MiB
@@ -66,10 +71,14 @@ module bgs_seq_lines
     DISPATCH_CHILD,
     DISPATCH_CHILD_WAIT,
     DISPATCH_LOAD,
-    DISPATCH_SENT
+    DISPATCH_SENT,
+    DISPATCH_HOLD,
+    DISPATCH_CHAIN
   } dispatch_state_t;
 
   logic running;
+  logic chained;
+  logic restart;
 
   // prefetch iterator
   logic [COUNT_W-1:0] prefetch_line;
@@ -81,6 +90,8 @@ module bgs_seq_lines
 
   // luma request iterator
   logic [COUNT_W-1:0] request_line;
+  logic request_fine;
+  logic [ADDR_W-1:0] request_base;
   logic request_end;
   logic request_load;
   logic request_taken;
@@ -97,23 +108,24 @@ module bgs_seq_lines
   logic [7:0] request_tile_x;
   logic [7:0] row_tiles;
   logic [7:0] last_tile_x;
-  logic [3:0] credits;
-  logic [3:0] reads_open;
+  logic [SLOT_W:0] credits;
+  logic [SLOT_W:0] reads_open;
 
   // luma store, 10 bits a pixel
   logic [LUMA_SLOTS-1:0][1:0][79:0] luma_store;
-  logic [2:0] receive_slot;
+  logic [SLOT_W-1:0] receive_slot;
   logic receive_high;
   logic beat_taken;
   logic line_received;
-  logic [3:0] lines_ready;
+  logic [SLOT_W:0] lines_ready;
   logic [79:0] beat_luma;
 
   // dispatch iterator
   dispatch_state_t dispatch_state;
   logic [COUNT_W-1:0] dispatch_line;
   logic [COUNT_W-1:0] dispatch_next;
-  logic [2:0] dispatch_slot;
+  logic dispatch_fine;
+  logic [SLOT_W-1:0] dispatch_slot;
   logic [LANE_W-1:0] lane;
   logic [TILE_W-1:0] tile;
   logic [3:0] row;
@@ -150,12 +162,17 @@ module bgs_seq_lines
   assign running = !stop && (dispatch_state != DISPATCH_IDLE);
   assign rd_req_len = 4'd1;
   assign rd_ready = 1'b1;
-  assign done = (dispatch_state == DISPATCH_IDLE);
+  assign issued = prefetch_end && request_end;
+  assign coarse_done = (dispatch_state == DISPATCH_HOLD);
+  assign done = (dispatch_state == DISPATCH_IDLE) || (dispatch_state == DISPATCH_CHAIN);
+
+  // a chained frame restarts the iterators but keeps the windows and the luma store
+  assign restart = start || chain;
   assign reads_idle = (reads_open == '0) && !rd_req_valid && !address_pending;
 
   // request conditions
   assign prefetch_load = running && !prefetch_end && (!pf_valid || pf_ready) && (prefetch_window != 6'(PREFETCH_LINES));
-  assign request_load = running && !request_end && !request_settle && !address_pending && !rd_req_valid && (credits != 4'(LUMA_SLOTS)) && (prefetch_spare != '0);
+  assign request_load = running && !request_end && !request_settle && !address_pending && !rd_req_valid && (credits != (SLOT_W + 1)'(LUMA_SLOTS)) && (prefetch_spare != '0);
   assign request_taken = rd_req_valid && rd_req_ready;
   assign beat_taken = rd_valid && rd_ready;
   assign line_received = beat_taken && rd_last;
@@ -172,9 +189,14 @@ module bgs_seq_lines
   always_ff @(posedge clk) begin
     row_tiles <= tiles_x;
     last_tile_x <= tiles_x - 8'd1;
-    next_line_offset <= request_offset + (fine ? {11'd0, row_tiles, 5'd0} : OFFSET_W'(32));
+    next_line_offset <= request_offset + (request_fine ? {11'd0, row_tiles, 5'd0} : OFFSET_W'(32));
     next_tile_offset <= request_tile_offset + OFFSET_W'(32);
     next_row_offset <= request_row_offset + {7'd0, row_tiles, 9'd0};
+  end
+
+  // Follow the pass one cycle late, so that the high half of the last coarse address still adds the level-2 base.
+  always_ff @(posedge clk) begin
+    request_base <= request_fine ? fine_base : coarse_base;
   end
 
   // send prefetches
@@ -183,8 +205,8 @@ module bgs_seq_lines
       pf_valid <= 1'b0;
       prefetch_end <= 1'b1;
     end else begin
-      if (start) begin
-        prefetch_line <= first_line;
+      if (restart) begin
+        prefetch_line <= '0;
         prefetch_end <= 1'b0;
       end else if (prefetch_load) begin
         prefetch_line <= prefetch_line + 1'b1;
@@ -210,9 +232,10 @@ module bgs_seq_lines
       request_settle <= 1'b0;
       address_pending <= 1'b0;
     end else begin
-      request_settle <= start || request_load;
-      if (start) begin
-        request_line <= first_line;
+      request_settle <= restart || request_load;
+      if (restart) begin
+        request_line <= '0;
+        request_fine <= 1'b0;
         request_end <= 1'b0;
         request_offset <= '0;
         request_tile_offset <= '0;
@@ -224,7 +247,14 @@ module bgs_seq_lines
         request_end <= (request_line == last_line);
 
         // step through rows of a tile, tiles of a row, then tile rows
-        if (!fine) begin
+        if (!request_fine && request_line == coarse_last) begin
+          request_fine <= 1'b1;
+          request_offset <= '0;
+          request_tile_offset <= '0;
+          request_row_offset <= '0;
+          request_row <= '0;
+          request_tile_x <= '0;
+        end else if (!request_fine) begin
           request_offset <= next_line_offset;
         end else if (request_row != 4'd15) begin
           request_offset <= next_line_offset;
@@ -246,11 +276,11 @@ module bgs_seq_lines
       // add the base in two steps, low half first
       address_pending <= request_load;
       if (request_load) begin
-        address_low <= {1'b0, luma_base[OFFSET_W-1:0]} + {1'b0, request_offset};
+        address_low <= {1'b0, request_base[OFFSET_W-1:0]} + {1'b0, request_offset};
       end
       if (address_pending) begin
         rd_req_valid <= 1'b1;
-        rd_req_addr <= {luma_base[ADDR_W-1:OFFSET_W] + (ADDR_W - OFFSET_W)'(address_low[OFFSET_W]), address_low[OFFSET_W-1:0]};
+        rd_req_addr <= {request_base[ADDR_W-1:OFFSET_W] + (ADDR_W - OFFSET_W)'(address_low[OFFSET_W]), address_low[OFFSET_W-1:0]};
       end else if (request_taken) begin
         rd_req_valid <= 1'b0;
       end
@@ -267,8 +297,8 @@ module bgs_seq_lines
     end else begin
       prefetch_window <= prefetch_window + 6'(prefetch_load) - 6'(dispatched);
       prefetch_spare <= prefetch_spare + 6'(pf_valid && pf_ready) - 6'(request_load);
-      credits <= credits + 4'(request_load) - 4'(dispatched);
-      lines_ready <= lines_ready + 4'(line_received) - 4'(dispatched);
+      credits <= credits + (SLOT_W + 1)'(request_load) - (SLOT_W + 1)'(dispatched);
+      lines_ready <= lines_ready + (SLOT_W + 1)'(line_received) - (SLOT_W + 1)'(dispatched);
     end
   end
 
@@ -277,7 +307,7 @@ module bgs_seq_lines
     if (reset) begin
       reads_open <= '0;
     end else begin
-      reads_open <= reads_open + 4'(request_taken) - 4'(line_received);
+      reads_open <= reads_open + (SLOT_W + 1)'(request_taken) - (SLOT_W + 1)'(line_received);
     end
   end
 
@@ -289,7 +319,7 @@ module bgs_seq_lines
     end else if (beat_taken) begin
       receive_high <= !rd_last;
       if (rd_last) begin
-        receive_slot <= receive_slot + 3'd1;
+        receive_slot <= receive_slot + 1'b1;
       end
     end
   end
@@ -315,17 +345,21 @@ module bgs_seq_lines
         DISPATCH_IDLE: begin
           if (start) begin
             dispatch_state <= DISPATCH_NEXT;
-            dispatch_line <= first_line;
+            dispatch_line <= '0;
+            dispatch_fine <= 1'b0;
             dispatch_slot <= '0;
             lane <= '0;
             tile <= '0;
             row <= '0;
             tile_known <= 1'b0;
+          end else if (chain) begin
+            // A commit can arrive in the cycle after the last dispatch of the frame, so it is taken here too.
+            dispatch_state <= DISPATCH_CHAIN;
           end
         end
 
         DISPATCH_NEXT: begin
-          if (fine && row == '0 && !tile_known) begin
+          if (dispatch_fine && row == '0 && !tile_known) begin
             // act_tile never passes an active tile, so a tile below it is inactive
             if (act_valid && act_tile == tile) begin
               tile_known <= 1'b1;
@@ -335,7 +369,7 @@ module bgs_seq_lines
               tile_known <= 1'b1;
               tile_refine <= 1'b0;
             end
-          end else if (fine && tile_refine) begin
+          end else if (dispatch_fine && tile_refine) begin
             dispatch_state <= DISPATCH_CHILD;
             child_word <= '0;
           end else if (desc_load) begin
@@ -372,19 +406,46 @@ module bgs_seq_lines
           if (dispatched) begin
             desc_valid <= '0;
             dispatch_line <= dispatch_next;
-            dispatch_slot <= dispatch_slot + 3'd1;
+            dispatch_slot <= dispatch_slot + 1'b1;
             lane <= (lane == LANE_W'(N_LANES - 1)) ? '0 : lane + 1'b1;
             row <= row + 4'd1;
             if (row == 4'd15) begin
               tile <= tile + 1'b1;
               tile_known <= 1'b0;
-              act_pop <= fine && tile_refine;
+              act_pop <= dispatch_fine && tile_refine;
             end
             if (dispatch_line == last_line) begin
-              dispatch_state <= DISPATCH_IDLE;
+              dispatch_state <= (chained || chain) ? DISPATCH_CHAIN : DISPATCH_IDLE;
+            end else if (!dispatch_fine && dispatch_line == coarse_last) begin
+              dispatch_state <= DISPATCH_HOLD;
             end else begin
               dispatch_state <= DISPATCH_NEXT;
             end
+          end
+        end
+
+        // hold the fine lines until the refine bitmap and level 0 are ready
+        DISPATCH_HOLD: begin
+          if (resume) begin
+            dispatch_state <= DISPATCH_NEXT;
+            dispatch_fine <= 1'b1;
+            lane <= '0;
+            tile <= '0;
+            row <= '0;
+            tile_known <= 1'b0;
+          end
+        end
+
+        // hold the next frame until its passes start
+        DISPATCH_CHAIN: begin
+          if (resume) begin
+            dispatch_state <= DISPATCH_NEXT;
+            dispatch_line <= '0;
+            dispatch_fine <= 1'b0;
+            lane <= '0;
+            tile <= '0;
+            row <= '0;
+            tile_known <= 1'b0;
           end
         end
 
@@ -400,20 +461,31 @@ module bgs_seq_lines
     end
   end
 
+  // remember a chained frame until its dispatch starts
+  always_ff @(posedge clk) begin
+    if (reset || stop || start) begin
+      chained <= 1'b0;
+    end else if (chain) begin
+      chained <= 1'b1;
+    end else if (resume && dispatch_state == DISPATCH_CHAIN) begin
+      chained <= 1'b0;
+    end
+  end
+
   // Increment the line a cycle ahead, which is safe because two dispatches are at least two cycles apart.
   always_ff @(posedge clk) begin
     dispatch_next <= dispatch_line + 1'b1;
   end
 
   // load the fields with their valid
-  assign desc_load = (lines_ready != '0) && ((dispatch_state == DISPATCH_LOAD) || (dispatch_state == DISPATCH_NEXT && !(fine && ((row == '0 && !tile_known) || tile_refine))));
+  assign desc_load = (lines_ready != '0) && ((dispatch_state == DISPATCH_LOAD) || (dispatch_state == DISPATCH_NEXT && !(dispatch_fine && ((row == '0 && !tile_known) || tile_refine))));
 
   always_ff @(posedge clk) begin
     if (desc_load) begin
       desc_line <= dispatch_line;
-      desc_fine <= fine;
-      desc_refine <= fine && tile_refine;
-      desc_last <= (dispatch_line == last_line);
+      desc_fine <= dispatch_fine;
+      desc_refine <= dispatch_fine && tile_refine;
+      desc_last <= (dispatch_line == last_line) || (!dispatch_fine && dispatch_line == coarse_last);
     end
   end
 
@@ -447,6 +519,9 @@ module bgs_seq_lines
       end
     end
   end
+
+  // prefetches stay within the window, also across a chained frame
+  assert property (@(posedge clk) disable iff (reset) prefetch_window <= 6'(PREFETCH_LINES));
 
   // one valid at a time, to the lane of the line
   assert property (@(posedge clk) disable iff (reset) (desc_valid & (desc_valid - 1'b1)) == '0);
