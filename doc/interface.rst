@@ -712,7 +712,7 @@ Flush
 
 Writing 1 to ``CTRL.flush`` writes every dirty cache line back to DRAM and then empties the cache.
 
-- It is accepted only while ``STATUS.busy`` is 0, no line is pinned and no abort runs. Otherwise ``flush_refused`` is set and nothing else changes.
+- It is accepted only while ``STATUS.busy`` is 0, no frame is committed for an early start (see the specification, Frame flow), no line is pinned and no abort runs. Otherwise ``flush_refused`` is set and nothing else changes.
 - While it runs, ``STATUS.flush_active`` is 1 and no pass starts. A frame that becomes READY waits.
 - ``flush_done`` is set after the last B response, when every valid bit is clear.
 

@@ -111,6 +111,18 @@ The writer therefore skips frame f only when the engine has dropped or discarded
 A write after a late release is harmless when the engine has dropped frame f, because its ``L0_DONE`` is then ignored.
 If the engine took frame f and no handover comes, the fine pass of frame f waits, and only an abort ends the wait.
 
+Read overlap
+------------
+
+The engine is bound by AXI reads, so the sequencer keeps the read channel busy across the boundaries of passes and frames.
+The prefetches and luma reads of the fine pass do not depend on the refine bitmap, so they are issued while the coarse pass drains and the dilation runs.
+Only the dispatch of fine lines, which carries the refine flag and the level-0 children, waits for the dilation and the level-0 handover.
+Once every read of the current frame has been issued and the other slot is READY, the sequencer commits to that frame and issues its first coarse-pass reads while the current frame finishes.
+The frame's dispatch still waits until its coarse pass starts, and lines are dispatched in order throughout.
+A committed frame starts even if ``CTRL.enable`` is cleared after the commitment, and a flush is refused while a frame is committed.
+An abort clears the commitment.
+The 48-line prefetch window is counted across the two frames.
+
 Overrun
 -------
 
@@ -453,7 +465,7 @@ Organization
    * - data
      - mixture i of the line in set s, way w is in bank i mod 8 at entry {s[5:0], w, i[3]}
    * - miss table
-     - at least 12 entries (see `Main sizes and margins`_)
+     - 16 entries (see `Main sizes and margins`_)
 
 Lookup and pinning
 ------------------
@@ -504,7 +516,7 @@ Flush
 -----
 
 A flush writes back every dirty line, waits for the last B response and then clears every valid bit.
-It is accepted only while no frame is in a pass (``STATUS.busy`` = 0), no line is pinned and no abort runs, and it is refused otherwise (``IRQ_STATUS.flush_refused``).
+It is accepted only while no frame is in a pass (``STATUS.busy`` = 0), no frame is committed for an early start, no line is pinned and no abort runs, and it is refused otherwise (``IRQ_STATUS.flush_refused``).
 While a flush runs the sequencer starts no pass, and a frame that becomes READY waits for ``flush_done``.
 
 You must flush before you change the models in DRAM, ``model_base`` or ``FRAME_SIZE``, and before you read models from DRAM, because the cache holds the latest mixtures of the lines that it has.
@@ -906,8 +918,8 @@ Main sizes and margins
      - 21 bits
      - 2^27 lines of 256 bytes, 32 GiB of models from ``model_base``, against 158.2 MiB at 8K
    * - miss table
-     - at least 12 entries
-     - R carries one line every 16 cycles, so covering 150 + 16 cycles of latency and burst takes ceil(166 / 16) = 11 lines in flight. 12 entries cover a read latency of up to 176 cycles.
+     - 16 entries
+     - R carries one line every 16 cycles, so covering 150 + 16 cycles of latency and burst takes ceil(166 / 16) = 11 lines in flight. An entry also stays until its victim's B response arrives, so the table holds 16 entries; with 12 the workload run measured 1,970 px per 1,000 cycles against 2,014 (see the run record on throughput).
    * - prefetch window
      - 48 lines
      - at 2 lanes and 16 cycles a line, 48 lines are 384 cycles ahead of the lanes, more than the 166 cycles of a fill. 48 plus the lanes' own 4 lines stay below the 64 sets.
