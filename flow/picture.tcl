@@ -20,5 +20,5 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # draw it
-save_image -resolution 0.25 $build_dir/$stage.png
-puts "picture: wrote $build_dir/$stage.png"
+save_image -resolution [env_or FLOW_PICTURE_RESOLUTION 0.25] [env_or FLOW_PICTURE_FILE $build_dir/$stage.png]
+puts "picture: wrote [env_or FLOW_PICTURE_FILE $build_dir/$stage.png]"

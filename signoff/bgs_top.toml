@@ -26,6 +26,21 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_64x21"
 
+# ports that the locked limits leave out in functional mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["clk", "pclk", "rst_n", "presetn", "scan_en", "scan_mode"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
