@@ -65,14 +65,15 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
-# scan ports, timed as in shift; scan_en at 0 leaves the scan inputs unselected
+# Give the scan ports half a core period in functional mode. scan_en at 0 leaves the scan inputs
+# unselected, and the scan outputs are the last flops of their chains.
 set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}[at_mean_arrival core_clk] -max 4000 $scan_core_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -max 500 $scan_core_inputs
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_core_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max 4000 $scan_core_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -max 500 $scan_core_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 $scan_core_outputs
-set_input_delay {*}[at_mean_arrival apb_clk] -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}[at_mean_arrival apb_clk] -max 5000 [get_ports {scan_in[15]}]
 set_input_delay {*}[at_mean_arrival apb_clk] -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}[at_mean_arrival apb_clk] -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}[at_mean_arrival apb_clk] -max 5000 [get_ports {scan_out[15]}]
 set_output_delay {*}[at_mean_arrival apb_clk] -min 0 [get_ports {scan_out[15]}]
