@@ -14,18 +14,20 @@ floorplan. The die height is then solved so that cells and macros fill 53% of th
 the height and width are snapped to whole rows (0.27 um) and sites (0.054 um).
 
 ================================ ======================= =======================
-Figure                           Plan                    Stand-in netlist
+Figure                           Plan                    Run place-3 (a5b095a)
 ================================ ======================= =======================
-Cell area after the scan swap    about 9,500 um2         7,726 um2
+Cell area after the scan swap    about 9,500 um2         15,018 um2
 Macro area (19 macros)           22,600 um2              22,595 um2
-Die                              333 x 208 um            329.616 x 206.010 um
-Inside corner                    (200, 135)              (197.748, 133.920)
-L core area                      about 60,600 um2        57,246 um2
+Die                              333 x 208 um            366.768 x 229.230 um
+Inside corner                    (200, 135)              (220.050, 149.040)
+L core area                      about 60,600 um2        71,026 um2
 Utilization on the L             53%                     53.0%
 ================================ ======================= =======================
 
-The stand-in column is the layout of a register-rich netlist with the real ports and macro
-names, used until the units synthesize. Rerun the flow on the real netlist for final figures.
+The real netlist has about 58% more cell area than the plan's estimate, so the outline grew by
+about 10% in each direction. The macro rows still fit: the bank row runs from x = 1.08 to 183.17 um
+at the top of the left column, and the lower row from x = 183.60 to 365.69 um, 22 um over the
+bottom edge.
 
 Macros
 ------
