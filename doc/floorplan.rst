@@ -37,18 +37,21 @@ R0, MY, MX or R180 and never turned by 90 degrees. They stand in facing pairs wi
 channel between the pin sides, and the backs of neighbouring pairs abut. A row of four pairs is
 182.1 um wide with widths rounded to whole sites.
 
-============================== ================================ ===========================
-Row                            Contents, from the left          Position
-============================== ================================ ===========================
-Bank row (left column)         ``u_cache.u_bank_0`` to ``_7``    from the left core edge, top
-                                                                flush with the core
-Lower row (right of the band)  ``u_sched.u_tile_buf_0/1``       22 um over the bottom edge,
-                               stacked, ``u_prop.u_bitmap_``    right end flush with the core
-                               ``coarse``, ``_refine``,
-                               ``u_pyramid.u_lb_0`` to ``_4``
-Tag arrays                     ``u_cache.u_tag_0``, ``_1``      stacked 6 um under the middle
-                               stacked                          of the bank row
-============================== ================================ ===========================
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Contents, from the left
+     - Position
+   * - Bank row (left column)
+     - ``u_cache.u_bank_0`` to ``u_bank_7``
+     - from the left core edge, top flush with the core
+   * - Lower row (right of the band)
+     - ``u_sched.u_tile_buf_0`` and ``_1`` stacked, ``u_prop.u_bitmap_coarse``, ``u_prop.u_bitmap_refine``, ``u_pyramid.u_lb_0`` to ``u_lb_4``
+     - 22 um over the bottom edge, right end flush with the core
+   * - Tag arrays
+     - ``u_cache.u_tag_0`` and ``u_tag_1`` stacked
+     - 6 um under the middle of the bank row
 
 The bank row reaches 84 um down from the top edge, deeper than the 72 um arm, so it stands in
 the left column where arm and band meet. Its channels open downward into the band, where the
