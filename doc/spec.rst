@@ -985,7 +985,18 @@ Both check ownership, data, order and deadlock, and each counterexample becomes 
 Protocol model findings
 -----------------------
 
-The findings of the two models, and what their writer had to decide, are listed here.
+The cache protocol was model-checked in Murphi before its RTL was written, with two lanes and a prefetch on one set of two ways, three line addresses and a miss table of two entries (the cache protocol document, Model check, gives the sizes, state counts and what the models leave out).
+The models forced these rules, which the RTL follows:
+
+#. A miss-table entry stays open until its victim's B response has arrived, even after its fill is complete, so that a refetch of the victim's line can wait for that B.
+#. The tag cycle compares the lookup with the allocation of the previous cycle as well as with the miss table.
+#. A lookup is taken in its slot only if its set keeps a usable way and the table a free entry when the lookup in the tag cycle is counted.
+#. A lookup that joins an entry in the cycle of its last fill beat gets ``lookup_done`` in the next cycle.
+#. A fill completes only after its tag is written.
+#. A tag write may take the slot of a refused lane, so that refused lanes cannot starve the fills they wait for.
+#. A lane that joins a fill sets the dirty bit.
+
+Each counterexample of the models is replayed by the cache unit testbench (``tests/unit/cache``), and those that can be reached from the ports are also exercised by the top-level run ``lookup_during_fill``.
 
 
 Verification plan
