@@ -17,4 +17,5 @@ place-3        a5b095a    placement       0 (+44)   0         +34.9            n
 
 The figure in brackets is the worst setup slack where WNS is 0. The records of the runs that
 decided something are in this folder: ``synth_lanes.rst`` (the first synthesis and the lane
-count), ``place.rst`` (the three placements) and ``throughput.rst`` (the workload figure).
+count), ``place.rst`` (the three placements), ``throughput.rst`` (the workload figure),
+``mutants.rst`` (the mutant runs) and ``equivalence.rst`` (the proof of the placed netlist).
