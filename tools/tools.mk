@@ -67,7 +67,12 @@ $(FLOW_DIR)/check_%.ok: $(FLOW_DIR)/%.odb scripts/check_placed.py $(FLOW_DIR)/sc
 	  || { tail -20 $(FLOW_DIR)/check_$*.log; exit 1; }
 	touch $@
 
-.PHONY: synth floorplan gpl place eqcheck check_gpl check_place pictures
+.PHONY: synth floorplan gpl place eqcheck check_gpl check_place pictures bench-4state
+
+# testbench runs in the four-state simulator
+bench-4state:
+	tools/bench_4state.sh
+
 synth: $(FLOW_DIR)/synth/bgs_top.v
 floorplan: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/pdn.odb
 gpl: $(FLOW_DIR)/scan_stitch.odb
