@@ -29,6 +29,9 @@ step() {
 # reference model
 step model_tests make test-model
 
+# testbench runs in the four-state simulator
+step bench_4state make bench-4state
+
 # cache unit tests and protocol counterexample replays
 step cache_unit make unit-cache
 
