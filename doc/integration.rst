@@ -67,7 +67,7 @@ It needs from the NoC:
 - A reset together with ``rst_n``.
 - A response to every request, with no timeout on the block's side.
 - For 8K60 with a quarter of the tiles active: 13.7 M read cycles and 11.8 M write beats in each 16.67 M-cycle frame, which is 82% of one R beat a cycle and 71% of one W beat a cycle.
-- At least 12 outstanding reads of ID 0, and a 16-beat read returned within about 176 cycles, so that the cache's miss table covers the latency.
+- At least 16 outstanding reads of ID 0, and a 16-beat read returned within about 176 cycles, so that the cache's miss table covers the latency.
 
 Pins and layers
 ===============

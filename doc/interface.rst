@@ -379,7 +379,7 @@ Each client has one ID, so the responses of each client return in its request or
 
 The alignments hold when every luma base is 256-byte aligned, which software must ensure (the LO registers only force 16-byte alignment).
 No burst then crosses a 4 KB boundary.
-The cache can have up to one fill outstanding for each miss-table entry (at least 12).
+The cache can have up to one fill outstanding for each miss-table entry (16).
 
 Ordering
 --------
@@ -400,7 +400,7 @@ What the block requires of the slave
 - It follows AXI4, including per-ID order of R and B and the handshake rules, and it accepts W data before, with or after its address.
 - It is reset together with ``rst_n`` (see `Resets`_).
 - It answers every request. The block neither times out nor retries.
-- For full throughput it accepts at least 12 outstanding reads of ID 0 and returns a 16-beat read within about 176 cycles at one beat a cycle.
+- For full throughput it accepts at least 16 outstanding reads of ID 0 and returns a 16-beat read within about 176 cycles at one beat a cycle.
 
 An error response (RRESP or BRESP other than OKAY) sets ``IRQ_STATUS.axi_error``.
 The transfer counts as complete and its read data is used as returned.
