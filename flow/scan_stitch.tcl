@@ -166,7 +166,7 @@ set scan_enable [$block findNet scan_en]
 set number 0
 foreach chain $chains {
   set trunk [odb::dbInst_create $block $trunk_master "scan_en_trunk_$number"]
-  set trunk_net [odb::dbNet_create $block "scan_en_trunk_$number"]
+  set trunk_net [odb::dbNet_create $block "scan_en_trunk_${number}_out"]
   [$trunk findITerm A] connect $scan_enable
   [$trunk findITerm Y] connect $trunk_net
   set trunk_x 0
@@ -175,7 +175,7 @@ foreach chain $chains {
   for {set first 0} {$first < [llength $chain]} {incr first $leaf_size} {
     set group [lrange $chain $first [expr {$first + $leaf_size - 1}]]
     set leaf [odb::dbInst_create $block $leaf_master "scan_en_leaf_${number}_$leaves"]
-    set leaf_net [odb::dbNet_create $block "scan_en_leaf_${number}_$leaves"]
+    set leaf_net [odb::dbNet_create $block "scan_en_leaf_${number}_${leaves}_out"]
     [$leaf findITerm A] connect $trunk_net
     [$leaf findITerm Y] connect $leaf_net
     set x 0
