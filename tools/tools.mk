@@ -60,6 +60,16 @@ eqcheck: $(FLOW_DIR)/scan_stitch.odb
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=$* $(PICTURE) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_$*.log 2>&1
 
+# scan shift through every chain of the stitched netlist
+scan-shift: $(FLOW_DIR)/scan_stitch.odb
+	PNR=$(PNR) SIM=$(SIM) tools/scan_shift.sh $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/scan_chains.txt
+
+# outputs known after reset, in the RTL and the synthesized netlist
+reset-x: $(FLOW_DIR)/synth/bgs_top.v
+	SIM=$(SIM) RTL_LIST=$(RTL_LIST) NETLIST=$(FLOW_DIR)/synth/bgs_top.v tools/reset_x.sh rtl netlist
+
+.PHONY: scan-shift reset-x
+
 # floorplan and scan check of a stitched placement
 $(FLOW_DIR)/check_%.ok: $(FLOW_DIR)/%.odb scripts/check_placed.py $(FLOW_DIR)/scan_swap.odb
 	$(PYTHON) scripts/check_placed.py --placed $(FLOW_DIR)/$*.def --sized $(FLOW_DIR)/scan_swap.def \
