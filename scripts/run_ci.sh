@@ -42,6 +42,8 @@ step signoff_function make signoff-function
 step synthesis make synth
 step global_place make gpl
 step floorplan_check make check_gpl
+step scan_shift make scan-shift
+step reset_unknowns make reset-x
 
 # equivalence of the stitched netlist with the RTL
 step equivalence make eqcheck
