@@ -26,6 +26,7 @@ mutants-1    24013cf    not run (bench)     not run
 mutants-2    c0469bb    22 of 30            18 of 20
 mutants-3    15a824c    26 of 30            18 of 20
 CI           a5b095a    26 of 30            15 of 20
+mutants-4    13ee5ea    26 of 30            16 of 20
 ============ ========== ================== =================
 
 The draw moves when RTL changes, so the CI row drew other control mutants after the read-overlap
@@ -38,7 +39,13 @@ change of d7a6f18. The survivors there, each without a port-level test yet:
   test reads. The proof of that did not finish.
 - ``u_cache.u_lookup.owner_ok`` changes which way a victim is taken from, which the specification
   does not fix at the ports.
-- Control survivors in ``bgs_lane.sv:237``, ``bgs_mask.sv:186``, ``bgs_sched.sv:292``,
-  ``bgs_seq.sv:168`` and ``bgs_seq.sv:349``, not analysed yet.
+- Control survivors: ``bgs_lane.sv:237`` frees a slot one cycle late, ``bgs_sched.sv:292`` spaces
+  row requests 4 cycles apart instead of 8 (2,007 against 2,014 px per 1,000 cycles),
+  ``bgs_seq.sv:349`` gives ``fine_last`` its value one cycle later, and ``bgs_mask.sv:186`` differs
+  only if the scheduler and the mask writer read the refine bitmap in one cycle, which the pass
+  order excludes. Each changes timing only, and no port-level test for them was found.
 
-Both bars are met with no margin in the all-modules draw and one mutant of margin in control.
+mutants-4 adds a check that frame f+1's first level-2 read comes before frame f's last mask
+write in the back-to-back runs, as the read overlap specifies, which catches ``bgs_seq.sv:168``.
+Each survivor above was also run on 12 further seeds, stalls and latencies without a failure.
+The all-modules bar is met with no margin and the control bar with two mutants to spare.
