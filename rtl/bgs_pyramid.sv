@@ -113,7 +113,7 @@ module bgs_pyramid
   assign slot_taken = slot_busy[new_slot] | in_use[new_slot];
   assign take = start & enable & !abort & !slot_taken;
   assign drop = start & enable & !abort & slot_taken;
-  assign stop = building & (abort | !enable);
+  assign stop = building & abort;
 
   // locate the beat in its frame
   assign beat_column = start ? 11'd0 : column;

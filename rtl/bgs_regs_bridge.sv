@@ -91,10 +91,9 @@ module bgs_regs_bridge (
   end
 
   // hold the request, qualified by req
-  // A misaligned address is sent as the unmapped word 0x3FF.
   always_ff @(posedge pclk) begin
     if (launch) begin
-      req_index <= (apb_paddr[1:0] == 2'b00) ? apb_paddr[11:2] : '1;
+      req_index <= apb_paddr[11:2];
       req_write <= apb_pwrite;
       req_wdata <= apb_pwdata;
     end
