@@ -29,7 +29,7 @@ model:
 
 # sign-off groups that need only the sources
 signoff-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage
 
 # constraints and taps on the placed design
 early: $(FLOW_DIR)/scan_stitch.odb

@@ -222,7 +222,7 @@ def case_small():
     images = [frame_image(tiles_x, tiles_y, frame, [tile_block(*place)] if place else [])
               for frame, place in enumerate(places)]
     write_config(folder / "config.hex", tiles_x, tiles_y, param, len(images))
-    run_sequence(folder, tiles_x, tiles_y, param, images, {len(images) - 1})
+    run_sequence(folder, tiles_x, tiles_y, param, images, {1, 2, len(images) - 1})
 
 
 def main():
