@@ -51,8 +51,9 @@ set_output_delay {*}[at_mean_arrival apb_clk] -max 4000 $apb_outputs
 set_output_delay {*}[at_mean_arrival apb_clk] -min 0 $apb_outputs
 
 # Bound the asynchronous resets to one period of their own clock. Each goes to a two-flop synchronizer.
-set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival apb_clk] 0 [get_ports presetn]
+# Their delay counts from the pin, not from the tree, because the bound ignores clock latency.
+set_input_delay -clock core_clk 0 [get_ports rst_n]
+set_input_delay -clock apb_clk 0 [get_ports presetn]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]

@@ -144,7 +144,7 @@ proc in_sites {value} {
 
 # Place a row of facing pairs from x_start. Each column is a list of macros stacked upward.
 # The left macro of a pair is mirrored so that its pins face the channel, and backs of
-# neighbouring pairs abut.
+# neighbouring pairs abut exactly, since a sliver between them breaks the M4 spacing rule.
 proc place_pair_row {columns x_start y} {
   global macro_channel row_height core_ly
   set x $x_start
@@ -156,9 +156,11 @@ proc place_pair_row {columns x_start y} {
       put_macro $inst $x $stack_y $orientation
       set stack_y [snap_up [expr {$stack_y + [um [[$inst getMaster] getHeight]]}] $row_height $core_ly]
     }
-    set x [expr {$x + [in_sites [um [[[lindex $column 0] getMaster] getWidth]]]}]
+    set width [um [[[lindex $column 0] getMaster] getWidth]]
     if {$index % 2 == 0} {
-      set x [expr {$x + [in_sites $macro_channel]}]
+      set x [expr {$x + [in_sites $width] + [in_sites $macro_channel]}]
+    } else {
+      set x [expr {$x + $width}]
     }
     incr index
   }
@@ -170,9 +172,11 @@ proc pair_row_width {columns} {
   set width 0.0
   set index 0
   foreach column $columns {
-    set width [expr {$width + [in_sites [um [[[lindex $column 0] getMaster] getWidth]]]}]
+    set macro_width [um [[[lindex $column 0] getMaster] getWidth]]
     if {$index % 2 == 0} {
-      set width [expr {$width + [in_sites $macro_channel]}]
+      set width [expr {$width + [in_sites $macro_width] + [in_sites $macro_channel]}]
+    } else {
+      set width [expr {$width + $macro_width}]
     }
     incr index
   }
@@ -250,8 +254,8 @@ halo $bank_row_end $bank_y [expr {$bank_row_end + $row_end_halo}] $core_uy
 halo [expr {$lower_x - $row_end_halo}] $lower_y $lower_x $lower_top
 
 # Cut one row under and over each macro, so that no rail runs along a macro edge beyond the
-# reach of the straps.
-tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x 0 -halo_width_y $row_height
+# reach of the straps, and one site at its sides, where the grid cuts the rails short of the macro.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo_x -halo_width_y $row_height
 
 # ISP stream on the notch's horizontal edge, over the pyramid's input stage
 set isp_ports [concat isp_tvalid isp_tready isp_tlast isp_tuser [lmap bit [lsort -integer [lmap p [get_ports isp_tdata*] {regsub {.*\[(\d+)\]} [get_full_name $p] {\1}}]] {set p "isp_tdata\[$bit\]"}]]

@@ -28,9 +28,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# memories, from their M4 supply pins to M5 and the core grid
+# Memories, from their M4 supply pins to M5 and the core grid. The halo stops the M1 and M2 rails
+# short of each macro, whose obstructions cover those layers to its edge.
 define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_64x21} \
-  -orient {R0 MY MX R180} -halo {0 0 0 0} -grid_over_boundary
+  -orient {R0 MY MX R180} -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y] -grid_over_boundary
 add_pdn_stripe -grid memories -layer M5 -width $sram_m5_width -pitch $sram_m5_pitch -offset [expr {$sram_m5_pitch / 2}]
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}

@@ -35,6 +35,8 @@ set corner_keepout 12.0
 set axi_strip 22.0
 set tag_gap 6.0
 set tap_distance 25
+set macro_halo_x 0.054
+set macro_halo_y 0.135
 
 # power grid
 set rail_width 0.018
@@ -51,6 +53,14 @@ set m9_pitch 10.0
 set sram_m5_width 0.12
 set sram_m5_pitch 2.4
 
+# Stage margins in ps. An endpoint with at least this slack at a stage must still meet timing at
+# routed sign-off. Hold is judged from the clock tree on.
+set setup_margin_place 40
+set setup_margin_cts 30
+set setup_margin_grt 20
+set hold_margin_cts 15
+set hold_margin_grt 10
+
 # placement
 set place_density 0.55
 set derate_late 1.05
@@ -58,6 +68,20 @@ set derate_early 0.95
 set slew_margin 10
 set cap_margin 10
 set setup_margin 0
+
+# clock tree
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_max_skew 30
+set cts_max_sink_slew 60
+set cts_cluster_size 24
+
+# routing
+set grt_layer_adjustment 0.25
+set route_threads 8
+
+# routed ECO
+set setup_margin_eco 5
+set hold_margin_eco 5
 
 # load a stage's database
 proc read_stage {name} {
@@ -78,4 +102,21 @@ proc write_stage {name} {
   write_db $build_dir/$name.odb
   write_def $build_dir/$name.def
   puts "stage $name: wrote $build_dir/$name.odb and .def"
+}
+
+# load a stage's database with the slow and the fast corner
+proc read_stage_corners {name} {
+  global tech_lef cell_lefs macro_lefs slow_libs fast_libs build_dir
+  define_corners slow fast
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+  read_db $build_dir/$name.odb
 }

@@ -73,6 +73,26 @@ def platform_libs(config, lib_dir, role, vt):
     return files
 
 
+def macro_view(path, macro, role, out):
+    """Copy a typical-only macro view under a library name of its corner.
+
+    A timer with two corners loaded skips a second library of the same name, so the fast
+    corner would time the memories with no view at all.
+    """
+    if role == "typical":
+        return path
+    text = read_text(path)
+    head = "library(%s)" % macro
+    if not text.startswith(head):
+        sys.exit("tech_setup: %s does not begin with %s" % (path, head))
+    folder = os.path.join(os.path.abspath(out), "macros_" + role)
+    os.makedirs(folder, exist_ok=True)
+    copy = os.path.join(folder, macro + ".lib")
+    with open(copy, "w") as handle:
+        handle.write("library(%s_%s)" % (macro, role) + text[len(head):])
+    return copy
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
@@ -104,7 +124,7 @@ def main():
             path = os.path.join(lib_dir, macro + ".lib")
             if not os.path.exists(path):
                 sys.exit("tech_setup: missing macro view %s" % path)
-            files.append(path)
+            files.append(macro_view(path, macro, role, args.out))
         libs[role] = files
 
     # derive the dont-use list
@@ -167,7 +187,10 @@ def main():
         handle.write("set tap_cell TAPCELL_ASAP7_75t_R\n")
         handle.write("set tie_high {TIEHIx1_ASAP7_75t_R H}\n")
         handle.write("set tie_low {TIELOx1_ASAP7_75t_R L}\n")
-        handle.write("set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}\n")
+        # each flavour's rows take only its own fillers
+        fillers = ["%s_ASAP7_75t_%s" % (name, VT_TAGS[vt]) for vt in SYNTH_VTS
+                   for name in ("FILLERxp5", "FILLER", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10")]
+        handle.write("set fill_cells {%s}\n" % " ".join(fillers))
         handle.write("set min_routing_layer M2\nset max_routing_layer M7\n")
     with open(os.path.join(args.out, "setup.mk"), "w") as handle:
         handle.write(header)

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/bgs_top.v"
+synth = "build/flow/synth/bgs_top.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 

@@ -1,0 +1,20 @@
+# Detailed route
+
+source [file join [file dirname [info script]] settings.tcl]
+read_stage_corners grt
+set_thread_count $route_threads
+
+# timing with the built tree, so that the router weighs late nets
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+source $tech_dir/layer_rc.tcl
+set_dont_use $dont_use
+
+# route on the global route's guides, and report what is left
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+check_wiring
+
+write_stage route
