@@ -21,35 +21,60 @@ export FLOW_SDC = $(abspath $(FUNC_SDC))
 
 RTL_FILES = $(shell cat $(RTL_LIST) 2>/dev/null)
 
+# Source files count by content, not by date, so that a fresh checkout does not redo every stage.
+HASH_DIR ?= build/hash
+content = $(addprefix $(HASH_DIR)/,$(addsuffix .sha,$(1)))
+
+$(HASH_DIR)/%.sha: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
 # technology set-up
-$(TECH_DIR)/setup.tcl: scripts/tech_setup.py
+$(TECH_DIR)/setup.tcl: $(call content,scripts/tech_setup.py)
 	$(PYTHON) scripts/tech_setup.py --out $(TECH_DIR)
 
 # synthesis
-$(FLOW_DIR)/synth/bgs_top.v: tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(TECH_DIR)/setup.tcl
+$(FLOW_DIR)/synth/bgs_top.v: $(call content,tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(TECH_DIR)/setup.tcl)
 	mkdir -p $(FLOW_DIR)/synth
 	$(SYNTH) tools/synth.tcl $(TECH_DIR) $(RTL_LIST) $(FUNC_SDC) $(FLOW_DIR)/synth $(THREADS) > $(FLOW_DIR)/synth.log 2>&1
 
 # layout stages, each from the database before it
-PNR_COMMON = flow/settings.tcl $(TECH_DIR)/setup.tcl
+PNR_COMMON = $(call content,flow/settings.tcl $(TECH_DIR)/setup.tcl)
 
-$(FLOW_DIR)/floorplan.odb: flow/floorplan.tcl $(PNR_COMMON) $(NETLIST) $(FUNC_SDC)
+$(FLOW_DIR)/floorplan.odb: $(call content,flow/floorplan.tcl $(NETLIST) $(FUNC_SDC)) $(PNR_COMMON)
 	$(PNR) -exit flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1
 
-$(FLOW_DIR)/scan_swap.odb: flow/scan_swap.tcl $(PNR_COMMON) $(FLOW_DIR)/floorplan.odb
+$(FLOW_DIR)/scan_swap.odb: $(call content,flow/scan_swap.tcl) $(PNR_COMMON) $(FLOW_DIR)/floorplan.odb
 	$(PNR) -exit flow/scan_swap.tcl > $(FLOW_DIR)/scan_swap.log 2>&1
 
-$(FLOW_DIR)/pdn.odb: flow/pdn.tcl $(PNR_COMMON) $(FLOW_DIR)/scan_swap.odb
+$(FLOW_DIR)/pdn.odb: $(call content,flow/pdn.tcl) $(PNR_COMMON) $(FLOW_DIR)/scan_swap.odb
 	$(PNR) -exit flow/pdn.tcl > $(FLOW_DIR)/pdn.log 2>&1
 
-$(FLOW_DIR)/gpl.odb: flow/global_place.tcl $(PNR_COMMON) $(FLOW_DIR)/pdn.odb $(FUNC_SDC)
+$(FLOW_DIR)/gpl.odb: $(call content,flow/global_place.tcl) $(PNR_COMMON) $(FLOW_DIR)/pdn.odb $(call content,$(FUNC_SDC))
 	$(PNR) -exit flow/global_place.tcl > $(FLOW_DIR)/gpl.log 2>&1
 
-$(FLOW_DIR)/scan_stitch.odb: flow/scan_stitch.tcl $(PNR_COMMON) $(FLOW_DIR)/gpl.odb
+$(FLOW_DIR)/scan_stitch.odb: $(call content,flow/scan_stitch.tcl) $(PNR_COMMON) $(FLOW_DIR)/gpl.odb
 	$(PNR) -exit flow/scan_stitch.tcl > $(FLOW_DIR)/scan_stitch.log 2>&1
 
-$(FLOW_DIR)/place.odb: flow/place.tcl $(PNR_COMMON) $(FLOW_DIR)/scan_stitch.odb $(FUNC_SDC)
+$(FLOW_DIR)/place.odb: $(call content,flow/place.tcl) $(PNR_COMMON) $(FLOW_DIR)/scan_stitch.odb $(call content,$(FUNC_SDC))
 	$(PNR) -exit flow/place.tcl > $(FLOW_DIR)/place.log 2>&1
+
+# clock tree, global route, detailed route and the routed ECO
+STAGE_TIMING = $(PNR_COMMON) $(call content,flow/endpoints.tcl $(FUNC_SDC))
+
+$(FLOW_DIR)/cts.odb: $(call content,flow/cts.tcl) $(STAGE_TIMING) $(FLOW_DIR)/place.odb
+	$(PNR) -exit flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1
+
+$(FLOW_DIR)/grt.odb: $(call content,flow/grt.tcl) $(STAGE_TIMING) $(FLOW_DIR)/cts.odb
+	$(PNR) -exit flow/grt.tcl > $(FLOW_DIR)/grt.log 2>&1
+
+$(FLOW_DIR)/route.odb: $(call content,flow/route.tcl) $(STAGE_TIMING) $(FLOW_DIR)/grt.odb
+	$(PNR) -exit flow/route.tcl > $(FLOW_DIR)/route.log 2>&1
+
+$(FLOW_DIR)/final.odb: $(call content,flow/eco.tcl) $(STAGE_TIMING) $(FLOW_DIR)/route.odb
+	$(PNR) -exit flow/eco.tcl > $(FLOW_DIR)/final.log 2>&1
 
 # equivalence of the stitched placement with the RTL
 EQ_DIR ?= build/eq
@@ -77,7 +102,7 @@ $(FLOW_DIR)/check_%.ok: $(FLOW_DIR)/%.odb scripts/check_placed.py $(FLOW_DIR)/sc
 	  || { tail -20 $(FLOW_DIR)/check_$*.log; exit 1; }
 	touch $@
 
-.PHONY: synth floorplan gpl place eqcheck check_gpl check_place pictures bench-4state
+.PHONY: FORCE synth floorplan gpl place cts grt route eqcheck check_gpl check_place pictures bench-4state
 
 # testbench runs in the four-state simulator
 bench-4state:
@@ -87,6 +112,9 @@ synth: $(FLOW_DIR)/synth/bgs_top.v
 floorplan: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/pdn.odb
 gpl: $(FLOW_DIR)/scan_stitch.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+grt: $(FLOW_DIR)/grt.odb
+route: $(FLOW_DIR)/final.odb
 check_gpl: $(FLOW_DIR)/check_scan_stitch.ok
 check_place: $(FLOW_DIR)/check_place.ok
 pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/place.png
