@@ -5,9 +5,10 @@ include tools/tools.mk
 SIGNOFF ?= signoff
 CONFIG = signoff/bgs_top.toml
 
-.PHONY: all setup test-model bench unit-cache model eqcheck early ci signoff clean
+.DEFAULT_GOAL := all
+.PHONY: all setup gds views test-model bench unit-cache model eqcheck early ci signoff check-final check-correlation check-margins clean
 
-all: place
+all: route gds views
 
 setup: $(TECH_DIR)/setup.tcl
 
@@ -38,6 +39,38 @@ early: $(FLOW_DIR)/scan_stitch.odb
 # what CI runs on every landing
 ci:
 	scripts/run_ci.sh
+
+# GDS of the final layout, merged with the kit's cell layouts
+$(FLOW_DIR)/final.gds: $(call content,scripts/merge_gds.py $(TECH_DIR)/setup.tcl) $(FLOW_DIR)/final.odb
+	$(PYTHON) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --tech $(TECH_DIR)/setup.tcl --out $@ \
+	  > $(FLOW_DIR)/merge_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/merge_gds.log; exit 1; }
+
+gds: $(FLOW_DIR)/final.gds
+
+# hand-off views, with the SPEF from extraction
+views: $(VIEWS_DIR)/bgs_top.lef $(VIEWS_DIR)/bgs_top_slow.lib $(VIEWS_DIR)/bgs_top_fast.lib $(FLOW_DIR)/final.gds
+	ls -l $(VIEWS_DIR) $(FLOW_DIR)/final.gds $(FLOW_DIR)/spef/bgs_top_slow.spef $(FLOW_DIR)/spef/bgs_top_fast.spef
+
+# the project's own checks of the routed block
+check-final: $(FLOW_DIR)/final.odb
+	$(PYTHON) scripts/check_placed.py --final --placed $(FLOW_DIR)/final.def --sized $(FLOW_DIR)/scan_swap.def \
+	  --chains $(FLOW_DIR)/scan_chains.txt --tech $(TECH_DIR)
+
+check-correlation: $(FLOW_DIR)/spef/bgs_top_slow.spef
+	$(PYTHON) scripts/check_correlation.py --routed-def $(FLOW_DIR)/final.def --spef $(FLOW_DIR)/spef/bgs_top_slow.spef \
+	  --layer-caps $(FLOW_DIR)/reports/final_layer_caps.csv --estimated $(FLOW_DIR)/reports/final_estimated_endpoints.csv \
+	  --extracted $(FLOW_DIR)/reports/final_extracted_endpoints.csv --tech $(TECH_DIR)
+
+check-margins: $(FLOW_DIR)/spef/bgs_top_slow.spef
+	$(PYTHON) scripts/check_stage_margins.py --reports $(FLOW_DIR)/reports \
+	  --routed $(FLOW_DIR)/reports/final_extracted_endpoints.csv
+
+# The whole sign-off of the routed block and the project's own checks, outside CI. Its failures are
+# the next work. Pass SIGNOFF_ARGS=--record to renew runs/signoff.csv.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
+signoff: route gds views extract
+	SIGNOFF="$(SIGNOFF)" CONFIG=$(CONFIG) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/run_signoff.sh
 
 clean:
 	rm -rf build/*

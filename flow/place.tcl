@@ -1,16 +1,13 @@
 # Placement and repair
 
 source [file join [file dirname [info script]] settings.tcl]
-read_stage scan_stitch
+source [file join [file dirname [info script]] endpoints.tcl]
+read_stage_corners scan_stitch
 
-# timing at SS with on-chip variation
+# timing at both corners with on-chip variation, ideal clocks
 read_sdc $func_sdc
 source $tech_dir/layer_rc.tcl
 set_dont_use $dont_use
-set_timing_derate -early $derate_early -cell_delay
-set_timing_derate -late $derate_late -cell_delay
-set_timing_derate -early $derate_early -net_delay
-set_timing_derate -late $derate_late -net_delay
 
 # Place again from the stitched chains, which pull flops towards their neighbours in shift order
 global_placement -timing_driven -incremental -density $place_density
@@ -22,7 +19,7 @@ buffer_ports
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # setup repair
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin_place -repair_tns 100
 
 # join new cells to the supplies
 global_connect
@@ -43,6 +40,7 @@ report_worst_slack -min >> $report_dir/place_summary.rpt
 report_design_area >> $report_dir/place_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/place_summary.rpt
 puts [exec cat $report_dir/place_summary.rpt]
+write_endpoint_slacks place
 
 # count cells and area by unit
 set block [ord::get_db_block]

@@ -63,11 +63,8 @@ set hold_margin_grt 10
 
 # placement
 set place_density 0.55
-set derate_late 1.05
-set derate_early 0.95
 set slew_margin 10
 set cap_margin 10
-set setup_margin 0
 
 # clock tree
 set cts_root_buffer BUFx12f_ASAP7_75t_L

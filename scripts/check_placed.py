@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placed-design check of bgs_top against the floorplan and scan targets."""
+"""Layout check of bgs_top against the floorplan, scan and SLVT targets."""
 
 import argparse
 import math
@@ -13,6 +13,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 ALLOWED_ORIENTATIONS = {"R0", "MY", "MX", "R180"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+
+# the specification's SLVT limit, in percent of cells
+SLVT_LIMIT_PCT = 28.0
 
 
 def tcl_settings(path):
@@ -74,8 +78,10 @@ def main():
     parser.add_argument("--tech", default=os.path.join(ROOT, "build/tech"))
     parser.add_argument("--sdc", nargs="*", default=[os.path.join(ROOT, "constraints/bgs_top_func.sdc"),
                                                     os.path.join(ROOT, "constraints/bgs_top_shift.sdc")])
+    parser.add_argument("--final", action="store_true", help="the DEF of --placed is the routed layout")
     args = parser.parse_args()
     failures = []
+    figures = []
 
     def fail(message):
         print("check_placed: FAIL " + message)
@@ -100,7 +106,7 @@ def main():
     ys = sorted({y for _, y in die})
     if len(die) != 6 or len(xs) != 3 or len(ys) != 3:
         fail("die is not an L of six corners: %s" % die)
-        return finish(failures)
+        return finish(failures, figures)
     die_width, die_height = xs[2], ys[2]
     corner_x, corner_y = xs[1], ys[1]
     if (corner_x, die_height) not in die or (die_width, corner_y) not in die:
@@ -121,7 +127,10 @@ def main():
     _, sized_components, _, _ = read_def(args.sized)
     area = 0.0
     for name, master, *_ in sized_components:
-        if master.startswith("TAPCELL") or master not in sizes:
+        if master.startswith(PHYSICAL_ONLY):
+            continue
+        if master not in sizes:
+            fail("master %s of the scan netlist has no LEF in the set-up" % master)
             continue
         area += sizes[master][0] * sizes[master][1]
     utilization = 100.0 * area / core_area
@@ -129,6 +138,36 @@ def main():
     print("check_placed: utilization of the scan netlist %.2f%% (target %.0f%%)" % (utilization, target))
     if abs(utilization - target) > 1.0:
         fail("utilization %.2f%% is more than a point from %.0f%%" % (utilization, target))
+
+    # cells, SLVT share and utilization of this layout
+    area = 0.0
+    cells = 0
+    slvt = 0
+    unknown = set()
+    for name, master, *_ in components:
+        if master.startswith(PHYSICAL_ONLY):
+            continue
+        if not master.startswith("fakeram"):
+            cells += 1
+            slvt += master.endswith("_SL")
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        area += sizes[master][0] * sizes[master][1]
+    for master in sorted(unknown):
+        fail("master %s has no LEF in the set-up" % master)
+    if cells == 0:
+        fail("no standard cell in %s" % args.placed)
+        return finish(failures, figures)
+    slvt_share = 100.0 * slvt / cells
+    layout_utilization = 100.0 * area / core_area
+    print("check_placed: %d cells, %d of them SLVT (%.2f%%, limit %.0f%%)" % (cells, slvt, slvt_share, SLVT_LIMIT_PCT))
+    print("check_placed: utilization of this %s layout %.2f%% of the L core"
+          % ("routed" if args.final else "placed", layout_utilization))
+    if slvt_share > SLVT_LIMIT_PCT:
+        fail("SLVT share %.2f%% is over %.0f%%" % (slvt_share, SLVT_LIMIT_PCT))
+    figures.append("utilization %.2f%% at the start and %.2f%% %s, SLVT %.2f%% of %d cells"
+                   % (utilization, layout_utilization, "routed" if args.final else "placed", slvt_share, cells))
 
     # macros
     macros = []
@@ -197,6 +236,8 @@ def main():
     print("check_placed: %d pins checked" % len(pins))
 
     # routing layers
+    if args.final and not wire_layers:
+        fail("%s holds no routed wire" % args.placed)
     if tech["min_routing_layer"][0] != "M2" or top_layer != "M7":
         fail("routing layers are %s to %s, not M2 to M7" % (tech["min_routing_layer"][0], top_layer))
     for layer in wire_layers:
@@ -231,7 +272,7 @@ def main():
 
     # constraints and supplies, in a fresh timing session
     timing_checks(args, tech, fail)
-    return finish(failures)
+    return finish(failures, figures)
 
 
 def openroad_session(lines):
@@ -305,11 +346,11 @@ def timing_checks(args, tech, fail):
             fail(line.strip())
 
 
-def finish(failures):
+def finish(failures, figures):
     if failures:
-        print("check_placed: %d failures" % len(failures))
+        print("check_placed: FAIL, %d failures%s" % (len(failures), "".join(", " + figure for figure in figures)))
         return 1
-    print("check_placed: PASS")
+    print("check_placed: PASS, " + ", ".join(figures))
     return 0
 
 

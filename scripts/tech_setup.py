@@ -44,6 +44,12 @@ ALLOWED = ["SDFHx1_ASAP7_75t_*", "SDFHx2_ASAP7_75t_*", "SDFHx3_ASAP7_75t_*", "SD
 
 CTS_BUFFERS = ["BUFx4_ASAP7_75t_L", "BUFx8_ASAP7_75t_L", "BUFx12f_ASAP7_75t_L"]
 
+# Capacitance raised to what extraction of the routed block gives per um of path on the layer.
+# M2 carries the landing metal of the vias from M1 and to M3, which the path length leaves out.
+# The factor comes from the per-layer extraction of run final-1 (0.2089 against 0.1845 fF/um).
+# Only raising is allowed, so that the set-up never eases the estimate.
+CAP_CALIBRATION = {"M2": 1.13}
+
 
 def read_text(path):
     opener = gzip.open if path.endswith(".gz") else open
@@ -155,6 +161,19 @@ def main():
             rc.append(line)
     if not any("-layer M7" in line for line in rc):
         sys.exit("tech_setup: RC table lacks M7")
+
+    # raise the calibrated capacitances
+    for layer, factor in CAP_CALIBRATION.items():
+        if factor < 1.0:
+            sys.exit("tech_setup: calibration of %s would ease the estimate" % layer)
+        for index, line in enumerate(rc):
+            match = re.match(r"(set_layer_rc -layer %s -resistance \S+ -capacitance )(\S+)$" % layer, line)
+            if match:
+                rc[index] = "%s%.5E" % (match.group(1), float(match.group(2)) * factor)
+                break
+        else:
+            sys.exit("tech_setup: no capacitance of %s to calibrate" % layer)
+        print("tech_setup: %s capacitance raised by %.2f" % (layer, factor))
 
     # add the supply layers' resistance from the extraction rules, which the table leaves out
     rules = read_text(os.path.join(platform, "rcx_patterns.rules"))

@@ -1,0 +1,212 @@
+Own layout checks
+=================
+
+Five targets of ``bgs_top`` are not measured by the sign-off command, so the project checks them
+with scripts of its own: the SLVT share, utilization on the L core, the correlation of the router's
+wire capacitance and slack with extraction, and the stage margins. Each script prints its progress and ends with a
+one-line verdict that carries the figure. It exits with 1 on a miss, and also on a missing file, an
+unparsed line or an empty set.
+
+============================== ============================ ==================================== =====================
+Target                         Limit                        Script                               final-1
+============================== ============================ ==================================== =====================
+SLVT share                     28% of cells                 ``scripts/check_placed.py --final``  0.00%, met
+Utilization on the L core      53% at the floorplan         ``scripts/check_placed.py --final``  52.96%, met
+Wire capacitance per layer     10% of extraction            ``scripts/check_correlation.py``     M2 11.6% off, missed
+Slack on the 500 worst ends    25 ps on 95% of them         ``scripts/check_correlation.py``     99.4%, met
+Stage margins                  no margin kept, then lost    ``scripts/check_stage_margins.py``   none lost, met
+============================== ============================ ==================================== =====================
+
+final-1 is the first run of the layout flow through the ECO stage (``flow/eco.tcl``), with 98,073
+placed cells like place-3. The routed database of the run before it, checked the same way, gave
+the same figures.
+
+Running the checks
+------------------
+
+The layout stages place, cts and grt each call ``write_endpoint_slacks STAGE`` from
+``flow/endpoints.tcl`` once their timing and parasitics are set. It writes
+``build/flow/reports/STAGE_endpoints.csv`` with every endpoint's worst setup slack at the slow
+corner and worst hold slack at the fast corner, in ps. An endpoint without a hold path has an empty
+field.
+
+``flow/extract.tcl`` then runs on ``build/flow/final.odb`` (``FLOW_EXTRACT_STAGE`` names another
+stage). It extracts with the kit's ``rcx_patterns.rules`` and writes
+``build/flow/spef/bgs_top_slow.spef`` and ``bgs_top_fast.spef``, which are also the hand-off SPEF.
+The kit's rules hold one model, so both corners get the same parasitics. It then reads both SPEF
+files, sets ``clock_tree_built``, reads the functional SDC with propagated clocks and reads the
+SPEF again, because a load set after the parasitics is timed wrongly until they are read again. The
+endpoint slacks go to ``final_extracted_endpoints.csv`` and the 500 worst to
+``final_extracted_setup_worst.rpt`` and ``final_extracted_hold_worst.rpt``. Last, the same
+database is routed globally with the settings of the grt stage, estimated from those routes with
+``build/tech/layer_rc.tcl``, and timed again into ``final_estimated_endpoints.csv``. The constraints
+stay as read with the extracted wires, so only the parasitics differ between the two files.
+
+Then run::
+
+    python3 scripts/check_placed.py --final --placed build/flow/final.def \
+      --sized build/flow/scan_swap.def --chains build/flow/scan_chains.txt --tech build/tech
+    python3 scripts/check_correlation.py
+    python3 scripts/check_stage_margins.py
+
+``check_correlation.py`` takes ``--only capacitance`` or ``--only slack`` to run one half. Its
+defaults and those of ``check_stage_margins.py`` are the files named above.
+
+================================== ======================= ==========================
+Step                               Run time, 4 threads     Input
+================================== ======================= ==========================
+``write_endpoint_slacks``          about 2 s a stage       in the stage's session
+``flow/extract.tcl``               83 s                    final.odb, 113,985 nets
+``check_correlation.py``           9 s                     final.def and SPEF
+``check_stage_margins.py``         1 s                     four endpoint files
+``check_placed.py --final``        6 min                   final.def, 1,073,440 fillers
+================================== ======================= ==========================
+
+Wire capacitance by layer
+-------------------------
+
+The estimate is the RC table of ``build/tech/layer_rc.tcl`` applied to the routed wires. The
+routed length of every net on every layer is read from the routed DEF. The SPEF gives each net's
+total only, so ``extract.tcl`` also extracts each layer alone. For layer N it writes a copy of the
+rules in which every other layer's capacitance tables hold 1e-15 (the extractor refuses a table of
+zeros) and sums the capacitance of all nets, ground and coupling, into
+``final_layer_caps.csv``. Each sum is then what the wires on layer N see, and the check divides it
+by the routed length on N. The split must add up to the full extraction within 2%, or the check
+fails. A routing layer with less than 1% of the signal wire or fewer than 100 nets fails as too
+thin to judge. Signal wire outside M2 to M7 fails too.
+
+A least-squares fit of fF/um per layer over the nets was tried first and dropped. Random halves of
+the nets agreed within 2 points, but the fitted values moved by up to 21 points with the weighting
+and the choice of nets, because a net's layers come together (M2 with M3, vias with upper layers):
+
+===================================== ========== ========== ========== ==========
+Fit on final-1, table against fit     M2         M3         M4         M5
+===================================== ========== ========== ========== ==========
+lengths only, all nets                -10.5%     -5.2%      +10.5%     +8.2%
+lengths and vias                      -2.8%      +6.1%      +14.2%     +10.1%
+lengths only, relative weights        -3.2%      +2.3%      +14.6%     +14.1%
+lengths only, nets over 50 um         -16.7%     -15.2%     +15.9%     +11.1%
+layer split (the check)               -11.6%     +0.4%      +7.4%      +5.3%
+===================================== ========== ========== ========== ==========
+
+The layer split needs no model of the nets, and its parts came to 176.77 pF of the full 177.46 pF
+(-0.39%). On final-1::
+
+    check_correlation: layer parts add up to 176.767 pF of the full 177.461 pF (-0.39%)
+    check_correlation: routed signal wire 1028050 um, estimated 177.380 pF against 177.461 pF extracted (-0.0%)
+    check_correlation: layer  length_um    nets extracted_pF extr_fF/um      table  verdict
+    check_correlation: M2        136820  111655       28.578     0.2089     0.1845   -11.6%
+    check_correlation: M3        214901  106297       32.946     0.1533     0.1540    +0.4%
+    check_correlation: M4        205779   37072       36.287     0.1763     0.1894    +7.4%
+    check_correlation: M5        173888   16343       28.336     0.1630     0.1716    +5.3%
+    check_correlation: M6        226960    9392       39.865     0.1756     0.1761    +0.3%
+    check_correlation: M7         69704    4369       10.756     0.1543     0.1470    -4.7%
+
+The total agrees, but M2 misses the 10% limit. The table's M2 value is 11.6% under what extraction
+finds per um of M2 path. M2 carries the landing metal of about 870,000 vias from M1 and to M3,
+which extraction counts and the path length does not, and this is the likely cause. It was not
+tested further. M4 and M5 are 7.4% and 5.3% over extraction. M1 holds no signal path and is not
+judged.
+
+Slack correlation
+-----------------
+
+The 500 endpoints with the worst extracted setup slack at the slow corner are compared with the
+estimate of the same database. At least 95% of them must lie within 25 ps. Hold at the fast corner
+is reported the same way and not judged. On final-1::
+
+    check_correlation: setup: 497 of the 500 worst within 25 ps (99.4%), extracted from 50.5 to 99.8 ps, estimate minus extracted mean -9.8, median -9.4, range -40.5 to +4.9 ps, 0 not estimated
+    check_correlation: hold: 500 of the 500 worst within 25 ps (100.0%), extracted from 9.5 to 17.4 ps, estimate minus extracted mean +2.7, median +0.7, range -4.9 to +17.9 ps, 0 not estimated
+    check_correlation: FAIL, wire capacitance worst 11.6% off (limit 10%), setup slack within 25 ps on 99.4% of 500 (limit 95%), hold 100.0% (reported, not judged)
+
+The worst extracted slacks of final-1 are +50.55 ps setup at the slow corner and +9.48 ps hold at
+the fast corner. The estimate from global routes gave +40.95 ps and +10.27 ps.
+
+Stage margins
+-------------
+
+Every endpoint whose slack at place, cts or grt is at least that stage's margin in
+``flow/settings.tcl`` must have non-negative extracted slack on the routed layout. Setup is judged
+at all three stages, hold from the clock tree on, since placement has ideal clocks and no hold
+margin. An endpoint that met its margin and is no longer timed on the routed layout fails too. On
+final-1:
+
+====== ====== ========= ========================== ===============
+Stage  Check  Margin    Endpoints meeting margin   Failing routed
+====== ====== ========= ========================== ===============
+place  setup  40 ps     49,226 of 49,226           0
+cts    setup  30 ps     49,138 of 49,226           0
+cts    hold   15 ps     49,216 of 49,216           0
+grt    setup  20 ps     49,226 of 49,226           0
+grt    hold   10 ps     49,216 of 49,216           0
+====== ====== ========= ========================== ===============
+
+Every endpoint of final-1 meets setup and hold, so this run cannot show whether the margins are
+large enough. It only shows that none was broken.
+
+SLVT share and utilization
+--------------------------
+
+``check_placed.py`` counts every standard cell except taps, fillers and decaps, and takes a cell
+whose name ends in ``_SL`` as SLVT. With ``--final`` the DEF must hold routed wires. The starting
+utilization is still judged on the scan netlist (``--sized``), and the layout's own utilization is
+printed. On final-1::
+
+    check_placed: 110260 cells, 0 of them SLVT (0.00%, limit 28%)
+    check_placed: utilization of this routed layout 55.63% of the L core
+
+The set-up keeps SLVT cells out of synthesis and repair, so the share is 0 by construction.
+
+Failing runs
+------------
+
+Every script was run once on an edited copy of its input in ``build/own_checks/``. Each failed
+as it should:
+
+================================= ==================================================== =========================================
+Script                            Edited input                                         Verdict
+================================= ==================================================== =========================================
+``check_placed.py``               every third logic cell of the placed DEF made SLVT   ``FAIL ... SLVT 33.33% of 98073 cells``
+``check_correlation.py``          M5 capacitance of the RC table raised by 20%         ``FAIL, wire capacitance worst 26.4% off``
+``check_correlation.py``          estimate of the 100 worst endpoints raised 40 ps     ``FAIL, setup slack within 25 ps on 80.6%``
+``check_stage_margins.py``        routed setup of three registers set to -5 ps and     ``FAIL ... setup at place: 3 endpoints``
+                                  hold of one to -2 ps
+================================= ==================================================== =========================================
+
+The SLVT copy was checked with a copy of the set-up that adds the kit's SLVT LEF::
+
+    python3 scripts/check_placed.py --placed build/own_checks/bad_slvt.def \
+      --sized build/flow/scan_swap.def --tech build/own_checks/tech_sl
+    check_placed: 98073 cells, 32691 of them SLVT (33.33%, limit 28%)
+    check_placed: FAIL SLVT share 33.33% is over 28%
+    check_placed: FAIL, 26959 failures, utilization 52.96% at the start and 54.10% placed, SLVT 33.33% of 98073 cells
+
+The other 26,957 failures are endpoints of the SLVT cells, which have no Liberty view in the
+set-up and are timed in no mode. The capacitance and slack copies::
+
+    python3 scripts/check_correlation.py --only capacitance --rc build/own_checks/bad/layer_rc_m5.tcl ...
+    check_correlation: M5        173888   16343       28.336     0.1630     0.2059   +26.4%
+    check_correlation: FAIL, wire capacitance worst 26.4% off (limit 10%)
+    python3 scripts/check_correlation.py --only slack --estimated build/own_checks/bad/estimated_shifted.csv ...
+    check_correlation: setup: 403 of the 500 worst within 25 ps (80.6%), ...
+    check_correlation: FAIL, setup slack within 25 ps on 80.6% of 500 (limit 95%), hold 100.0% (reported, not judged)
+
+The stage margin copy::
+
+    python3 scripts/check_stage_margins.py --routed build/own_checks/bad/routed_broken.csv ...
+    check_stage_margins: place setup: 49226 of 49226 endpoints meet 40 ps, 3 of them fail routed, 0 not timed routed
+    check_stage_margins:   u_axi.ev_axi_error$_DFF_P_/D 295.60 ps at place, -5.00 ps routed
+    check_stage_margins: FAIL, endpoints that met their stage margin fail routed: setup at place: 3 endpoints, worst -5.00 ps; ...
+
+Not checked
+-----------
+
+- The routed timing of the margin and slack checks is the functional mode only. The scan shift
+  mode is timed by sign-off and not by these scripts.
+- Both SPEF files come from one extraction model. The kit gives no separate minimum and maximum
+  RC, so the fast corner is not timed with lighter wires.
+- The placement stage does not call ``write_endpoint_slacks`` yet. The place figures above come
+  from the same placed database timed as the place stage times it, and ``check_stage_margins.py``
+  fails on ``build/flow/reports`` until the stage writes its file.
+- The cause of the M2 miss (via landing metal) is an inference from the via counts, not a measured
+  split.
