@@ -58,12 +58,12 @@ $(FLOW_DIR)/gpl.odb: $(call content,flow/global_place.tcl) $(PNR_COMMON) $(FLOW_
 $(FLOW_DIR)/scan_stitch.odb: $(call content,flow/scan_stitch.tcl) $(PNR_COMMON) $(FLOW_DIR)/gpl.odb
 	$(PNR) -exit flow/scan_stitch.tcl > $(FLOW_DIR)/scan_stitch.log 2>&1
 
-$(FLOW_DIR)/place.odb: $(call content,flow/place.tcl) $(PNR_COMMON) $(FLOW_DIR)/scan_stitch.odb $(call content,$(FUNC_SDC))
+STAGE_TIMING = $(PNR_COMMON) $(call content,flow/endpoints.tcl $(FUNC_SDC))
+
+$(FLOW_DIR)/place.odb: $(call content,flow/place.tcl) $(STAGE_TIMING) $(FLOW_DIR)/scan_stitch.odb
 	$(PNR) -exit flow/place.tcl > $(FLOW_DIR)/place.log 2>&1
 
 # clock tree, global route, detailed route and the routed ECO
-STAGE_TIMING = $(PNR_COMMON) $(call content,flow/endpoints.tcl $(FUNC_SDC))
-
 $(FLOW_DIR)/cts.odb: $(call content,flow/cts.tcl) $(STAGE_TIMING) $(FLOW_DIR)/place.odb
 	$(PNR) -exit flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1
 
@@ -75,6 +75,31 @@ $(FLOW_DIR)/route.odb: $(call content,flow/route.tcl) $(STAGE_TIMING) $(FLOW_DIR
 
 $(FLOW_DIR)/final.odb: $(call content,flow/eco.tcl) $(STAGE_TIMING) $(FLOW_DIR)/route.odb
 	$(PNR) -exit flow/eco.tcl > $(FLOW_DIR)/final.log 2>&1
+
+# extraction at both corners, with the correlation timing and the hand-off SPEF
+$(FLOW_DIR)/spef/bgs_top_slow.spef: $(call content,flow/extract.tcl) $(STAGE_TIMING) $(FLOW_DIR)/final.odb
+	$(PNR) -exit flow/extract.tcl > $(FLOW_DIR)/extract.log 2>&1
+
+$(FLOW_DIR)/spef/bgs_top_fast.spef: $(FLOW_DIR)/spef/bgs_top_slow.spef
+	test -f $@
+
+# hand-off views
+VIEWS_DIR ?= build/views
+export FLOW_VIEWS_DIR = $(abspath $(VIEWS_DIR))
+VIEWS_COMMON = $(call content,flow/views.tcl $(FUNC_SDC)) $(PNR_COMMON) $(FLOW_DIR)/final.odb
+
+# abstract, netlists and constraints in one session with both corners
+$(VIEWS_DIR)/bgs_top.lef: $(VIEWS_COMMON) $(call content,constraints/bgs_top_shift.sdc) \
+  $(FLOW_DIR)/spef/bgs_top_slow.spef $(FLOW_DIR)/spef/bgs_top_fast.spef
+	mkdir -p $(VIEWS_DIR)
+	$(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 \
+	  || { rm -f $@; tail -5 $(VIEWS_DIR)/views.log; exit 1; }
+
+# a timing model per corner, each in a session of its own
+$(VIEWS_DIR)/bgs_top_%.lib: $(VIEWS_COMMON) $(FLOW_DIR)/spef/bgs_top_%.spef
+	mkdir -p $(VIEWS_DIR)
+	FLOW_VIEWS_CORNER=$* $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	  || { rm -f $@; tail -5 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
 # equivalence of the stitched placement with the RTL
 EQ_DIR ?= build/eq
@@ -102,7 +127,7 @@ $(FLOW_DIR)/check_%.ok: $(FLOW_DIR)/%.odb scripts/check_placed.py $(FLOW_DIR)/sc
 	  || { tail -20 $(FLOW_DIR)/check_$*.log; exit 1; }
 	touch $@
 
-.PHONY: FORCE synth floorplan gpl place cts grt route eqcheck check_gpl check_place pictures bench-4state
+.PHONY: FORCE synth floorplan gpl place cts grt route extract eqcheck check_gpl check_place pictures bench-4state
 
 # testbench runs in the four-state simulator
 bench-4state:
@@ -115,6 +140,7 @@ place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/final.odb
+extract: $(FLOW_DIR)/spef/bgs_top_slow.spef
 check_gpl: $(FLOW_DIR)/check_scan_stitch.ok
 check_place: $(FLOW_DIR)/check_place.ok
 pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/place.png
