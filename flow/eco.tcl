@@ -1,4 +1,4 @@
-# Timing ECO on the routed database, fill and final checks
+# Timing ECO on the routed database, functional mode
 
 source [file join [file dirname [info script]] settings.tcl]
 read_stage_corners route
@@ -19,16 +19,4 @@ define_process_corner -ext_model_index 0 X
 repair_routed_timing -setup_margin $setup_margin_eco -hold_margin $hold_margin_eco \
   -extract_args [list -ext_model_file $rules]
 
-# Fill the rows with filler cells alone. Decaps added after routing can break spacing to the wires.
-filler_placement [lsearch -all -inline -glob $fill_cells FILLER*]
-global_connect
-check_placement -verbose
-
-# Check the wiring. The kit's technology LEF has no antenna rules, so the antenna check has
-# nothing to find.
-detailed_route -check_only -output_drc $report_dir/final_drc.rpt
-check_wiring
-check_antennas
-
-# Save the database. Extracted timing of the final layout is reported by flow/extract.tcl.
-write_stage final
+write_stage eco

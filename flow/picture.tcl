@@ -19,6 +19,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# draw it
-save_image -resolution [env_or FLOW_PICTURE_RESOLUTION 0.25] [env_or FLOW_PICTURE_FILE $build_dir/$stage.png]
+# draw it without the supply pins on M9
+save_image -resolution [env_or FLOW_PICTURE_RESOLUTION 0.25] -display_option {Layers/M9 false} \
+  [env_or FLOW_PICTURE_FILE $build_dir/$stage.png]
 puts "picture: wrote [env_or FLOW_PICTURE_FILE $build_dir/$stage.png]"

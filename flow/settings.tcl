@@ -13,6 +13,7 @@ set tech_dir [env_or FLOW_TECH_DIR $root_dir/build/tech]
 set build_dir [env_or FLOW_BUILD_DIR $root_dir/build/flow]
 set netlist [env_or FLOW_NETLIST $root_dir/build/flow/synth/bgs_top.v]
 set func_sdc [env_or FLOW_SDC $root_dir/constraints/bgs_top_func.sdc]
+set shift_sdc [env_or FLOW_SHIFT_SDC $root_dir/constraints/bgs_top_shift.sdc]
 set report_dir $build_dir/reports
 file mkdir $build_dir $report_dir
 source $tech_dir/setup.tcl
@@ -79,6 +80,7 @@ set route_threads 8
 # routed ECO
 set setup_margin_eco 5
 set hold_margin_eco 5
+set hold_margin_shift 0
 
 # load a stage's database
 proc read_stage {name} {

@@ -1,0 +1,103 @@
+Implementation flow
+===================
+
+``bgs_top`` is built by a chain of layout stages, each a script in ``flow/`` that reads the
+database of the stage before it and writes its own (``build/flow/STAGE.odb`` and ``STAGE.def``).
+``make route`` runs the chain from synthesis to the final database, and ``make`` adds the GDS and
+the hand-off views. The tools that run each stage are listed in ``tools/README.rst``. A stage is
+redone only when the content of one of its inputs changes.
+
+Stages
+------
+
+=============== ========================== =============================================================
+Stage           Script                     What it does
+=============== ========================== =============================================================
+floorplan       ``flow/floorplan.tcl``     L die sized from the scan netlist, macro rows, taps, pins
+scan_swap       ``flow/scan_swap.tcl``     every flop to its SDFH twin
+pdn             ``flow/pdn.tcl``           power grid, M1 rails to M9 straps, memory grids
+gpl             ``flow/global_place.tcl``  timing-driven global placement
+scan_stitch     ``flow/scan_stitch.tcl``   16 chains stitched by location, ``scan_en`` buffer tree
+place           ``flow/place.tcl``         placement again from the chains, repair, legalization
+cts             ``flow/cts.tcl``           clock trees, constraints read again, setup and hold repair
+grt             ``flow/grt.tcl``           global route, repair on routed estimates, routes updated
+route           ``flow/route.tcl``         detailed route on 8 threads
+final           ``flow/eco.tcl``           repair on extracted wires with rerouting, fill, wiring checks
+=============== ========================== =============================================================
+
+``flow/extract.tcl`` then extracts the final layout with the kit's rules, writes the SPEF of both
+corners and times the layout as extracted and as estimated. ``scripts/merge_gds.py`` merges the
+GDS, and ``flow/views.tcl`` writes the abstract, netlists, constraints and a timing model for
+each corner.
+
+Corners and constraints
+-----------------------
+
+From placement on, every stage loads the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF)
+together, so that setup is repaired at the slow corner and hold at the fast one in the same
+session. The memories have typical views only. The set-up copies each under a library name of
+its corner, because the timer skips a second library of the same name, and the functional
+constraints put 10% of derate on them against 5% on the cells.
+
+Every stage times the functional constraints. From the clock tree on, ``scan_en`` is left free
+instead of held at 0, so that hold is also repaired on the shift paths from each flop to the next
+one's scan input. The constraints are read again after the tree with ``clock_tree_built`` set,
+so that the port budgets count from the mean clock arrival at the registers.
+
+Clock tree
+----------
+
+The tree builder gets the LVT buffers BUFx4, BUFx8 and BUFx12f, BUFx12f at the root, a skew limit
+of 30 ps, a clock slew aim of 60 ps at the register pins and clusters of 24 sinks. The memories
+stay on the clock net while the tree is built. The builder then puts them in the register tree
+with a leaf buffer each, which took fewer hold buffers than hanging them on register leaves
+afterwards (``runs/cts.rst``). The four clock gates (two lanes, the pyramid builder and the mask
+writer) are balanced with the free branches.
+
+=============== ================== ============== ================= ===========================
+Clock           Sinks              Latency (ps)   Skew (ps)         Run
+=============== ================== ============== ================= ===========================
+``core_clk``    23,331             371 to 390     18.3              final-3, slow corner
+``apb_clk``     88                 159 to 160     1.7               final-3, slow corner
+=============== ================== ============== ================= ===========================
+
+Stage margins
+-------------
+
+Each stage repairs setup and hold to the margin below, the slack that an endpoint should keep at
+that stage so that it still meets timing once the layout is routed and extracted. The margins are
+in ``flow/settings.tcl``. ``scripts/check_stage_margins.py`` holds the routed run to them: an
+endpoint that meets a stage's margin must not fail after extraction.
+
+The table gives the margins and what run final-3 measured against them: the largest drop of slack
+from the stage to the extracted layout, over the endpoints that were near critical at the stage
+(setup slack under 150 ps, hold slack under 40 ps), and the 99.9th percentile over all endpoints.
+
+======= ====== ======== ===================== ======================= ================================
+Stage   Check  Margin   Near-critical ends    Largest drop to final   Drop at 99.9%, all endpoints
+======= ====== ======== ===================== ======================= ================================
+place   setup  40 ps    370                   71.8 ps                 174.2 ps
+cts     setup  30 ps    1,573                 68.5 ps                 66.6 ps
+cts     hold   15 ps    30,531                21.1 ps                 26.7 ps
+grt     setup  20 ps    2,308                 29.7 ps                 26.1 ps
+grt     hold   10 ps    29,294                20.9 ps                 17.1 ps
+final   both   5 ps                                                   
+======= ====== ======== ===================== ======================= ================================
+
+A drop larger than the margin does not fail by itself, because each later stage repairs again to
+its own margin. The drops include that repair's work as well as wire and tree changes, and the
+large setup drops from placement are on endpoints whose slack the later stages spent on area.
+No endpoint of final-3 fails after extraction, so the check passes but does not yet show that a
+margin is large enough. The margins stand as set for the first full pass. A later run in which an
+endpoint fails after meeting its margin will raise that stage's margin to the drop it shows.
+
+Routing and fill
+----------------
+
+Signals route on M2 to M7, and M8 and M9 carry only the grid. The global router keeps 25% of each
+layer's tracks for the detailed router. The detailed router closes with no marker of its own
+apart from 136 at the ISP pins on the notch's edge, which it counts as an obstruction and which
+sign-off's routing check passes. The routed ECO (``repair_routed_timing``) extracts, repairs setup
+and hold, reroutes the changed nets and undoes a round that makes timing worse. The rows are then
+filled with filler cells alone, because decaps added after routing can break spacing to the wires.
+The kit's technology LEF has no antenna rules, so the antenna check has nothing to judge.

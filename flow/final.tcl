@@ -1,0 +1,34 @@
+# Hold ECO of the shift mode, fill and final checks
+
+source [file join [file dirname [info script]] settings.tcl]
+read_stage_corners eco
+set_thread_count $route_threads
+
+# Time the shift mode alone. Its hold differs from the functional mode's at the reset pins, which
+# the functional constraints leave to their synchronizers, and the shift constraints time against
+# the tree.
+set ::clock_tree_built 1
+read_sdc $shift_sdc
+set_propagated_clock [all_clocks]
+source $tech_dir/layer_rc.tcl
+set_dont_use $dont_use
+set rules [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+
+# Repair hold only. Setup has 10 ns in this mode, and no cell may be resized for it.
+repair_routed_timing -skip_design -setup_margin -1000 -hold_margin $hold_margin_shift \
+  -extract_args [list -ext_model_file $rules]
+
+# Fill the rows with filler cells alone. Decaps added after routing can break spacing to the wires.
+filler_placement [lsearch -all -inline -glob $fill_cells FILLER*]
+global_connect
+check_placement -verbose
+
+# Check the wiring. The kit's technology LEF has no antenna rules, so the antenna check has
+# nothing to find.
+detailed_route -check_only -output_drc $report_dir/final_drc.rpt
+check_wiring
+check_antennas
+
+# Save the database. Extracted timing of the final layout is reported by flow/extract.tcl.
+write_stage final
