@@ -12,12 +12,14 @@ TECH_DIR ?= build/tech
 FLOW_DIR ?= build/flow
 RTL_LIST ?= rtl/bgs_top.f
 FUNC_SDC ?= constraints/bgs_top_func.sdc
+SHIFT_SDC ?= constraints/bgs_top_shift.sdc
 NETLIST ?= $(FLOW_DIR)/synth/bgs_top.v
 
 export FLOW_TECH_DIR = $(abspath $(TECH_DIR))
 export FLOW_BUILD_DIR = $(abspath $(FLOW_DIR))
 export FLOW_NETLIST = $(abspath $(NETLIST))
 export FLOW_SDC = $(abspath $(FUNC_SDC))
+export FLOW_SHIFT_SDC = $(abspath $(SHIFT_SDC))
 
 RTL_FILES = $(shell cat $(RTL_LIST) 2>/dev/null)
 
@@ -73,8 +75,11 @@ $(FLOW_DIR)/grt.odb: $(call content,flow/grt.tcl) $(STAGE_TIMING) $(FLOW_DIR)/ct
 $(FLOW_DIR)/route.odb: $(call content,flow/route.tcl) $(STAGE_TIMING) $(FLOW_DIR)/grt.odb
 	$(PNR) -exit flow/route.tcl > $(FLOW_DIR)/route.log 2>&1
 
-$(FLOW_DIR)/final.odb: $(call content,flow/eco.tcl) $(STAGE_TIMING) $(FLOW_DIR)/route.odb
-	$(PNR) -exit flow/eco.tcl > $(FLOW_DIR)/final.log 2>&1
+$(FLOW_DIR)/eco.odb: $(call content,flow/eco.tcl) $(STAGE_TIMING) $(FLOW_DIR)/route.odb
+	$(PNR) -exit flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1
+
+$(FLOW_DIR)/final.odb: $(call content,flow/final.tcl $(SHIFT_SDC)) $(STAGE_TIMING) $(FLOW_DIR)/eco.odb
+	$(PNR) -exit flow/final.tcl > $(FLOW_DIR)/final.log 2>&1
 
 # extraction at both corners, with the correlation timing and the hand-off SPEF
 $(FLOW_DIR)/spef/bgs_top_slow.spef: $(call content,flow/extract.tcl) $(STAGE_TIMING) $(FLOW_DIR)/final.odb
@@ -89,7 +94,7 @@ export FLOW_VIEWS_DIR = $(abspath $(VIEWS_DIR))
 VIEWS_COMMON = $(call content,flow/views.tcl $(FUNC_SDC)) $(PNR_COMMON) $(FLOW_DIR)/final.odb
 
 # abstract, netlists and constraints in one session with both corners
-$(VIEWS_DIR)/bgs_top.lef: $(VIEWS_COMMON) $(call content,constraints/bgs_top_shift.sdc) \
+$(VIEWS_DIR)/bgs_top.lef: $(VIEWS_COMMON) $(call content,$(SHIFT_SDC)) \
   $(FLOW_DIR)/spef/bgs_top_slow.spef $(FLOW_DIR)/spef/bgs_top_fast.spef
 	mkdir -p $(VIEWS_DIR)
 	$(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 \
