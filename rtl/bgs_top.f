@@ -3,6 +3,7 @@ rtl/bgs_cache_pkg.sv
 rtl/bgs_gmm_pkg.sv
 rtl/bgs_sync.sv
 rtl/bgs_clock_gate.sv
+rtl/bgs_reset_mux.sv
 rtl/bgs_sram.sv
 rtl/bgs_gmm_fa.sv
 rtl/bgs_gmm_csa8.sv

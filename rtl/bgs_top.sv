@@ -105,8 +105,19 @@ module bgs_top
   );
 
   // scan mode takes the reset straight from its port
-  assign core_reset = scan_mode ? !rst_n : !core_rst_n_sync;
-  assign apb_reset = scan_mode ? !presetn : !apb_rst_n_sync;
+  bgs_reset_mux u_rst_mux_core (
+    .scan_mode  (scan_mode),
+    .port_rst_n (rst_n),
+    .sync_rst_n (core_rst_n_sync),
+    .reset      (core_reset)
+  );
+
+  bgs_reset_mux u_rst_mux_apb (
+    .scan_mode  (scan_mode),
+    .port_rst_n (presetn),
+    .sync_rst_n (apb_rst_n_sync),
+    .reset      (apb_reset)
+  );
 
   // configuration and status
   bgs_cfg_t cfg;
