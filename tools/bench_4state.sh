@@ -16,7 +16,8 @@ python3 - "$build/files.f" <<'PY'
 import json, sys
 design = json.load(open("design.json"))
 files = design["files"] + ["tb/models/fakeram_256x128.sv", "tb/models/fakeram_256x64.sv",
-                           "tb/models/fakeram7_64x21.sv", "tb/models/ICGx1_ASAP7_75t_R.sv"] + design["bench"]["files"]
+                           "tb/models/fakeram7_64x21.sv", "tb/models/ICGx1_ASAP7_75t_R.sv",
+                           "tb/models/INVx1_ASAP7_75t_R.sv", "tb/models/AOI22x1_ASAP7_75t_R.sv"] + design["bench"]["files"]
 open(sys.argv[1], "w").write("\n".join(files) + "\n")
 open(sys.argv[1] + ".runs", "w").write("\n".join(design["bench"]["plusargs"]) + "\n")
 PY
