@@ -34,8 +34,9 @@ Macros
 
 All memories keep their pins (M4, on one vertical side) facing a channel, so they are placed
 R0, MY, MX or R180 and never turned by 90 degrees. They stand in facing pairs with a 12 um
-channel between the pin sides, and the backs of neighbouring pairs abut. A row of four pairs is
-182.1 um wide with widths rounded to whole sites.
+channel between the pin sides, and the backs of neighbouring pairs abut exactly, because the 20 nm
+sliver that rounding to whole sites left between them broke the M4 spacing rule (run route-1 in
+``runs/route.rst``). A row of four pairs is about 182 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +59,9 @@ the left column where arm and band meet. Its channels open downward into the ban
 lanes and the crossbar are placed. The lower row lies under the notch, with the line buffers
 nearest the ISP pins. The 22 um under it is for the AXI master. Only the row ends facing the
 inside corner and the lanes carry a 2 um halo, cut out of the rows. One row is also cut above
-and under each macro, so that no rail runs along a macro edge where no strap reaches it.
+and under each macro, so that no rail runs along a macro edge where no strap reaches it, and
+one site at each side, where the grid stops the M1 and M2 rails short of the macro's
+obstructions.
 
 ``flow/floorplan.tcl`` stops with an error if a macro leaves the L with its halo, if a macro
 taller than the arm stands in it, if a macro lies within 12 um of the inside corner, or if a
@@ -85,7 +88,10 @@ Power grid
 
 The grid of ``flow/pdn.tcl`` has M1 and M2 rails on every row, sparse M5, M6 and M7 straps,
 and dense M8 and M9 straps. The M9 straps are the block's supply pins. Each memory has its own
-M5 straps (0.12 um every 2.4 um) over its M4 supply pins, joined to the M6 straps.
+M5 straps (0.12 um every 2.4 um) over its M4 supply pins, joined to the M6 straps. The tag
+arrays, 5.5 um wide, are crossed by only two core M6 straps of each net, so their M5 straps are
+0.408 um every 1.2 um. With the thin straps the first full sign-off measured 4.7% of drop at
+a tag array against 1.9% anywhere else (``runs/signoff_1.rst``).
 
 ================ ============ ============ =======================
 Layer            Width (um)   Pitch (um)   Cut pitch to next (um)

@@ -30,11 +30,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Memories, from their M4 supply pins to M5 and the core grid. The halo stops the M1 and M2 rails
 # short of each macro, whose obstructions cover those layers to its edge.
-define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_64x21} \
+define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeram_256x64} \
   -orient {R0 MY MX R180} -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y] -grid_over_boundary
 add_pdn_stripe -grid memories -layer M5 -width $sram_m5_width -pitch $sram_m5_pitch -offset [expr {$sram_m5_pitch / 2}]
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+
+# The tag arrays are only 5.5 um wide, so few core M6 straps cross them. Their M5 straps are
+# wide and dense, because the current of each array runs along them to those few crossings.
+define_pdn_grid -name tag_memories -macro -cells {fakeram7_64x21} \
+  -orient {R0 MY MX R180} -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y] -grid_over_boundary
+add_pdn_stripe -grid tag_memories -layer M5 -width $tag_m5_width -spacing $tag_m5_spacing -pitch $tag_m5_pitch \
+  -offset [expr {$tag_m5_pitch / 4}]
+add_pdn_connect -grid tag_memories -layers {M4 M5}
+add_pdn_connect -grid tag_memories -layers {M5 M6}
 
 pdngen
 

@@ -53,6 +53,9 @@ set m9_width 1.6
 set m9_pitch 10.0
 set sram_m5_width 0.12
 set sram_m5_pitch 2.4
+set tag_m5_width 0.408
+set tag_m5_spacing 0.192
+set tag_m5_pitch 1.2
 
 # Stage margins in ps. An endpoint with at least this slack at a stage must still meet timing at
 # routed sign-off. Hold is judged from the clock tree on.
