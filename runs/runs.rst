@@ -1,21 +1,40 @@
 Runs
 ====
 
-Every layout run below used 4 threads and the slow corner (SS, 0.63 V, 100 C) with 5% on-chip
-variation, the functional constraints and ideal clocks. Placement timing is the router's estimate
-from placed wires, without extraction. No run has reached clock tree synthesis or routing yet, so
-hold at the fast corner, overflow and DRC were not measured. Area is cells and macros as the router
-reports it after placement repair.
+Layout runs up to place-3 used 4 threads, the slow corner (SS, 0.63 V, 100 C) with 5% on-chip
+variation, the functional constraints and ideal clocks, and their timing is the router's estimate
+from placed wires. From route-1 on, every stage loads the slow and the fast corner, the detailed
+route and the ECO stages use 8 threads, and the timing of final runs is after extraction with the
+kit's rules (``flow/extract.tcl``), setup at SS and hold at FF. Area is cells and macros as the
+router reports it after global-route repair. Overflow counts gcell edges over the capacity that
+the global router keeps after its 25% reserve; no run had an edge over the real capacity.
 
 ============== ========== =============== ========= ========= ================ ========== ===== ============
-Run            Commit     Stage reached   WNS (ps)  TNS (ps)  Hold, ideal (ps) Overflow   DRC   Area (um2)
+Run            Commit     Stage reached   WNS (ps)  TNS (ps)  Hold (ps)        Overflow   DRC   Area (um2)
 ============== ========== =============== ========= ========= ================ ========== ===== ============
-place-1        b18639a    placement       0 (+54)   0         +36.9            not run    n/a   37,895
-place-2        189a283    placement       -3,125    -92,831   +7.7             not run    n/a   38,447
-place-3        a5b095a    placement       0 (+44)   0         +34.9            not run    n/a   38,579
+place-1        b18639a    placement       0 (+54)   0         +36.9, ideal     not run    n/a   37,895
+place-2        189a283    placement       -3,125    -92,831   +7.7, ideal      not run    n/a   38,447
+place-3        a5b095a    placement       0 (+44)   0         +34.9, ideal     not run    n/a   38,579
+route-1        2533d91    detailed route  0 (+36)   0         +13.1, grt       446        5,313 39,696
+route-2        2533d91    detailed route  0 (+42)   0         +11.5, grt       687        136   39,640
+final-1        2533d91    ECO, extracted  0 (+51)   0         +9.5             687        136   39,640
+final-2        2533d91    ECO, extracted  0 (+56)   0         +13.0            401        136   39,625
+final-3        018edf9    ECO, extracted  0 (+65)   0         +6.4             388        136   39,412
+final-4        19a1a7d    shift ECO       0 (+55)   0         +6.9             322        136   39,348
 ============== ========== =============== ========= ========= ================ ========== ===== ============
 
-The figure in brackets is the worst setup slack where WNS is 0. The records of the runs that
-decided something are in this folder: ``synth_lanes.rst`` (the first synthesis and the lane
-count), ``place.rst`` (the three placements), ``throughput.rst`` (the workload figure),
-``mutants.rst`` (the mutant runs) and ``equivalence.rst`` (the proof of the placed netlist).
+The figure in brackets is the worst setup slack where WNS is 0. DRC counts the detailed router's
+own markers; the 136 of route-2 on are at the ISP pins on the notch's edge, which sign-off's
+routing check passes (``runs/route.rst``). final-2 is the layout of the first full sign-off
+(signoff-1), whose setup and hold figures are sign-off's own. route-1 and final-1 ran on the RTL
+of 5e98dad, final-2 and final-3 on that of 924fd5e, and final-4 on that of 401ccb8 (the kept reset
+bypass) with the tag arrays' own grid.
+
+The records of the runs that decided something are in this folder: ``synth_lanes.rst`` (the first
+synthesis and the lane count), ``place.rst`` (the three placements), ``throughput.rst`` (the
+workload figure), ``mutants.rst`` (the mutant runs), ``equivalence.rst`` (the proof of the placed
+netlist), ``coverage.rst`` (coverage and the two RTL faults it found), ``cts.rst`` (where the
+memories hang in the clock tree), ``route.rst`` (the first routes), ``own_checks.rst`` (the
+project's own layout checks), ``views.rst`` (the GDS merge and hand-off views),
+``signoff_1.rst`` (the first full sign-off) and ``clock_gating.rst`` (the cell-count trial).
+``signoff.csv`` holds the figures of the last recorded sign-off run.
