@@ -127,7 +127,9 @@ Total                                                                   11.2
 ================================ ====================================== =========
 
 The sum is 1.8% of the supply. This leaves a third of the limit for uneven current, such as
-the memories and the densest logic. Note that the router's tables give M8 and M9 no resistance,
+the memories and the densest logic. The first full sign-off measured 164.8 mW on the workload,
+121.0 mW of it in the memories, and a static drop of 1.9% away from the tag arrays
+(``runs/signoff_1.rst``). Note that the router's tables give M8 and M9 no resistance,
 so the drop analysis needs their values set before it can run.
 
 Pictures

@@ -22,7 +22,8 @@ place           ``flow/place.tcl``         placement again from the chains, repa
 cts             ``flow/cts.tcl``           clock trees, constraints read again, setup and hold repair
 grt             ``flow/grt.tcl``           global route, repair on routed estimates, routes updated
 route           ``flow/route.tcl``         detailed route on 8 threads
-final           ``flow/eco.tcl``           repair on extracted wires with rerouting, fill, wiring checks
+eco             ``flow/eco.tcl``           repair on extracted wires with rerouting, functional mode
+final           ``flow/final.tcl``         hold repair in shift mode, fill, wiring checks
 =============== ========================== =============================================================
 
 ``flow/extract.tcl`` then extracts the final layout with the kit's rules, writes the SPEF of both
@@ -57,8 +58,8 @@ writer) are balanced with the free branches.
 =============== ================== ============== ================= ===========================
 Clock           Sinks              Latency (ps)   Skew (ps)         Run
 =============== ================== ============== ================= ===========================
-``core_clk``    23,331             371 to 390     18.3              final-3, slow corner
-``apb_clk``     88                 159 to 160     1.7               final-3, slow corner
+``core_clk``    23,331             342 to 363     21.1              final-4, slow corner
+``apb_clk``     88                 149 to 152     3.2               final-4, slow corner
 =============== ================== ============== ================= ===========================
 
 Stage margins
@@ -69,25 +70,25 @@ that stage so that it still meets timing once the layout is routed and extracted
 in ``flow/settings.tcl``. ``scripts/check_stage_margins.py`` holds the routed run to them: an
 endpoint that meets a stage's margin must not fail after extraction.
 
-The table gives the margins and what run final-3 measured against them: the largest drop of slack
+The table gives the margins and what run final-4 measured against them: the largest drop of slack
 from the stage to the extracted layout, over the endpoints that were near critical at the stage
 (setup slack under 150 ps, hold slack under 40 ps), and the 99.9th percentile over all endpoints.
 
 ======= ====== ======== ===================== ======================= ================================
 Stage   Check  Margin   Near-critical ends    Largest drop to final   Drop at 99.9%, all endpoints
 ======= ====== ======== ===================== ======================= ================================
-place   setup  40 ps    370                   71.8 ps                 174.2 ps
-cts     setup  30 ps    1,573                 68.5 ps                 66.6 ps
-cts     hold   15 ps    30,531                21.1 ps                 26.7 ps
-grt     setup  20 ps    2,308                 29.7 ps                 26.1 ps
-grt     hold   10 ps    29,294                20.9 ps                 17.1 ps
-final   both   5 ps                                                   
+place   setup  40 ps    312                   86.0 ps                 180.5 ps
+cts     setup  30 ps    1,207                 48.8 ps                 66.5 ps
+cts     hold   15 ps    31,028                17.9 ps                 27.7 ps
+grt     setup  20 ps    1,407                 23.0 ps                 18.1 ps
+grt     hold   10 ps    30,616                17.0 ps                 16.6 ps
+final   both   5 ps     (the functional ECO)
 ======= ====== ======== ===================== ======================= ================================
 
 A drop larger than the margin does not fail by itself, because each later stage repairs again to
 its own margin. The drops include that repair's work as well as wire and tree changes, and the
 large setup drops from placement are on endpoints whose slack the later stages spent on area.
-No endpoint of final-3 fails after extraction, so the check passes but does not yet show that a
+No endpoint of final-4 fails after extraction, so the check passes but does not yet show that a
 margin is large enough. The margins stand as set for the first full pass. A later run in which an
 endpoint fails after meeting its margin will raise that stage's margin to the drop it shows.
 
@@ -98,6 +99,8 @@ Signals route on M2 to M7, and M8 and M9 carry only the grid. The global router 
 layer's tracks for the detailed router. The detailed router closes with no marker of its own
 apart from 136 at the ISP pins on the notch's edge, which it counts as an obstruction and which
 sign-off's routing check passes. The routed ECO (``repair_routed_timing``) extracts, repairs setup
-and hold, reroutes the changed nets and undoes a round that makes timing worse. The rows are then
-filled with filler cells alone, because decaps added after routing can break spacing to the wires.
+and hold, reroutes the changed nets and undoes a round that makes timing worse. It runs once in
+the functional mode and once more, for hold alone, in the shift mode, whose constraints time the
+reset pins against the tree where the functional ones leave them to their synchronizers. The rows
+are then filled with filler cells alone, because decaps added after routing can break spacing to the wires.
 The kit's technology LEF has no antenna rules, so the antenna check has nothing to judge.

@@ -118,3 +118,24 @@ Scan
 
 Shift runs at 100 MHz on both clocks, with ``scan_en`` and ``scan_mode`` at 1.
 The chains are full scan of SDFH flops, stitched during placement.
+
+Hand-off views
+--------------
+
+``make`` builds the views of the routed block from the final database: the merged GDS
+(``build/flow/final.gds``), the abstract (``build/views/bgs_top.lef``), the netlist with and
+without supply pins, the SDC of both modes as applied, the SPEF of the slow and the fast corner
+(``build/flow/spef/``) and a Liberty timing model for each corner. ``runs/views.rst`` says how each
+is checked. Note these points when you use them:
+
+- The timing models keep the block's 5% derates and the 10% on the memories, so do not derate the
+  block's arcs again.
+- The timing models leave out the ``set_max_delay`` bounds of the clock crossings, which name
+  ``-to``; time the crossings in the block.
+- The written SDC names the memories' timing libraries under a name of each corner
+  (``fakeram_256x128_slow``, ``fakeram_256x128_fast`` and so on), which the technology set-up
+  generates.
+- The abstract's size is the bounding box of the L. Its obstructions follow the L, and the notch is
+  free for the ISP statistics block.
+- The fakeram macros have no layout in the kit, so the GDS holds each as an empty structure under
+  its name.

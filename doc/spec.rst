@@ -764,6 +764,8 @@ Modes
      - scan shift at 100 MHz on both clocks
 
 In scan mode each reset synchronizer is bypassed, so the tester controls the reset directly from its port.
+The bypass of each domain is one AOI22 cell behind an inverter on ``scan_mode`` (``bgs_reset_mux``), kept through synthesis and layout, so that the port reset reaches nothing but that cell and its synchronizer, and a constant ``scan_mode`` of 0 cuts its path in the functional mode.
+The tester holds both reset pins inactive while it shifts, since a reset would clear the chains.
 
 Scan
 ----
@@ -970,7 +972,17 @@ Every AXI port signal is driven from or captured in a register.
      - both, 10 ns
      - 5.97 ns on ``core_clk``, 5.7 ns on ``apb_clk``
 
-The stage margins that each run is held to come from this block's runs and are recorded with them.
+The stage margins that each layout stage repairs to are given, with the run that measured them, in
+the implementation flow document (Stage margins).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 401ccb8. Its last changes were the APB byte offset and the frame that
+keeps building when ``CTRL.enable`` is cleared (924fd5e, from two failing testbench checks) and
+the kept scan reset bypass (401ccb8, from sign-off's crossing check). From the freeze on, an RTL
+change needs a reason from a sign-off report, a review finding or a failing test, named in its
+commit and in a run record.
 
 
 Cache protocol model

@@ -108,10 +108,10 @@ accepts.
 Open points
 -----------
 
-- Sign-off (drc, lvs) was not run on the merged GDS, and the timing models were not compared with
-  flat timing of a parent.
-- The timing models were written from a scratch extraction. They must be written again from the
-  SPEF files of ``flow/extract.tcl``.
+- Sign-off's drc and lvs checks passed on the merged GDS of final-2 (``runs/signoff_1.rst``). The
+  timing models were not compared with flat timing of a parent.
+- ``make views`` now writes the timing models from the SPEF files of ``flow/extract.tcl``; the
+  figures above came from a scratch extraction of the same layout.
 - The timing models keep the SDC's 5% derates and the 10% on the memories. A parent that derates
   the block's arcs again counts the 5% twice.
 - The writer of the timing models leaves out exceptions that name ``-to`` or ``-through``, so
