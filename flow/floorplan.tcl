@@ -18,9 +18,9 @@ set_dont_use $dont_use
 
 # Keep the scan reset bypasses as they are. Repair would otherwise merge the port resets into the
 # logic behind them, where a constant scan_mode no longer cuts their paths.
-set reset_muxes [get_cells {u_rst_mux_core.u_select u_rst_mux_core.u_mux u_rst_mux_apb.u_select u_rst_mux_apb.u_mux}]
-if {[llength $reset_muxes] != 4} {
-  puts "floorplan: error: [llength $reset_muxes] of the 4 reset bypass cells found"
+set reset_muxes [get_cells $reset_bypass_cells]
+if {[llength $reset_muxes] != [llength $reset_bypass_cells]} {
+  puts "floorplan: error: [llength $reset_muxes] of the [llength $reset_bypass_cells] reset bypass cells found"
   exit 1
 }
 set_dont_touch $reset_muxes

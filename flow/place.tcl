@@ -13,9 +13,12 @@ set_dont_use $dont_use
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 
-# electrical repair and port buffers
+# Repair slews and loads, and buffer the ports. The resizer buffers no port that a kept cell
+# loads, so the reset bypass cells are released while the ports get their buffers.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+unset_dont_touch [get_cells $reset_bypass_cells]
 buffer_ports
+set_dont_touch [get_cells $reset_bypass_cells]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # setup repair

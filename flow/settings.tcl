@@ -36,6 +36,7 @@ set corner_keepout 12.0
 set axi_strip 22.0
 set tag_gap 6.0
 set tap_distance 25
+set reset_bypass_cells {u_rst_mux_core.u_select u_rst_mux_core.u_mux u_rst_mux_apb.u_select u_rst_mux_apb.u_mux}
 set macro_halo_x 0.054
 set macro_halo_y 0.135
 

@@ -17,6 +17,11 @@ Slack on the 500 worst ends    25 ps on 95% of them         ``scripts/check_corr
 Stage margins                  no margin kept, then lost    ``scripts/check_stage_margins.py``   none lost, met
 ============================== ============================ ==================================== =====================
 
+On final-4, after the M2 capacitance of the RC table was raised by 1.13 (``scripts/tech_setup.py``),
+the capacitance check passed with its worst layer at M4, +8.9% (M2 +0.7%), the slack check with
+496 of the 500 worst setup endpoints (99.2%) within 25 ps, and the stage margins with no endpoint
+lost. The SLVT share and utilization come from ``make check-final`` in ``make signoff``.
+
 final-1 is the first run of the layout flow through the ECO stage (``flow/eco.tcl``), with 98,073
 placed cells like place-3. The routed database of the run before it, checked the same way, gave
 the same figures.
