@@ -21,14 +21,19 @@ final-1        2533d91    ECO, extracted  0 (+51)   0         +9.5             6
 final-2        2533d91    ECO, extracted  0 (+56)   0         +13.0            401        136   39,625
 final-3        018edf9    ECO, extracted  0 (+65)   0         +6.4             388        136   39,412
 final-4        19a1a7d    shift ECO       0 (+55)   0         +6.9             322        136   39,348
+final-5        0850c44    shift ECO       0 (+65)   0         +7.5             330        136   39,413
+final-6        trial      shift ECO       0 (+60)   0         +8.0             267        136   39,504
 ============== ========== =============== ========= ========= ================ ========== ===== ============
 
 The figure in brackets is the worst setup slack where WNS is 0. DRC counts the detailed router's
 own markers; the 136 of route-2 on are at the ISP pins on the notch's edge, which sign-off's
 routing check passes (``runs/route.rst``). final-2 is the layout of the first full sign-off
 (signoff-1), whose setup and hold figures are sign-off's own. route-1 and final-1 ran on the RTL
-of 5e98dad, final-2 and final-3 on that of 924fd5e, and final-4 on that of 401ccb8 (the kept reset
-bypass) with the tag arrays' own grid.
+of 5e98dad, final-2 and final-3 on that of 924fd5e, and final-4 to final-6 on that of 401ccb8 (the
+kept reset bypass). final-4 is the layout of signoff-2, and its sign-off figures are in the table;
+the others are the router's extraction. final-5 adds the port buffers of the reset pins. final-6
+was a trial of M6 straps of the tag arrays' own, which raised the static drop at a tag array to
+6.18% (``signoff run --only ir``), so it was not committed (``runs/signoff_2.rst``).
 
 The records of the runs that decided something are in this folder: ``synth_lanes.rst`` (the first
 synthesis and the lane count), ``place.rst`` (the three placements), ``throughput.rst`` (the
@@ -36,5 +41,6 @@ workload figure), ``mutants.rst`` (the mutant runs), ``equivalence.rst`` (the pr
 netlist), ``coverage.rst`` (coverage and the two RTL faults it found), ``cts.rst`` (where the
 memories hang in the clock tree), ``route.rst`` (the first routes), ``own_checks.rst`` (the
 project's own layout checks), ``views.rst`` (the GDS merge and hand-off views),
-``signoff_1.rst`` (the first full sign-off) and ``clock_gating.rst`` (the cell-count trial).
+``signoff_1.rst`` and ``signoff_2.rst`` (the two full sign-off runs) and ``clock_gating.rst`` (the
+cell-count trial). ``routed.png`` is the routed block of final-4, drawn by ``flow/picture.tcl``.
 ``signoff.csv`` holds the figures of the last recorded sign-off run.

@@ -123,7 +123,8 @@ to = ["u_regs.u_bridge.prdata_q"]
 modes = ["func"]
 reason = "the core's read data is held from its acknowledge until the next request, and the bridge takes it only on the synchronized acknowledge"
 
-# power
+# Power on the workload run. The static drop is fed over the block's M9 supply pins, where the
+# SoC grid joins the block, so no other sources are named.
 [power]
 workload = "test=workload"
 
