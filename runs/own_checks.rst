@@ -20,7 +20,11 @@ Stage margins                  no margin kept, then lost    ``scripts/check_stag
 On final-4, after the M2 capacitance of the RC table was raised by 1.13 (``scripts/tech_setup.py``),
 the capacitance check passed with its worst layer at M4, +8.9% (M2 +0.7%), the slack check with
 496 of the 500 worst setup endpoints (99.2%) within 25 ps, and the stage margins with no endpoint
-lost. The SLVT share and utilization come from ``make check-final`` in ``make signoff``.
+lost. On final-5 (0850c44), the layout that ``make`` builds from that commit, every own check
+passed: SLVT 0.00% of 106,510 cells, utilization 52.95% at the floorplan and 55.27% routed, wire
+capacitance worst at M4 (+8.7%), all 500 of the worst setup endpoints within 25 ps, no endpoint
+lost against its stage margin, all 16 scan chains shifted and no control output unknown after
+reset.
 
 final-1 is the first run of the layout flow through the ECO stage (``flow/eco.tcl``), with 98,073
 placed cells like place-3. The routed database of the run before it, checked the same way, gave

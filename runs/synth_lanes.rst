@@ -23,9 +23,9 @@ Lanes              Cells         Registers    Area with macros (um2)        Comm
 
 Registers by unit, three lanes (combinational cells are not attributed after flattening):
 
-========== ========= =====================
+=========== ========= ======================
 Unit        Registers Plan (cells, estimate)
-========== ========= =====================
+=========== ========= ======================
 u_lane_k    4,926     7,000 each
 u_cache     4,784     13,000
 u_seq       2,730     3,000
@@ -35,9 +35,9 @@ u_prop      876       1,500
 u_axi       781       4,000
 u_regs      559       1,500
 u_sched     497       1,500
-========== ========= =====================
+=========== ========= ======================
 
 The lanes were later relieved of their 640-bit write padding, which saved about 650 registers a
-lane. What was not done: no synthesis with clock gating inferred by synthesis, which would replace
-most of the AO32 hold gates, and no smaller descriptor buffers. The count stays a miss against the
-plan and is listed as pending.
+lane. Synthesis with inferred clock gates was tried later (``clock_gating.rst``) and not adopted. Smaller
+descriptor buffers were not tried. The count stays a miss against the plan and is listed as
+pending.
