@@ -23,6 +23,7 @@ final-3        018edf9    ECO, extracted  0 (+65)   0         +6.4             3
 final-4        19a1a7d    shift ECO       0 (+55)   0         +6.9             322        136   39,348
 final-5        0850c44    shift ECO       0 (+65)   0         +7.5             330        136   39,413
 final-6        trial      shift ECO       0 (+60)   0         +8.0             267        136   39,504
+final-7        trial      shift ECO       0 (+55)   0         -2.3             447        136   39,533
 ============== ========== =============== ========= ========= ================ ========== ===== ============
 
 The figure in brackets is the worst setup slack where WNS is 0. DRC counts the detailed router's
@@ -33,7 +34,10 @@ of 5e98dad, final-2 and final-3 on that of 924fd5e, and final-4 to final-6 on th
 kept reset bypass). final-4 is the layout of signoff-2, and its sign-off figures are in the table;
 the others are the router's extraction. final-5 adds the port buffers of the reset pins. final-6
 was a trial of M6 straps of the tag arrays' own, which raised the static drop at a tag array to
-6.18% (``signoff run --only ir``), so it was not committed (``runs/signoff_2.rst``).
+6.18% (``signoff run --only ir``), so it was not committed. final-7 was a trial of a 5.12 um
+pitch for the core M6 straps, which passed the static drop at 1.62% but failed the slack
+correlation and two hold endpoints after extraction, so it was not committed either
+(``runs/signoff_2.rst``).
 
 The records of the runs that decided something are in this folder: ``synth_lanes.rst`` (the first
 synthesis and the lane count), ``place.rst`` (the three placements), ``throughput.rst`` (the

@@ -61,6 +61,22 @@ joined to M7. The grid generator then removed the M4-M5 vias where the two stack
    FAIL  ir           1 of 2 items passed, 1262 s
            fail drop/VSS: 6.1779 % (at most 3), 43.2 mV at u_cache.u_tag_1.g_64x21.u_macro (92.071, 132.096)
 
-That change was not committed. The drop stays open at 3.15% in ``signoff/pending``. The next
-attempts are to place the tag arrays under M7 straps of both nets, or to give the core M6 grid a
-finer pitch over them.
+That change was not committed. A third attempt (run final-7) halved the pitch of the core M6
+straps from 10.24 to 5.12 um, so that four straps of each net cross every tag array. The static
+drop then passed on both rails, at 1.62% worst (11.4 mV)::
+
+   FAIL  ir           2 of 3 items passed, 1179 s
+           fail pending/drop/VSS: nothing fails under the pending row bgs_top:ir:drop/VSS: remove the row
+
+The denser M6 grid moved the routing, though, and two of the project's own checks failed on
+final-7: 471 of the 500 worst setup endpoints (94.2%, limit 95%) were within 25 ps of their
+estimate, and two scan-input hold endpoints that had kept their 10 ps margin after global route
+came out at -2.25 ps and -0.80 ps after extraction, although the routed ECO's own extraction
+had them at +5.9 ps or more::
+
+   check_stage_margins:   u_cache.u_wb.victim_queue[6]$_DFFE_PP_/SI 26.25 ps at grt, -2.25 ps routed
+   check_stage_margins:   u_axi.u_ar_slice.main_valid$_SDFFE_PP0P_/SI 27.56 ps at grt, -0.80 ps routed
+
+The M6 pitch was therefore not committed either, and the drop stays open at 3.15% in
+``signoff/pending``. The next step is to take the 5.12 um pitch together with a larger hold
+margin for the routed ECO, and to check the slack correlation again on that run.
