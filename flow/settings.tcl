@@ -45,7 +45,9 @@ set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 12.96
 set m6_width 0.288
-set m6_pitch 10.24
+# At 10.24 um, two straps of each net crossed a tag array and VSS dropped 3.15% there (run
+# final-4); at 5.12 um four cross it and the worst drop is 1.67% (run final-8).
+set m6_pitch 5.12
 set m7_width 0.544
 set m7_pitch 12.8
 set m8_width 1.6
@@ -83,8 +85,10 @@ set route_threads 8
 
 # routed ECO
 set setup_margin_eco 5
-set hold_margin_eco 5
-set hold_margin_shift 0
+# With 5 and 0, two scan-input hold endpoints that the ECO left at +5.9 ps came out at -2.25 and
+# -0.80 ps after the shift ECO, fill and extraction (run final-7); 10 and 5 left none (run final-8).
+set hold_margin_eco 10
+set hold_margin_shift 5
 
 # load a stage's database
 proc read_stage {name} {
