@@ -70,27 +70,38 @@ that stage so that it still meets timing once the layout is routed and extracted
 in ``flow/settings.tcl``. ``scripts/check_stage_margins.py`` holds the routed run to them: an
 endpoint that meets a stage's margin must not fail after extraction.
 
-The table gives the margins and what run final-4 measured against them: the largest drop of slack
+The table gives the margins and what run final-8 measured against them: the largest drop of slack
 from the stage to the extracted layout, over the endpoints that were near critical at the stage
 (setup slack under 150 ps, hold slack under 40 ps), and the 99.9th percentile over all endpoints.
+``scripts/stage_drops.py --reports build/flow/reports`` prints these columns.
 
 ======= ====== ======== ===================== ======================= ================================
 Stage   Check  Margin   Near-critical ends    Largest drop to final   Drop at 99.9%, all endpoints
 ======= ====== ======== ===================== ======================= ================================
-place   setup  40 ps    312                   86.0 ps                 180.5 ps
-cts     setup  30 ps    1,207                 48.8 ps                 66.5 ps
-cts     hold   15 ps    31,028                17.9 ps                 27.7 ps
-grt     setup  20 ps    1,407                 23.0 ps                 18.1 ps
-grt     hold   10 ps    30,616                17.0 ps                 16.6 ps
-final   both   5 ps     (the functional ECO)
+place   setup  40 ps    435                   71.5 ps                 272.5 ps
+cts     setup  30 ps    1,299                 74.8 ps                 84.5 ps
+cts     hold   15 ps    30,171                22.4 ps                 27.3 ps
+grt     setup  20 ps    2,276                 37.3 ps                 44.0 ps
+grt     hold   10 ps    29,606                20.6 ps                 18.4 ps
+eco     setup  5 ps     (the functional ECO on extracted wires)
+eco     hold   10 ps    (the functional ECO on extracted wires)
+final   hold   5 ps     (the shift-mode ECO on extracted wires)
 ======= ====== ======== ===================== ======================= ================================
 
 A drop larger than the margin does not fail by itself, because each later stage repairs again to
 its own margin. The drops include that repair's work as well as wire and tree changes, and the
-large setup drops from placement are on endpoints whose slack the later stages spent on area.
-No endpoint of final-4 fails after extraction, so the check passes but does not yet show that a
-margin is large enough. The margins stand as set for the first full pass. A later run in which an
-endpoint fails after meeting its margin will raise that stage's margin to the drop it shows.
+large setup drops from placement are on endpoints whose slack the later stages spent on area. The
+first full pass measured the same columns on final-4, with drops of 86.0, 48.8, 17.9, 23.0 and
+17.0 ps. No endpoint of final-4 failed after extraction, so the check passed there without showing
+that a margin is large enough. The first run that lost endpoints was the trial final-7 (an M6
+pitch of 5.12 um, with the routed margins then at 5 ps for the functional ECO's hold and 0 ps for
+the shift ECO): two scan-input hold endpoints that had 26.25 and 27.56 ps at global route, and
++5.9 ps or more in the functional ECO's own extraction, came out at -2.25 and -0.80 ps. Their
+slack was lost after the functional ECO, in the shift ECO, fill and final extraction, so the
+routed margins were raised to 10 and 5 ps rather than the global-route margin. Run final-8, the
+same grid with these margins, lost no endpoint (``runs/runs.rst``). A later run in which an
+endpoint fails after meeting its margin raises the margin of the stage after which the slack was
+lost.
 
 Routing and fill
 ----------------
