@@ -89,16 +89,19 @@ Power grid
 The grid of ``flow/pdn.tcl`` has M1 and M2 rails on every row, sparse M5, M6 and M7 straps,
 and dense M8 and M9 straps. The M9 straps are the block's supply pins. Each memory has its own
 M5 straps (0.12 um every 2.4 um) over its M4 supply pins, joined to the M6 straps. The tag
-arrays, 5.5 um wide, are crossed by only two core M6 straps of each net, so their M5 straps are
-0.408 um every 1.2 um. With the thin straps the first full sign-off measured 4.7% of drop at
-a tag array against 1.9% anywhere else (``runs/signoff_1.rst``).
+arrays, 5.5 um wide, have M5 straps of 0.408 um every 1.2 um. With thin M5 straps there and M6
+straps every 10.24 um, the first full sign-off measured 4.7% of drop at a tag array against 1.9%
+anywhere else (``runs/signoff_1.rst``); the wide M5 straps brought it to 3.15% (signoff-2), since
+the current of each array still reached M7 through the two M6 straps of each net that crossed it.
+At an M6 pitch of 5.12 um four straps of each net cross every tag array, and the worst drop was
+1.67% (run final-8, ``signoff run --only ir``; ``runs/signoff_2.rst``).
 
 ================ ============ ============ =======================
 Layer            Width (um)   Pitch (um)   Cut pitch to next (um)
 ================ ============ ============ =======================
 M1, M2 rails     0.018        0.54         default
 M5               0.12         12.96        default
-M6               0.288        10.24        0.078 (to M7)
+M6               0.288        5.12         0.078 (to M7)
 M7               0.544        12.8         default
 M8               1.6          10.0         0.114 (to M9)
 M9               1.6          10.0
@@ -118,16 +121,17 @@ Part of the path                 Figures                                Drop (mV
 ================================ ====================================== =========
 M1 and M2 rails in parallel      27.9 ohm/um, 0.54 um strip, P = 12.96   1.5
 Via stacks M2 to M5              33 uA through about 46 ohm              1.5
-M5 straps                        3.9 ohm/um, p = 12.96, P = 10.24        3.1
-Vias M5 to M6                    0.62 mA through about 3 ohm             1.9
-M6 straps                        1.3 ohm/um, p = 10.24, P = 12.8         1.3
-Vias M6 to M7                    0.62 mA through about 1.4 ohm           0.9
+M5 straps                        3.9 ohm/um, p = 12.96, P = 5.12         0.8
+Vias M5 to M6                    0.31 mA through about 3 ohm             0.9
+M6 straps                        1.3 ohm/um, p = 5.12, P = 12.8          0.6
+Vias M6 to M7                    0.31 mA through about 1.4 ohm           0.4
 M7 straps and above              0.74 ohm/um, p = 12.8, P = 10           1.0
-Total                                                                   11.2
+Total                                                                   6.7
 ================================ ====================================== =========
 
-The sum is 1.8% of the supply. This leaves a third of the limit for uneven current, such as
-the memories and the densest logic. The first full sign-off measured 164.8 mW on the workload,
+The sum is 1.1% of the supply (at the first grid's M6 pitch of 10.24 um it was 11.2 mV, 1.8%).
+This leaves over half of the limit for uneven current, such as the memories and the densest
+logic. The first full sign-off measured 164.8 mW on the workload,
 121.0 mW of it in the memories, and a static drop of 1.9% away from the tag arrays
 (``runs/signoff_1.rst``). Note that the router's tables give M8 and M9 no resistance,
 so the drop analysis needs their values set before it can run.

@@ -24,20 +24,27 @@ final-4        19a1a7d    shift ECO       0 (+55)   0         +6.9             3
 final-5        0850c44    shift ECO       0 (+65)   0         +7.5             330        136   39,413
 final-6        trial      shift ECO       0 (+60)   0         +8.0             267        136   39,504
 final-7        trial      shift ECO       0 (+55)   0         -2.3             447        136   39,533
+final-8        c9bbadf    shift ECO       0 (+55)   0         +13.8            447        136   39,533
+final-9        trial      shift ECO       0 (+24)   0         +12.0            451        136   39,424
 ============== ========== =============== ========= ========= ================ ========== ===== ============
 
 The figure in brackets is the worst setup slack where WNS is 0. DRC counts the detailed router's
 own markers; the 136 of route-2 on are at the ISP pins on the notch's edge, which sign-off's
 routing check passes (``runs/route.rst``). final-2 is the layout of the first full sign-off
 (signoff-1), whose setup and hold figures are sign-off's own. route-1 and final-1 ran on the RTL
-of 5e98dad, final-2 and final-3 on that of 924fd5e, and final-4 to final-6 on that of 401ccb8 (the
+of 5e98dad, final-2 and final-3 on that of 924fd5e, and final-4 to final-9 on that of 401ccb8 (the
 kept reset bypass). final-4 is the layout of signoff-2, and its sign-off figures are in the table;
 the others are the router's extraction. final-5 adds the port buffers of the reset pins. final-6
 was a trial of M6 straps of the tag arrays' own, which raised the static drop at a tag array to
 6.18% (``signoff run --only ir``), so it was not committed. final-7 was a trial of a 5.12 um
 pitch for the core M6 straps, which passed the static drop at 1.62% but failed the slack
 correlation and two hold endpoints after extraction, so it was not committed either
-(``runs/signoff_2.rst``).
+(``runs/signoff_2.rst``). final-8 is the same grid with the routed ECO's hold margin raised
+from 5 to 10 ps and the shift ECO's from 0 to 5 ps: it passed the static drop at 1.67% worst,
+sign-off's slack check (+63.0 ps setup, +6.3 ps hold, ``signoff run --only ir,slack``), the slack
+correlation (96.2%) and the stage margins, and was committed. final-9, run beside it, kept the
+10.24 um pitch with M6 straps twice as wide (0.576 um) and the same margins: it passed the drop
+at 2.08% and the slack check, but with +21.6 ps of setup, so it was not committed.
 
 The records of the runs that decided something are in this folder: ``synth_lanes.rst`` (the first
 synthesis and the lane count), ``place.rst`` (the three placements), ``throughput.rst`` (the
