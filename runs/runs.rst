@@ -53,5 +53,5 @@ netlist), ``coverage.rst`` (coverage and the two RTL faults it found), ``cts.rst
 memories hang in the clock tree), ``route.rst`` (the first routes), ``own_checks.rst`` (the
 project's own layout checks), ``views.rst`` (the GDS merge and hand-off views),
 ``signoff_1.rst`` and ``signoff_2.rst`` (the two full sign-off runs) and ``clock_gating.rst`` (the
-cell-count trial). ``routed.png`` is the routed block of final-4, drawn by ``flow/picture.tcl``.
+cell-count trial). ``routed.png`` is the routed block of final-8, drawn by ``flow/picture.tcl``.
 ``signoff.csv`` holds the figures of the last recorded sign-off run.
