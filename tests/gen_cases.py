@@ -4,6 +4,7 @@
 Run from the project root: python3 tests/gen_cases.py
 """
 
+import dataclasses
 import sys
 from pathlib import Path
 
@@ -98,11 +99,16 @@ def write_model_sample(path, models, picked, note):
     write_lines(path, lines, note + ", entries of region 0 (models), byte offset, byte strobe, data")
 
 
-def write_config(path, tiles_x, tiles_y, param, frames):
+def write_config(path, tiles_x, tiles_y, param, frames, later=None):
     gmm_ctrl, gmm_init, gmm_vmin = param.registers()
     words = [tiles_x, tiles_y, gmm_ctrl, gmm_init, gmm_vmin, frames]
+    if later:
+        words += [later[0], later[1].registers()[0]]
+    else:
+        words += [0, 0]
     write_lines(path, [f"{word:08x}" for word in words],
-                "tiles_x, tiles_y, GMM_CTRL, GMM_INIT, GMM_VMIN, frame count")
+                "tiles_x, tiles_y, GMM_CTRL, GMM_INIT, GMM_VMIN, frame count, "
+                "first frame of the second GMM_CTRL (0 for none), second GMM_CTRL")
 
 
 def active_tiles(regions, tiles):
@@ -111,12 +117,13 @@ def active_tiles(regions, tiles):
     return int(bitmap.sum())
 
 
-def run_sequence(folder, tiles_x, tiles_y, param, images, snapshots):
+def run_sequence(folder, tiles_x, tiles_y, param, images, snapshots, later=None):
     """Chain the frames from zeroed models, writing inputs, expectations and model snapshots."""
     models = None
     history = []
     for frame, image in enumerate(images):
-        models, regions = bgs.expected_dram(image, models, param, tiles_x, tiles_y)
+        frame_param = later[1] if later and frame >= later[0] else param
+        models, regions = bgs.expected_dram(image, models, frame_param, tiles_x, tiles_y)
         history.append(models)
         write_level0(folder / f"frame{frame}_level0.hex", image)
         write_expect(folder / f"frame{frame}_expect.hex", regions, f"frame {frame} from the models after frame {frame - 1}")
@@ -205,9 +212,12 @@ def case_spread():
     param = bgs.GmmParam(alpha_shift=3, match_thresh=109, bg_thresh=2867, var_init=0x1234, var_min=0x0040, weight_init=205)
 
     # spread pixel-to-mean distances over every Gaussian, around the match threshold and far beyond it
-    images = spread_images(tiles_x, tiles_y, 6)
-    write_config(folder / "config.hex", tiles_x, tiles_y, param, len(images))
-    run_sequence(folder, tiles_x, tiles_y, param, images, {len(images) - 1})
+    images = spread_images(tiles_x, tiles_y, 7)
+
+    # learn fast in the last frame, so that a Gaussian often moves from the last place to the first in one update
+    later = (6, dataclasses.replace(param, alpha_shift=1))
+    write_config(folder / "config.hex", tiles_x, tiles_y, param, len(images), later)
+    run_sequence(folder, tiles_x, tiles_y, param, images, {len(images) - 1}, later)
 
 
 def case_small():
