@@ -89,7 +89,7 @@
       "+test=bitmap_marks +stall=30 +gaps=20 +interleave +seed=11",
       "+test=model_base_high +interleave +seed=13",
       "+test=full_line",
-      "+test=lookup_during_fill +stall=10 +interleave +seed=17"
+      "+test=lookup_during_fill +stall=30 +interleave +seed=17"
     ],
     "timescale": "1ns/1ps"
   },

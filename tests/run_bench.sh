@@ -19,7 +19,7 @@ runs=(
   "+test=bitmap_marks +stall=30 +gaps=20 +interleave +seed=11"
   "+test=model_base_high +interleave +seed=13"
   "+test=full_line"
-  "+test=lookup_during_fill +stall=10 +interleave +seed=17"
+  "+test=lookup_during_fill +stall=30 +interleave +seed=17"
 )
 period="+period_ns=1.0"
 limit=120
