@@ -49,3 +49,69 @@ mutants-4 adds a check that frame f+1's first level-2 read comes before frame f'
 write in the back-to-back runs, as the read overlap specifies, which catches ``bgs_seq.sv:168``.
 Each survivor above was also run on 12 further seeds, stalls and latencies without a failure.
 The all-modules bar is met with no margin and the control bar with two mutants to spare.
+
+Seed-2 review draw
+------------------
+
+A review draw with ``--seed 2`` on 2108339 left seven survivors. The seed-2 draw depends on the
+RTL only, so every run below drew the same 50 mutants. Four now fail a run, and three change
+nothing that the ports show.
+
+============= ========== ================== =================
+Run           Commit     All modules         Control logic
+============= ========== ================== =================
+mutants-s2-0  2108339    26 of 30            17 of 20
+mutants-s2-1  231cde5    28 of 30            18 of 20
+mutants-s2-2  10de252    28 of 30            19 of 20
+============= ========== ================== =================
+
+Caught since mutants-s2-2, with the run that fails:
+
+- ``bgs_gmm_sort.sv:27``, lane 0's select of Gaussian 2 for place 0 held at 0. At
+  ``alpha_shift`` 3 no spread update lifted the last Gaussian above both others. The spread case
+  now has a seventh frame at ``alpha_shift`` 1, in which about 580 updates a lane do so, and
+  ``model_base_high`` fails on the models after it::
+
+    BENCH ERROR 223717.0 ns scoreboard: models_after6 model line 0 mixture 2 at 0x0245678920
+      expected c407f3d61091f0dc0a13e8f68be88866 seen c407f3d61091f0dc0a13e80000000000 (bytes ffff)
+
+- ``bgs_sched.sv:227``, bit 27 of the scheduler's row base held at 0 when the walk stays in a
+  tile row. The level-0 bases of ``model_base_high`` now have bit 27 set, and the tile reads land
+  outside every region::
+
+    BENCH ERROR 35120.5 ns axi: read of 0xabc5ef8900, 4 beats, outside every region
+
+- ``bgs_cache_lookup.sv:327``, every victim taken from way 0. A new check holds each line of a
+  set with at most two model lines (sets 32 to 63 of the ``small`` case) to one fill until a
+  reset or a flush, because LRU replacement in two ways never evicts either line. It fails in
+  ``lookup_during_fill`` and ``overrun``::
+
+    BENCH ERROR 9472.5 ns model line 32 filled again, although its set holds only 2 lines of the frame
+
+- ``bgs_cache_lookup.sv:261``, the miss-table compare of entry 7 held at 0, so a lookup during
+  that entry's fill allocates the line a second time. A new check in the memory model fails when
+  a fill (ID 0) starts while an earlier fill of the same line is open. With 10% stalls the lanes
+  met fills only in entries 2, 4, 8, 10, 12 and 14, so ``lookup_during_fill`` now stalls the
+  memory 30% of cycles, where entries 5, 7, 9 and 11 are met too::
+
+    BENCH ERROR 20981.5 ns axi: fill of 0x0010005700 while an earlier fill of the line is still open
+
+Survivors without a port-level test:
+
+- ``bgs_seq_lines.sv:236`` keeps the luma request iterator's row counter at a pass restart. The
+  counter is used only in the fine pass and is cleared again where the iterator steps from the
+  coarse pass to the fine pass, so no output changes. The proof did not finish in its time.
+- ``bgs_pyramid_writer.sv:137`` lets the level writer start a burst of a frame that an abort has
+  cancelled, in the 5 to 9 cycles before the frame's end reaches the writer, if a full burst
+  waits in the FIFO. The extra 256 bytes go to the abandoned frame's own level buffer. A design
+  that saw the abort those few cycles later writes the same, and the abort's arrival in the core
+  is known at the ports only to within the 2 to 3 ``pclk`` cycles of the APB crossing, so no
+  port-level test separates them. The other causes of a cancel are frames of a wrong size, which
+  the interface leaves unspecified.
+- ``bgs_lane.sv:210`` drops the reset of the lane's pixel-buffer pointer. The two buffers are
+  used in turn and both are free after a reset, so starting with either one is the same at the
+  ports.
+
+The entries that the lanes meet were counted in a copy of the RTL with a counter added, which is
+not part of the project. The seed-2 runs ran the mutant check only, without the rest of the
+sign-off.
