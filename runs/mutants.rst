@@ -115,3 +115,44 @@ Survivors without a port-level test:
 The entries that the lanes meet were counted in a copy of the RTL with a counter added, which is
 not part of the project. The seed-2 runs ran the mutant check only, without the rest of the
 sign-off.
+
+Default draw
+------------
+
+The whole sign-off on 2108339 (the sign-off row) drew the default mutants, and mutants-s1-1
+drew the same ones on 5076ef3, with the seed-2 checks in. Both left the same nine survivors, so the seed-2 checks
+catch none of them and lose nothing.
+
+============= ========== ================== =================
+Run           Commit     All modules         Control logic
+============= ========== ================== =================
+sign-off      2108339    26 of 30            15 of 20
+mutants-s1-1  5076ef3    26 of 30            15 of 20
+mutants-s1-2  ab9253f    26 of 30            16 of 20
+============= ========== ================== =================
+
+``bgs_cache_lookup.sv:231`` picks the oldest active entry for the next tag write, even when its
+tag is written, so a waiting entry gets its tag only when every older entry has closed. Data stay
+right, but in a hand run the workload fell to 581 pixels per 1,000 cycles and still passed,
+because the run printed its rate without judging it. The workload run now fails below the 1,991
+pixels per 1,000 cycles of 8K60 (the specification's throughput budget)::
+
+    BENCH ERROR 461817.3 ns 163840 pixels in 281975 cycles, below the 1,991 pixels per 1,000 cycles of 8K60
+
+The other eight are the survivors of the CI row above, with the same lines and changes, and
+they keep no port-level test for the reasons given there: ``bgs_mask.sv:189`` (burst split),
+``bgs_pyramid_writer.sv:334`` (a repeated frame report that the sequencer ignores),
+``bgs_clock_gate.sv:16`` (a lane's clock gate held on), ``u_cache.u_lookup.owner_ok`` (the way
+a victim is taken from), and the control survivors ``bgs_lane.sv:237``, ``bgs_sched.sv:292``,
+``bgs_seq.sv:349`` and ``bgs_mask.sv:186``. Of these only ``bgs_sched.sv:292`` was measured
+against the new rate check, at 2,007 pixels per 1,000 cycles, which is above it. The others were
+not run again by hand here.
+
+In mutants-s1-2 the workload run catches ``bgs_cache_lookup.sv:231``, and the other eight
+survive. The seed-2 draw was not run again on ab9253f, whose only change after mutants-s2-2 is
+the workload's rate check.
+
+The sign-off's gate-level simulation and every physical check were not run for these records.
+The design, bench and coverage checks ran on ab9253f (run func-1) and passed: twelve runs, the
+workload at 2,014 pixels per 1,000 cycles, and coverage at 99.8% of lines and branches. The
+limits lock was not compared, because the clone has no lock to compare with.
