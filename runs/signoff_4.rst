@@ -2,8 +2,8 @@ Fourth full sign-off (signoff-4)
 ================================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran from an empty build folder on a newly installed machine
-of the same kind, with version 1.6d of the sign-off command, at commit 2108339. The layout steps
-rebuilt final-8 from the committed files in about 15 minutes, and the router's extracted summary
+of the same kind, with version 1.6d of the sign-off command, at commit 2108339, before the bench changes that follow it. The layout
+steps rebuilt final-8 from the committed files in about 15 minutes, and the router's extracted summary
 gave the same worst slacks as the earlier final-8 build (+55.42 ps setup, +13.83 ps hold), so the
 build repeats across machines. The sign-off command took 147 minutes on 4 jobs, about twice as long
 as signoff-3, because a mutant run on 4 further cores shared the machine with it. Every check
@@ -28,7 +28,8 @@ passed with the figures of signoff-3 (16 of 16 scan chains, SLVT 0%, utilization
 55.64%, wire capacitance worst 7.6% off, slack within 25 ps on 96.2% of the 500 worst endpoints,
 no endpoint lost against its stage margin).
 
-The default draw's survivors, which no test catches yet, were these nine:
+The default draw left these nine survivors on 2108339. Since ab9253f the workload run fails below
+the specification's throughput, which catches the last one (``runs/mutants.rst``, Default draw).
 
 ========================================= ========= ===============================================
 Line                                      Draw      Change
