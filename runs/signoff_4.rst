@@ -45,6 +45,11 @@ Line                                      Draw      Change
 ``bgs_cache_lookup.sv:231``               control   ``!entry_tag_written[e]`` stuck at 1
 ========================================= ========= ===============================================
 
+A review draw of the DRC sample on the same layout, ``signoff run --only drc --seed 2``, ran the
+deck on a second draw of 171 of the 851 windows (it may overlap the first) and passed, with 106,210 markers in the rules that stock
+blocks break too and none beyond them. The windows that neither draw took were not checked, and
+a third draw was not run. The seed-2 draw of mutants is recorded in ``runs/mutants.rst``.
+
 ``runs/mutants.rst`` keeps what was found for each survivor. As before, timing figures on paths
 that touch a memory, and the power and drop figures, rest on the memories' typical-only views and
 the specification's memory power, so they are estimates.
