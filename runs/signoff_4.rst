@@ -53,3 +53,16 @@ a third draw was not run. The seed-2 draw of mutants is recorded in ``runs/mutan
 ``runs/mutants.rst`` keeps what was found for each survivor. As before, timing figures on paths
 that touch a memory, and the power and drop figures, rest on the memories' typical-only views and
 the specification's memory power, so they are estimates.
+
+Whole sign-off on the new bench, not completed (signoff-5)
+-----------------------------------------------------------
+
+The bench changes after 2108339 (``runs/mutants.rst``) change what the bench, coverage, gate
+simulation, power and mutant checks run, and nothing that the layout reads. ``make signoff`` was
+therefore started again on commit 4332ab9 with final-8 unchanged. It was stopped at the end of
+its session after 100 minutes, and no SIGNOFF line was given. By then these checks had passed:
+lock, size, design, structure, coverage, equiv, bench (16 of 16), rtl, placement, grid, gatesim
+(24 of 24), crossings, lvs, power, macros, electrical, parasitics, slack, corners, exceptions,
+constrained, clocks and sdc. The ir, routing, mutants and drc checks and the project's own checks
+did not run in it, and ``runs/signoff.csv`` was not rewritten. On the same commit, CI's sign-off
+run of lock, design, bench, mutants and coverage passed, with 26 of 30 and 16 of 20 mutants caught.
