@@ -46,8 +46,9 @@ correlation (96.2%) and the stage margins, and was committed. final-9, run besid
 10.24 um pitch with M6 straps twice as wide (0.576 um) and the same margins: it passed the drop
 at 2.08% and the slack check, but with +21.6 ps of setup, so it was not committed. final-8 is
 the layout of signoff-3, the first whole sign-off to end in SIGNOFF PASS (``runs/signoff_3.rst``),
-and of signoff-4, which rebuilt it from an empty build folder on another machine and gave the same
-figures (``runs/signoff_4.rst``).
+of signoff-4, which rebuilt it from an empty build folder on another machine and gave the same
+figures (``runs/signoff_4.rst``), and of signoff-6, which passed with the final testbench
+(``runs/signoff_6.rst``).
 
 The records of the runs that decided something are in this folder: ``synth_lanes.rst`` (the first
 synthesis and the lane count), ``place.rst`` (the three placements), ``throughput.rst`` (the
@@ -55,6 +56,8 @@ workload figure), ``mutants.rst`` (the mutant runs), ``equivalence.rst`` (the pr
 netlist), ``coverage.rst`` (coverage and the two RTL faults it found), ``cts.rst`` (where the
 memories hang in the clock tree), ``route.rst`` (the first routes), ``own_checks.rst`` (the
 project's own layout checks), ``views.rst`` (the GDS merge and hand-off views),
-``signoff_1.rst`` to ``signoff_4.rst`` (the four full sign-off runs) and ``clock_gating.rst`` (the
+``signoff_1.rst`` to ``signoff_4.rst`` and ``signoff_6.rst`` (the full sign-off runs, with the
+stopped signoff-5 at the end of ``signoff_4.rst``) and ``clock_gating.rst`` (the
 cell-count trial). ``routed.png`` is the routed block of final-8, drawn by ``flow/picture.tcl``.
-``signoff.csv`` holds the figures of the last recorded sign-off run, signoff-4, which equal signoff-3's.
+``signoff.csv`` holds the figures of the last recorded sign-off run, signoff-6, which equal those
+of signoff-3 and signoff-4.
