@@ -129,6 +129,7 @@ Run           Commit     All modules         Control logic
 sign-off      2108339    26 of 30            15 of 20
 mutants-s1-1  5076ef3    26 of 30            15 of 20
 mutants-s1-2  ab9253f    26 of 30            16 of 20
+signoff-6     b846a19    26 of 30            16 of 20
 ============= ========== ================== =================
 
 ``bgs_cache_lookup.sv:231`` picks the oldest active entry for the next tag write, even when its
@@ -149,7 +150,8 @@ against the new rate check, at 2,007 pixels per 1,000 cycles, which is above it.
 not run again by hand here.
 
 In mutants-s1-2 the workload run catches ``bgs_cache_lookup.sv:231``, and the other eight
-survive. The seed-2 draw was not run again on ab9253f, whose only change after mutants-s2-2 is
+survive. The whole sign-off signoff-6 drew the same mutants on b846a19 and left the same
+eight survivors (``runs/signoff_6.rst``). The seed-2 draw was not run again on ab9253f, whose only change after mutants-s2-2 is
 the workload's rate check.
 
 The sign-off's gate-level simulation and every physical check were not run for these records.
