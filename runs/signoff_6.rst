@@ -46,11 +46,21 @@ are not among its figures.
 DRC review draws
 ----------------
 
-Beside the run, ``signoff run --only drc`` ran on the same GDS with ``--seed 3`` and ``--seed 4``,
-each in its own output folder. Each drew 171 of the 851 windows and passed, with no marker outside
-the 14 rules that stock blocks break too (109,137 and 107,013 markers in those rules). With the
-default draw and ``--seed 2``, four draws have now passed. The draws may overlap, and the windows
-that none of them took were not checked.
+Beside the run and after it, ``signoff run --only drc`` ran on the same GDS with ``--seed 3``,
+``--seed 4``, ``--seed 5`` and ``--seed 6``, each in its own output folder. Each drew 171 of the
+851 windows and passed, with no marker outside the 14 rules that stock blocks break too:
+
+========== ==================================
+Seed       Markers in the stock blocks' rules
+========== ==================================
+3          109,137
+4          107,013
+5          107,009
+6          107,957
+========== ==================================
+
+With the default draw and ``--seed 2``, six draws have now passed. The draws may overlap, and the
+windows that none of them took were not checked.
 
 As before, timing on paths that touch a memory, and the power and drop figures, rest on the
 memories' typical-only views and the specification's memory power, so they are estimates.
