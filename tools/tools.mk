@@ -108,7 +108,7 @@ $(VIEWS_DIR)/bgs_top_%.lib: $(VIEWS_COMMON) $(FLOW_DIR)/spef/bgs_top_%.spef
 
 # equivalence of the stitched placement with the RTL
 EQ_DIR ?= build/eq
-eqcheck: $(FLOW_DIR)/scan_stitch.odb
+equivalence: $(FLOW_DIR)/scan_stitch.odb
 	PNR=$(PNR) EQUIV=$(EQUIV) THREADS=$(THREADS) tools/eqcheck.sh $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/synth/stages $(EQ_DIR)
 
 # pictures, drawn by the open tool from each stage's DEF
@@ -132,7 +132,7 @@ $(FLOW_DIR)/check_%.ok: $(FLOW_DIR)/%.odb scripts/check_placed.py $(FLOW_DIR)/sc
 	  || { tail -20 $(FLOW_DIR)/check_$*.log; exit 1; }
 	touch $@
 
-.PHONY: FORCE synth floorplan gpl place cts grt route extract eqcheck check_gpl check_place pictures bench-4state
+.PHONY: FORCE synth floorplan gpl place cts grt route extract equivalence check_gpl check_place pictures bench-4state
 
 # testbench runs in the four-state simulator
 bench-4state:
