@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG = signoff/bgs_top.toml
 
 .DEFAULT_GOAL := all
-.PHONY: all setup gds views test-model bench unit-cache model eqcheck early ci signoff check-final check-correlation check-margins clean
+.PHONY: all setup gds views test-model bench unit-cache model equivalence early ci signoff check-final check-correlation check-margins clean
 
 all: route gds views
 

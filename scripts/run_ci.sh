@@ -46,7 +46,7 @@ step scan_shift make scan-shift
 step reset_unknowns make reset-x
 
 # equivalence of the stitched netlist with the RTL
-step equivalence make eqcheck
+step equivalence make equivalence
 
 # constraints and taps on the placed design
 step signoff_early make early
