@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: %d flops, cell area %.1f um2 after the scan swap, macro area %.1f um2" \
   $flop_count $cell_area $macro_area]
 
-# Solve the die height for the L core at the target utilization
+# Take the outline frozen at RTL freeze, snapped to whole rows and sites
 foreach lib [$db getLibs] {
   set site_object [$lib findSite $site]
   if {$site_object ne "NULL"} {
@@ -64,39 +64,16 @@ foreach lib [$db getLibs] {
 }
 set site_width [um [$site_object getWidth]]
 set row_height [um [$site_object getHeight]]
-set needed_area [expr {($cell_area + $macro_area) / $utilization}]
-proc l_core_area {height} {
-  global aspect_ratio notch_width_share notch_height_share core_margin
-  set width [expr {$aspect_ratio * $height}]
-  set corner_x [expr {(1.0 - $notch_width_share) * $width}]
-  set corner_y [expr {(1.0 - $notch_height_share) * $height}]
-  set band [expr {($width - 2 * $core_margin) * ($corner_y - 2 * $core_margin)}]
-  set column [expr {($corner_x - 2 * $core_margin) * ($height - $corner_y)}]
-  return [expr {$band + $column}]
-}
-set low 10.0
-set high 2000.0
-while {$high - $low > 0.001} {
-  set mid [expr {($low + $high) / 2}]
-  if {[l_core_area $mid] < $needed_area} {
-    set low $mid
-  } else {
-    set high $mid
+lassign $die_size die_width die_height
+lassign $inside_corner corner_x corner_y
+foreach {name value step} [list "die width" $die_width $site_width "die height" $die_height $row_height \
+    "corner x" $corner_x $site_width "corner y" $corner_y $row_height] {
+  set steps [expr {($value - 2 * $core_margin) / $step}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    puts "floorplan: error: $name $value um is not a whole number of sites or rows inside the core margin"
+    exit 1
   }
 }
-
-# Snap the outline to whole rows and sites
-set rows [expr {int(ceil(($high - 2 * $core_margin) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set die_width [expr {$aspect_ratio * $die_height}]
-set sites [expr {int(round(($die_width - 2 * $core_margin) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set band_rows [expr {int(round(((1.0 - $notch_height_share) * $die_height - 2 * $core_margin) / $row_height))}]
-set corner_y [expr {2 * $core_margin + $band_rows * $row_height}]
-set column_sites [expr {int(round(((1.0 - $notch_width_share) * $die_width - 2 * $core_margin) / $site_width))}]
-set corner_x [expr {2 * $core_margin + $column_sites * $site_width}]
 
 set die_polygon [list 0 0 $die_width 0 $die_width $corner_y $corner_x $corner_y $corner_x $die_height 0 $die_height]
 set core_lx $core_margin
@@ -109,8 +86,16 @@ set core_polygon [list $core_lx $core_ly $core_ux $core_ly $core_ux $core_corner
   $core_corner_x $core_corner_y $core_corner_x $core_uy $core_lx $core_uy]
 set core_area [expr {($core_ux - $core_lx) * ($core_corner_y - $core_ly) + \
   ($core_corner_x - $core_lx) * ($core_uy - $core_corner_y)}]
-puts [format "floorplan: die %.3f x %.3f um, inside corner (%.3f, %.3f), L core %.1f um2, utilization %.1f%%" \
-  $die_width $die_height $corner_x $corner_y $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+set placed_utilization [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "floorplan: die %.3f x %.3f um, inside corner (%.3f, %.3f), L core %.1f um2, utilization %.2f%%" \
+  $die_width $die_height $corner_x $corner_y $core_area [expr {100.0 * $placed_utilization}]]
+
+# Stop if the netlist no longer fits the frozen outline at the starting utilization
+if {abs($placed_utilization / $utilization - 1.0) > $utilization_tolerance} {
+  puts [format "floorplan: error: utilization %.2f%% is more than %.1f%% off the %.0f%% that froze the outline" \
+    [expr {100.0 * $placed_utilization}] [expr {100.0 * $utilization_tolerance}] [expr {100.0 * $utilization}]]
+  exit 1
+}
 
 # make the L die and its rows
 initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $site

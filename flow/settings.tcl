@@ -22,7 +22,12 @@ source $tech_dir/setup.tcl
 set_thread_count 4
 
 # floorplan
+# The outline was sized at RTL freeze for 53% starting utilization of the frozen netlist, an L in
+# a 1.6:1 box with a notch of 40% of the width and 35% of the height. It stays as frozen.
+set die_size {366.768 229.230}
+set inside_corner {220.050 149.040}
 set utilization 0.53
+set utilization_tolerance 0.005
 set aspect_ratio 1.6
 set notch_width_share 0.40
 set notch_height_share 0.35

@@ -22,9 +22,9 @@ SLVT_LIMIT_PCT = 28.0
 def tcl_settings(path):
     values = {}
     for line in open(path):
-        match = re.match(r"set\s+(\w+)\s+(\S+)\s*$", line)
+        match = re.match(r"set\s+(\w+)\s+(\S+|\{[^}]*\})\s*$", line)
         if match:
-            values[match.group(1)] = match.group(2)
+            values[match.group(1)] = match.group(2).strip("{}")
     return values
 
 
@@ -117,6 +117,12 @@ def main():
     if abs((die_width - corner_x) / die_width - float(settings["notch_width_share"])) > 0.01 or \
        abs((die_height - corner_y) / die_height - float(settings["notch_height_share"])) > 0.01:
         fail("notch is %.1f by %.1f um" % (die_width - corner_x, die_height - corner_y))
+    frozen_width, frozen_height = (float(value) for value in settings["die_size"].split())
+    frozen_x, frozen_y = (float(value) for value in settings["inside_corner"].split())
+    if max(abs(die_width - frozen_width), abs(die_height - frozen_height),
+           abs(corner_x - frozen_x), abs(corner_y - frozen_y)) > 0.0005:
+        fail("outline %.3f x %.3f um with the inside corner at (%.3f, %.3f) is not the frozen one"
+             % (die_width, die_height, corner_x, corner_y))
     core = (margin, margin, die_width - margin, die_height - margin, corner_x - margin, corner_y - margin)
     core_lx, core_ly, core_ux, core_uy, core_cx, core_cy = core
     core_area = (core_ux - core_lx) * (core_cy - core_ly) + (core_cx - core_lx) * (core_uy - core_cy)
@@ -135,9 +141,10 @@ def main():
         area += sizes[master][0] * sizes[master][1]
     utilization = 100.0 * area / core_area
     target = 100.0 * float(settings["utilization"])
+    tolerance = float(settings["utilization_tolerance"])
     print("check_placed: utilization of the scan netlist %.2f%% (target %.0f%%)" % (utilization, target))
-    if abs(utilization - target) > 1.0:
-        fail("utilization %.2f%% is more than a point from %.0f%%" % (utilization, target))
+    if abs(utilization / target - 1.0) > tolerance:
+        fail("utilization %.2f%% is more than %.1f%% off %.0f%%" % (utilization, 100.0 * tolerance, target))
 
     # cells, SLVT share and utilization of this layout
     area = 0.0
