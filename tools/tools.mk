@@ -75,10 +75,10 @@ $(FLOW_DIR)/grt.odb: $(call content,flow/grt.tcl) $(STAGE_TIMING) $(FLOW_DIR)/ct
 $(FLOW_DIR)/route.odb: $(call content,flow/route.tcl) $(STAGE_TIMING) $(FLOW_DIR)/grt.odb
 	$(PNR) -exit flow/route.tcl > $(FLOW_DIR)/route.log 2>&1
 
-$(FLOW_DIR)/eco.odb: $(call content,flow/eco.tcl) $(STAGE_TIMING) $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/eco.odb: $(call content,flow/eco.tcl flow/port_hold.tcl) $(STAGE_TIMING) $(FLOW_DIR)/route.odb
 	$(PNR) -exit flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1
 
-$(FLOW_DIR)/final.odb: $(call content,flow/final.tcl $(SHIFT_SDC)) $(STAGE_TIMING) $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/final.odb: $(call content,flow/final.tcl flow/port_hold.tcl $(SHIFT_SDC)) $(STAGE_TIMING) $(FLOW_DIR)/eco.odb
 	$(PNR) -exit flow/final.tcl > $(FLOW_DIR)/final.log 2>&1
 
 # extraction at both corners, with the correlation timing and the hand-off SPEF
