@@ -13,6 +13,8 @@ source $tech_dir/layer_rc.tcl
 set_dont_use $dont_use
 set rules [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7/rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
+source $flow_dir/port_hold.tcl
+add_port_hold_margin [expr {$hold_margin_port - $hold_margin_eco}] fast
 
 # Repair the last setup and hold misses on extracted wires. Each round reroutes the changed nets and
 # extracts again, and a round that makes timing worse is undone.

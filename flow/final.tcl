@@ -14,6 +14,8 @@ source $tech_dir/layer_rc.tcl
 set_dont_use $dont_use
 set rules [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7/rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
+source $flow_dir/port_hold.tcl
+add_port_hold_margin [expr {$hold_margin_port - $hold_margin_shift}] fast
 
 # Repair hold only. Setup has 10 ns in this mode, and no cell may be resized for it.
 repair_routed_timing -skip_design -setup_margin -1000 -hold_margin $hold_margin_shift \

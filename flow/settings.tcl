@@ -94,6 +94,9 @@ set setup_margin_eco 5
 # -0.80 ps after the shift ECO, fill and extraction (run final-7); 10 and 5 left none (run final-8).
 set hold_margin_eco 10
 set hold_margin_shift 5
+# Port paths get 20 ps in both modes, so that at least 10 ps remain after fill and extraction and
+# a parent's flat timing has room for the 4 to 6 ps it loses against the block alone.
+set hold_margin_port 20
 
 # load a stage's database
 proc read_stage {name} {
