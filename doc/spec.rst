@@ -4,7 +4,8 @@ Lampwork-BGS specification
 
 Lampwork-BGS finds moving objects in an 8K (7680 x 4320) luma stream at 60 frames a second.
 It builds a three-level pyramid from the stream, keeps a mixture of three Gaussians for every pixel of the two coarse levels, and classifies full-resolution pixels only in tiles where the coarse levels saw foreground.
-The block is one flat level, ``bgs_top``, on ASAP7 at a 1.0 GHz core clock, with about 48,000 cell instances and 19 single-port SRAM macros.
+The block is one flat level, ``bgs_top``, on ASAP7 at a 1.0 GHz core clock, with about 90,000 cell instances and 19 single-port SRAM macros.
+The requirements estimated 48,000 cell instances, and `Planned size`_ gives the corrected figure.
 
 The ports, registers and interface rules that you verify against are given in the interface specification, and the SoC-facing rules in the integration notes.
 
@@ -427,8 +428,86 @@ Units
      - mask packing and write-out, coarse results to ``u_prop``
 
 The number of lanes ``N_LANES`` is 2.
-The first synthesis counted about 104,600 cell instances with three lanes and about 86,900 with two, so two lanes come nearest the planned 48,000.
+The first synthesis counted about 104,600 cell instances with three lanes and about 86,900 with two, so two lanes, the fewest the architecture accepts, come nearest the requirements' estimate of 48,000.
 The hit-latency bound in `Bank schedule and hit latency`_ excludes four lanes.
+
+Planned size
+------------
+
+The planned size of ``bgs_top`` is about 90,000 cell instances from synthesis at two lanes, not the 48,000 that the requirements estimated.
+The estimate counted logic and left out most of the state, but the design holds about 23,400 registers, and each one costs more than a single cell in this kit.
+The kit's flip-flops give QN only, so a register needs an inverter beside its flop, and a register with an enable also needs a gate that holds its value (mostly an AO32), because synthesis maps no enable flop.
+Registers are kept by name so that the RTL check can pair them, and none is merged with a register of equal value.
+
+The synthesized netlist of the frozen RTL (two lanes, the same in runs final-8 and signoff-6) counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - part
+     - cells
+     - note
+   * - flip-flops
+     - 23,400
+     - one a register bit
+   * - inverters
+     - 21,982
+     - mostly at the QN outputs
+   * - AO32 gates
+     - 16,585
+     - mostly enable holds
+   * - other logic
+     - 27,352
+     - arithmetic, compares, muxes and control
+   * - total
+     - 89,319
+     - standard cells, without the 19 macros
+
+Registers, inverters and hold gates make about 62,000 cells, 2.65 a register.
+The registers by unit are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - unit
+     - registers
+     - main contents
+   * - ``u_cache``
+     - 4,915
+     - valid, dirty, LRU and pin state, miss table, fill and write-back buffers, crossbar pipeline
+   * - ``u_lane_0``, ``u_lane_1``
+     - 4,266 each
+     - line descriptors with their 64 children, the update pipeline
+   * - ``u_seq``
+     - 3,973
+     - luma read-back window, line descriptors in dispatch
+   * - ``u_pyramid``
+     - 1,923
+     - stream input, pair sums, level write-out
+   * - ``u_mask``
+     - 1,283
+     - mask beat assembly
+   * - ``u_prop``
+     - 914
+     - two 240-bit tile-row registers
+   * - ``u_axi``
+     - 781
+     - channel slices, IDs and burst counters
+   * - ``u_regs``
+     - 559
+     - registers and the APB crossing
+   * - ``u_sched``
+     - 516
+     - refine-list walk, tile fetch
+   * - reset synchronizers
+     - 4
+     -
+
+The design is therefore about 1.9 times the requirements' estimate.
+Nothing is padded or cut to meet either figure, and the ceiling of the locked limits (96,000) stands.
+Layout adds clock-tree, hold and repair buffers and taps, about 20,000 cells.
 
 Lines of a pass are numbered q = 0, 1, 2 and so on, and line q goes to lane q mod ``N_LANES``.
 A lane takes a line descriptor (model line, pass, refine flag, the 16 pixels and, for a refine line, their 64 children) and returns the line's mask bits.
