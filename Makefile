@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG = signoff/bgs_top.toml
 
 .DEFAULT_GOAL := all
-.PHONY: all setup gds views test-model bench unit-cache model eqcheck early ci signoff check-final check-correlation check-margins clean
+.PHONY: all setup gds views test-model bench throughput-8k unit-cache model eqcheck early ci signoff check-final check-correlation check-margins clean
 
 all: route gds views
 
@@ -19,6 +19,10 @@ test-model:
 # testbench runs on the RTL
 bench:
 	tests/run_bench.sh
+
+# three measured frames at 8K with the workload's memory, outside CI
+throughput-8k:
+	tests/run_throughput_8k.sh
 
 # cache unit tests, with the protocol model counterexamples
 unit-cache:
