@@ -660,7 +660,43 @@ With two lanes the lane load at a quarter of the tiles active is 9.33 M cycles, 
 The requirement is 8K60, which is 33,177,600 x 60 level-0 pixels a second, or 1,991 pixels per 1,000 cycles.
 The testbench's workload measures it on frames of 8 x 4 tiles with a quarter of the tiles active, against a memory model with a read latency of 150 cycles and one beat a cycle on each of R and W.
 The testbench offers each frame as soon as the slot that it will use is free, so that no frame is dropped, and counts the cycles from frame start to frame start.
-A frame of 8 x 4 tiles holds 32,768 pixels, so a steady-state frame must take at most 16,458 cycles.
+A frame of 8 x 4 tiles holds 32,768 pixels, so the steady-state frames must take at most 16,458 cycles on average.
+At that size the start and end of a frame and the dilation weigh far more than at 8K, so the run ``throughput_8k`` measures full 8K frames in the same way, outside the bench.
+An 8K frame must then take at most 16,663,787 cycles on average.
+
+Frames over budget
+------------------
+
+The rate is required of the mean, and a single frame can take longer than a frame period without a drop.
+Frame f uses the slot and the level-0 buffer of frame f-2, while frame f-1 is built or processed in the other slot.
+Its passes therefore need not end within the period in which it was streamed, only before the first beat of frame f+2.
+
+Let P be the frame period (16,666,667 cycles at 60 Hz) and count from the first beat of frame f at f P:
+
+- Frame f is READY at f P + S, where S is the time that the ISP takes to send it. At four pixels a cycle S is 8,294,400 cycles plus the wait for the last pyramid B responses.
+- Its passes start when it is READY or when frame f-1 is done, whichever is later, and take C_f cycles.
+- Frame f+2 is dropped if frame f is not done by (f+2) P.
+
+A frame that starts on time can therefore take up to 2 P - S cycles, about 25.0 M at 8K or 1.5 frame periods, before a frame is dropped.
+A longer frame delays the frames after it, and every frame that takes less than P works off P - C_f cycles of that delay.
+In general frame n+2 is dropped only when, for some run of consecutive frames k to n, the cycles over the period add up to more than P - S:
+
+.. math::
+
+   \sum_{j=k}^{n} (C_j - P) > P - S
+
+With the stream at four pixels a cycle, P - S is 8.37 M cycles at 8K.
+While the mean of C_f stays below P, the excess of a long frame is repaid by the shorter frames after it, so a frame is dropped only after a run of long frames whose excess adds up to 8.37 M cycles.
+For the workload's frames the same bound is 16,458 - 8,192 = 8,266 cycles, and a single frame may take up to 24,724 cycles.
+
+The level-0 handover gives no slack of its own and takes none while the level-0 writer keeps pace with the stream.
+The writer may fill buffer f mod 2 from the first beat of frame f, because the engine takes frame f only if frame f-2 was released before that beat.
+The fine pass waits for the handover, which costs nothing when ``L0_DONE`` arrives before the coarse pass and the dilation end. At 8K the coarse pass alone takes at least 2.33 M cycles of R after READY.
+A later handover adds its delay to C_f.
+
+The slack rests on an ISP that sends a frame faster than the frame period.
+If the ISP spreads a frame over the whole period, S approaches P and every frame must end within one period.
+Because the testbench offers each frame as soon as its slot is free, it measures C_f directly and does not replay the fixed period of a camera.
 
 
 Clocks, resets and modes
@@ -1026,7 +1062,9 @@ The hit-latency assertion runs on every hit of every run.
    * - run
      - what it does
    * - ``workload``
-     - Sustained frames of 8 x 4 tiles with a quarter of the tiles active, a memory model with 150 cycles of read latency and one beat a cycle on R and W, and a level-0 writer model that follows the handover. It prints ``FIGURE px_per_kcycle N`` for the steady-state frames and gives the activity for power. It also checks that ``frame_done`` follows the last mask B response.
+     - Sustained frames of 8 x 4 tiles with a quarter of the tiles active, a memory model with 150 cycles of read latency and one beat a cycle on R and W, and a level-0 writer model that follows the handover. It prints ``FIGURE px_per_kcycle N`` for the steady-state frames, fails below 1,991 and on a dropped frame, and gives the activity for power. It also checks that ``frame_done`` follows the last mask B response.
+   * - ``throughput_8k``
+     - Outside the bench and CI (``make throughput-8k``). Frames of 240 x 135 tiles with the workload's memory and a quarter of the tiles active, the last tile row among them. It prints ``FIGURE px_per_kcycle_8k N`` for three steady-state frames, fails below 1,991 and on a dropped frame, and checks the pyramid, the masks and the refine bitmap of every frame.
    * - ``lane_rate``
      - All lines hit, every lane retires one operation a cycle.
    * - ``reset_core``
