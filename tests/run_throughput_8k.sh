@@ -26,7 +26,7 @@ printf "built in %.1f s\n" "$(echo "$(date +%s.%N) - $start" | bc)"
 # run on one thread and show the frames as they finish
 log=$build/run.log
 usage=$build/usage.txt
-echo "running $*, log in $log"
+echo "running bgs_tb_8k $*, log in $log"
 run_start=$(date +%s.%N)
 # shellcheck disable=SC2068
 /usr/bin/time -v -o "$usage" timeout "$limit" "$build/obj/Vbgs_tb_8k" $@ 2>&1 | tee "$log" |
