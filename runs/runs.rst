@@ -52,7 +52,7 @@ figures (``runs/signoff_4.rst``), and of signoff-6, which passed with the final 
 
 The records of the runs that decided something are in this folder: ``synth_lanes.rst`` (the first
 synthesis and the lane count), ``place.rst`` (the three placements), ``throughput.rst`` (the
-workload figure), ``mutants.rst`` (the mutant runs), ``equivalence.rst`` (the proof of the placed
+workload figure and the 8K run), ``mutants.rst`` (the mutant runs), ``equivalence.rst`` (the proof of the placed
 netlist), ``coverage.rst`` (coverage and the two RTL faults it found), ``cts.rst`` (where the
 memories hang in the clock tree), ``route.rst`` (the first routes), ``own_checks.rst`` (the
 project's own layout checks), ``views.rst`` (the GDS merge and hand-off views),
