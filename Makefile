@@ -1,9 +1,12 @@
 # Lampwork-BGS build
 
+# the block to build, with its own settings in blocks/NAME
+BLOCK ?= bgs_top
+BLOCK_DIR = blocks/$(BLOCK)
+include $(BLOCK_DIR)/block.mk
 include tools/tools.mk
 
 SIGNOFF ?= signoff
-CONFIG = signoff/bgs_top.toml
 
 .DEFAULT_GOAL := all
 .PHONY: all setup gds views test-model bench unit-cache model eqcheck early ci signoff check-final check-correlation check-margins clean
@@ -48,22 +51,23 @@ $(FLOW_DIR)/final.gds: $(call content,scripts/merge_gds.py $(TECH_DIR)/setup.tcl
 gds: $(FLOW_DIR)/final.gds
 
 # hand-off views, with the SPEF from extraction
-views: $(VIEWS_DIR)/bgs_top.lef $(VIEWS_DIR)/bgs_top_slow.lib $(VIEWS_DIR)/bgs_top_fast.lib $(FLOW_DIR)/final.gds
-	ls -l $(VIEWS_DIR) $(FLOW_DIR)/final.gds $(FLOW_DIR)/spef/bgs_top_slow.spef $(FLOW_DIR)/spef/bgs_top_fast.spef
+views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib $(FLOW_DIR)/final.gds
+	ls -l $(VIEWS_DIR) $(FLOW_DIR)/final.gds $(FLOW_DIR)/spef/$(TOP)_slow.spef $(FLOW_DIR)/spef/$(TOP)_fast.spef
 
 # the project's own checks of the routed block
 check-final: $(FLOW_DIR)/final.odb
 	$(PYTHON) scripts/check_placed.py --final --placed $(FLOW_DIR)/final.def --sized $(FLOW_DIR)/scan_swap.def \
+	  --settings $(BLOCK_DIR)/settings.tcl --sdc $(FUNC_SDC) $(SHIFT_SDC) \
 	  --chains $(FLOW_DIR)/scan_chains.txt --tech $(TECH_DIR)
 
-check-correlation: $(FLOW_DIR)/spef/bgs_top_slow.spef
-	$(PYTHON) scripts/check_correlation.py --routed-def $(FLOW_DIR)/final.def --spef $(FLOW_DIR)/spef/bgs_top_slow.spef \
+check-correlation: $(FLOW_DIR)/spef/$(TOP)_slow.spef
+	$(PYTHON) scripts/check_correlation.py --routed-def $(FLOW_DIR)/final.def --spef $(FLOW_DIR)/spef/$(TOP)_slow.spef \
 	  --layer-caps $(FLOW_DIR)/reports/final_layer_caps.csv --estimated $(FLOW_DIR)/reports/final_estimated_endpoints.csv \
 	  --extracted $(FLOW_DIR)/reports/final_extracted_endpoints.csv --tech $(TECH_DIR)
 
-check-margins: $(FLOW_DIR)/spef/bgs_top_slow.spef
+check-margins: $(FLOW_DIR)/spef/$(TOP)_slow.spef
 	$(PYTHON) scripts/check_stage_margins.py --reports $(FLOW_DIR)/reports \
-	  --routed $(FLOW_DIR)/reports/final_extracted_endpoints.csv
+	  --routed $(FLOW_DIR)/reports/final_extracted_endpoints.csv --settings $(BLOCK_DIR)/settings.tcl
 
 # The whole sign-off of the routed block and the project's own checks, outside CI. Its failures are
 # the next work. Pass SIGNOFF_ARGS=--record to renew runs/signoff.csv.

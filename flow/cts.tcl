@@ -1,6 +1,6 @@
 # Clock tree and timing repair at both corners
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] endpoints.tcl]
 read_stage_corners place
 
@@ -9,7 +9,7 @@ read_sdc $func_sdc
 source $tech_dir/layer_rc.tcl
 set_dont_use $dont_use
 
-# Build the trees of core_clk and apb_clk. The memories stay on the register tree, where the builder
+# Build a tree for every clock. The memories stay on the register tree, where the builder
 # gives each its own leaf buffer, because hanging them on register leaves after the tree cost more
 # hold buffers on their inputs.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
@@ -20,7 +20,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 report_clock_skew > $report_dir/cts_skew.rpt
 report_worst_slack -max

@@ -1,6 +1,6 @@
 # Timing ECO on the routed database, functional mode
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 read_stage_corners route
 set_thread_count $route_threads
 
@@ -8,7 +8,7 @@ set_thread_count $route_threads
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports $scan_enable_port]
 source $tech_dir/layer_rc.tcl
 set_dont_use $dont_use
 set rules [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7/rcx_patterns.rules

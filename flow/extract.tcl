@@ -1,6 +1,6 @@
 # Extraction and correlation timing
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/endpoints.tcl
 set stage [env_or FLOW_EXTRACT_STAGE final]
 read_stage_corners $stage
@@ -13,7 +13,7 @@ extract_parasitics -ext_model_file $rules
 set spef_dir $build_dir/spef
 file mkdir $spef_dir
 foreach corner {slow fast} {
-  write_spef $spef_dir/bgs_top_$corner.spef
+  write_spef $spef_dir/${design}_$corner.spef
 }
 
 # extract each layer alone for the per-layer correlation
@@ -57,13 +57,13 @@ close $layer_caps
 # clock arrival, and then read the SPEF once more, because a load set after the parasitics is timed
 # wrongly until they are read again.
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef_dir/bgs_top_$corner.spef
+  read_spef -corner $corner $spef_dir/${design}_$corner.spef
 }
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef_dir/bgs_top_$corner.spef
+  read_spef -corner $corner $spef_dir/${design}_$corner.spef
 }
 write_endpoint_slacks ${stage}_extracted
 

@@ -1,6 +1,6 @@
 # Hold ECO of the shift mode, fill and final checks
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 read_stage_corners eco
 set_thread_count $route_threads
 

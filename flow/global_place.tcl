@@ -1,6 +1,6 @@
 # First global placement
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 read_stage pdn
 
 # timing set-up

@@ -1,6 +1,6 @@
 # Global route and repair on routed estimates
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] endpoints.tcl]
 read_stage_corners cts
 
@@ -8,7 +8,7 @@ read_stage_corners cts
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports $scan_enable_port]
 source $tech_dir/layer_rc.tcl
 set_dont_use $dont_use
 

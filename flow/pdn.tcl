@@ -1,6 +1,6 @@
-# Power grid of bgs_top
+# Power grid
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 read_stage scan_swap
 
 # supplies
@@ -30,20 +30,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Memories, from their M4 supply pins to M5 and the core grid. The halo stops the M1 and M2 rails
 # short of each macro, whose obstructions cover those layers to its edge.
-define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeram_256x64} \
-  -orient {R0 MY MX R180} -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y] -grid_over_boundary
-add_pdn_stripe -grid memories -layer M5 -width $sram_m5_width -pitch $sram_m5_pitch -offset [expr {$sram_m5_pitch / 2}]
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
-
-# The tag arrays are only 5.5 um wide, so few core M6 straps cross them. Their M5 straps are
-# wide and dense, because the current of each array runs along them to those few crossings.
-define_pdn_grid -name tag_memories -macro -cells {fakeram7_64x21} \
-  -orient {R0 MY MX R180} -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y] -grid_over_boundary
-add_pdn_stripe -grid tag_memories -layer M5 -width $tag_m5_width -spacing $tag_m5_spacing -pitch $tag_m5_pitch \
-  -offset [expr {$tag_m5_pitch / 4}]
-add_pdn_connect -grid tag_memories -layers {M4 M5}
-add_pdn_connect -grid tag_memories -layers {M5 M6}
+foreach grid $macro_grids {
+  set name [dict get $grid name]
+  define_pdn_grid -name $name -macro -cells [dict get $grid cells] \
+    -orient {R0 MY MX R180} -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y] -grid_over_boundary
+  set spacing {}
+  if {[dict exists $grid spacing]} {
+    set spacing [list -spacing [dict get $grid spacing]]
+  }
+  add_pdn_stripe -grid $name -layer M5 -width [dict get $grid width] {*}$spacing -pitch [dict get $grid pitch] \
+    -offset [dict get $grid offset]
+  add_pdn_connect -grid $name -layers {M4 M5}
+  add_pdn_connect -grid $name -layers {M5 M6}
+}
 
 pdngen
 

@@ -1,6 +1,6 @@
 # Layout picture of a stage
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
 # Read a stage's DEF, since the picture is drawn outside the router.
 set stage [env_or FLOW_PICTURE_STAGE floorplan]

@@ -1,6 +1,6 @@
 # Placement and repair
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] endpoints.tcl]
 read_stage_corners scan_stitch
 
@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[regexp {^(u_[a-z]+(_[0-9]+)?)\.} $name -> unit]} {
+  if {[regexp $unit_pattern $name -> unit]} {
   } elseif {[string match TAP* $name] || [string match *TAPCELL* [$master getName]]} {
     set unit taps
   } else {

@@ -1,11 +1,10 @@
 # Scan chain stitch
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 read_stage gpl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set core_chains 15
 set chain_file $build_dir/scan_chains.txt
 
 # Follow a clock pin back through gates and buffers to its port
@@ -39,48 +38,59 @@ proc clock_port {iterm} {
   return ""
 }
 
-# Sort the scan flops by clock domain
-set core_flops {}
-set apb_flops {}
+# Sort the scan flops by the clock port that drives them
+set domain_flops [dict create]
+foreach {port count} $scan_chains {
+  dict set domain_flops $port {}
+}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   set port [clock_port [$inst findITerm CLK]]
-  lassign [$inst getLocation] x y
-  set entry [list $inst $x $y]
-  if {$port eq "clk"} {
-    lappend core_flops $entry
-  } elseif {$port eq "pclk"} {
-    lappend apb_flops $entry
-  } else {
-    puts "scan_stitch: error: [$inst getName] has no clock from clk or pclk"
+  if {![dict exists $domain_flops $port]} {
+    puts "scan_stitch: error: [$inst getName] has no clock from [join [dict keys $domain_flops] { or }]"
     exit 1
   }
+  lassign [$inst getLocation] x y
+  dict lappend domain_flops $port [list $inst $x $y]
 }
-puts "scan_stitch: [llength $core_flops] core flops, [llength $apb_flops] APB flops"
+foreach {port count} $scan_chains {
+  puts "scan_stitch: [llength [dict get $domain_flops $port]] flops on $port, $count chains"
+}
 
 # Order a chain bottom to top, after the first global placement
 proc order_chain {flops} {
   return [lsort -integer -index 2 $flops]
 }
 
-# Cut the core flops into vertical strips of equal count, one chain a strip
+# Cut each domain's flops into vertical strips of equal count, one chain a strip
 set chains {}
-set sorted [lsort -integer -index 1 $core_flops]
-set total [llength $sorted]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $total / $core_chains}]
-  set last [expr {($chain + 1) * $total / $core_chains - 1}]
-  lappend chains [order_chain [lrange $sorted $first $last]]
+foreach {port count} $scan_chains {
+  set flops [dict get $domain_flops $port]
+  if {$count == 1} {
+    lappend chains [order_chain $flops]
+    continue
+  }
+  set sorted [lsort -integer -index 1 $flops]
+  set total [llength $sorted]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $total / $count}]
+    set last [expr {($chain + 1) * $total / $count - 1}]
+    lappend chains [order_chain [lrange $sorted $first $last]]
+  }
 }
-lappend chains [order_chain $apb_flops]
 
 # A chain must not end on a synchronizer's first stage, so such a flop trades places with
 # the nearest flop before it.
 proc is_first_stage {inst} {
   set name [$inst getName]
-  return [expr {[string match *u_sync*.meta* $name] || [string match *u_rst_sync*.meta* $name]}]
+  foreach pattern $::sync_first_stages {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }
 set fixed_chains {}
 foreach chain $chains {
@@ -136,7 +146,7 @@ proc free_output {name} {
 set out [open $chain_file w]
 set number 0
 foreach chain $chains {
-  set previous [port_net "scan_in\[$number\]"]
+  set previous [port_net "$scan_in_port\[$number\]"]
   set names {}
   foreach entry $chain {
     set inst [lindex $entry 0]
@@ -148,7 +158,7 @@ foreach chain $chains {
     }
     lappend names [$inst getName]
   }
-  [free_output "scan_out\[$number\]"] connect $previous
+  [free_output "$scan_out_port\[$number\]"] connect $previous
   puts $out "$number [join $names { }]"
   puts "scan_stitch: chain $number has [llength $names] flops"
   incr number
@@ -162,7 +172,7 @@ puts "scan_stitch: wrote $chain_file"
 set leaf_size 32
 set leaf_master [$db findMaster BUFx4_ASAP7_75t_R]
 set trunk_master [$db findMaster BUFx12f_ASAP7_75t_R]
-set scan_enable [$block findNet scan_en]
+set scan_enable [$block findNet $scan_enable_port]
 set number 0
 foreach chain $chains {
   set trunk [odb::dbInst_create $block $trunk_master "scan_en_trunk_$number"]
@@ -203,7 +213,7 @@ set gate_pins 0
 foreach iterm [$scan_enable getITerms] {
   incr gate_pins
 }
-puts "scan_stitch: scan_en drives $gate_pins pins through [expr {$number}] trunk buffers"
+puts "scan_stitch: $scan_enable_port drives $gate_pins pins through [expr {$number}] trunk buffers"
 
 # join new cells to the supplies
 global_connect

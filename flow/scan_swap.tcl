@@ -1,18 +1,18 @@
 # Scan flop swap
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 read_stage floorplan
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set scan_enable [$block findNet scan_en]
+set scan_enable [$block findNet $scan_enable_port]
 if {$scan_enable eq "NULL"} {
-  set scan_enable [odb::dbNet_create $block scan_en]
-  [$block findBTerm scan_en] connect $scan_enable
+  set scan_enable [odb::dbNet_create $block $scan_enable_port]
+  [$block findBTerm $scan_enable_port] connect $scan_enable
 }
 
 # Replace each DFFHQN with the SDFH of the same drive and Vt. The kit's scan flop has only QN,
-# so D, CLK and QN keep their nets, SE joins scan_en and SI waits for the stitch.
+# so D, CLK and QN keep their nets, SE joins the scan enable and SI waits for the stitch.
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]

@@ -1,6 +1,6 @@
-# Hand-off views of bgs_top
+# Hand-off views
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
 set stage [env_or FLOW_VIEWS_STAGE final]
 set corner [env_or FLOW_VIEWS_CORNER ""]
@@ -328,7 +328,7 @@ if {$corner eq ""} {
   check_sdc $func_path
   set shift_path $views_dir/${design}_shift.sdc
   set_mode shift
-  read_sdc [env_or FLOW_SHIFT_SDC $root_dir/constraints/bgs_top_shift.sdc]
+  read_sdc $shift_sdc
   set_propagated_clock [all_clocks]
   write_sdc $shift_path
   check_sdc $shift_path

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Wire capacitance and slack correlation of the routed bgs_top."""
+"""Wire capacitance and slack correlation of a routed block."""
 
 import argparse
 import csv
@@ -330,7 +330,7 @@ def main():
     reports = os.path.join(ROOT, "build/flow/reports")
     parser = argparse.ArgumentParser()
     parser.add_argument("--routed-def", default=os.path.join(ROOT, "build/flow/final.def"))
-    parser.add_argument("--spef", default=os.path.join(ROOT, "build/flow/spef/bgs_top_slow.spef"))
+    parser.add_argument("--spef", required=True, help="SPEF of the slow corner")
     parser.add_argument("--tech", default=os.path.join(ROOT, "build/tech"))
     parser.add_argument("--rc", help="RC table; default layer_rc.tcl of the set-up")
     parser.add_argument("--layer-caps", default=os.path.join(reports, "final_layer_caps.csv"))

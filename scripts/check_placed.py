@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Layout check of bgs_top against the floorplan, scan and SLVT targets."""
+"""Layout check of a block against its floorplan, scan and SLVT targets."""
 
 import argparse
+import fnmatch
 import math
 import os
 import re
@@ -22,10 +23,18 @@ SLVT_LIMIT_PCT = 28.0
 def tcl_settings(path):
     values = {}
     for line in open(path):
-        match = re.match(r"set\s+(\w+)\s+(\S+)\s*$", line)
+        match = re.match(r"set\s+(\w+)\s+(\S+|\{[^}]*\})\s*$", line)
         if match:
-            values[match.group(1)] = match.group(2)
+            values[match.group(1)] = match.group(2).strip("{}")
     return values
+
+
+def pin_side(name, sides):
+    words = sides.split()
+    for pattern, side in zip(words[::2], words[1::2]):
+        if fnmatch.fnmatchcase(name, pattern):
+            return side
+    return None
 
 
 def lef_sizes(paths):
@@ -76,8 +85,8 @@ def main():
     parser.add_argument("--placed", default=os.path.join(ROOT, "build/flow/scan_stitch.def"))
     parser.add_argument("--chains", default=os.path.join(ROOT, "build/flow/scan_chains.txt"))
     parser.add_argument("--tech", default=os.path.join(ROOT, "build/tech"))
-    parser.add_argument("--sdc", nargs="*", default=[os.path.join(ROOT, "constraints/bgs_top_func.sdc"),
-                                                    os.path.join(ROOT, "constraints/bgs_top_shift.sdc")])
+    parser.add_argument("--settings", required=True, help="the block's settings.tcl")
+    parser.add_argument("--sdc", nargs="+", required=True, help="the block's constraints, one file a mode")
     parser.add_argument("--final", action="store_true", help="the DEF of --placed is the routed layout")
     args = parser.parse_args()
     failures = []
@@ -87,13 +96,21 @@ def main():
         print("check_placed: FAIL " + message)
         failures.append(message)
 
-    settings = tcl_settings(os.path.join(ROOT, "flow/settings.tcl"))
+    print("check_placed: settings " + args.settings)
+    settings = tcl_settings(args.settings)
+
+    # A block without notch shares is a rectangle, checked as an L whose notch is empty.
+    notched = "notch_width_share" in settings
+    if not notched:
+        for name in ("notch_width_share", "notch_height_share", "row_end_halo", "corner_keepout"):
+            settings.setdefault(name, "0")
     tech = {}
     for line in open(os.path.join(args.tech, "setup.tcl")):
         match = re.match(r"set\s+(\w+)\s+(.*)$", line.strip())
         if match:
             tech[match.group(1)] = match.group(2).strip("{}").split()
     sizes = lef_sizes(tech["cell_lefs"] + tech["macro_lefs"])
+    macro_masters = set(lef_sizes(tech["macro_lefs"]))
     margin = float(settings["core_margin"])
     halo = float(settings["row_end_halo"])
     channel = float(settings["macro_channel"])
@@ -104,11 +121,14 @@ def main():
     die, components, pins, wire_layers = read_def(args.placed)
     xs = sorted({x for x, _ in die})
     ys = sorted({y for _, y in die})
-    if len(die) != 6 or len(xs) != 3 or len(ys) != 3:
+    if notched and (len(die) != 6 or len(xs) != 3 or len(ys) != 3):
         fail("die is not an L of six corners: %s" % die)
         return finish(failures, figures)
-    die_width, die_height = xs[2], ys[2]
-    corner_x, corner_y = xs[1], ys[1]
+    if not notched and (len(xs) != 2 or len(ys) != 2):
+        fail("die is not a rectangle: %s" % die)
+        return finish(failures, figures)
+    die_width, die_height = xs[-1], ys[-1]
+    corner_x, corner_y = (xs[1], ys[1]) if notched else (die_width, die_height)
     if (corner_x, die_height) not in die or (die_width, corner_y) not in die:
         fail("the notch is not at the upper right")
     ratio = die_width / die_height
@@ -147,7 +167,7 @@ def main():
     for name, master, *_ in components:
         if master.startswith(PHYSICAL_ONLY):
             continue
-        if not master.startswith("fakeram"):
+        if master not in macro_masters:
             cells += 1
             slvt += master.endswith("_SL")
         if master not in sizes:
@@ -169,10 +189,11 @@ def main():
     figures.append("utilization %.2f%% at the start and %.2f%% %s, SLVT %.2f%% of %d cells"
                    % (utilization, layout_utilization, "routed" if args.final else "placed", slvt_share, cells))
 
-    # macros
+    # macros, every one of the scan netlist placed
+    sized_macros = sum(1 for _, master, *_ in sized_components if master in macro_masters)
     macros = []
     for name, master, x, y, orient in components:
-        if not master.startswith("fakeram"):
+        if master not in macro_masters:
             continue
         if x is None:
             fail("macro %s is not placed" % name)
@@ -180,8 +201,8 @@ def main():
         width, height = sizes[master]
         orientation = ORIENTATIONS.get(orient, orient)
         macros.append((name, x, y, x + width, y + height, orientation))
-    if len(macros) != 19:
-        fail("%d macros, not 19" % len(macros))
+    if len(macros) != sized_macros:
+        fail("%d macros placed, not the %d of the scan netlist" % (len(macros), sized_macros))
     arm_height = core_uy - core_cy
     for name, lx, ly, ux, uy, orientation in macros:
         if orientation not in ALLOWED_ORIENTATIONS:
@@ -225,12 +246,20 @@ def main():
         if LAYER_ORDER.index(layer) > LAYER_ORDER.index(top_layer):
             fail("pin %s is on %s, above %s" % (name, layer, top_layer))
         lx, ly, ux, uy = box
-        if name.startswith("isp_"):
-            good = abs(uy - corner_y) < 1e-3 and lx >= corner_x + float(settings["isp_corner_distance"]) - 1e-3
-        elif name.startswith("m_axi_"):
+        side = pin_side(name, settings["pin_sides"])
+        if side == "notch" and notched:
+            good = abs(uy - corner_y) < 1e-3 and lx >= corner_x + float(settings["notch_pin_distance"]) - 1e-3
+        elif side == "bottom":
             good = ly < 1e-3
-        else:
+        elif side == "left":
             good = lx < 1e-3
+        elif side == "right":
+            good = abs(ux - die_width) < 1e-3
+        elif side == "top":
+            good = abs(uy - die_height) < 1e-3
+        else:
+            fail("pin %s has no side in pin_sides" % name)
+            continue
         if not good:
             fail("pin %s is off its side at (%.2f, %.2f)" % (name, lx, ly))
     print("check_placed: %d pins checked" % len(pins))
@@ -258,11 +287,12 @@ def main():
             fail("chain %s is empty" % words[0])
             continue
         last = names[-1]
-        if re.search(r"u_sync.*\.meta|u_rst_sync.*\.meta", last):
+        if any(fnmatch.fnmatchcase(last, pattern) for pattern in settings["sync_first_stages"].split()):
             fail("chain %s ends on the synchronizer stage %s" % (words[0], last))
         chained += names
-    if sorted(numbers) != list(range(16)):
-        fail("chains are %s, not 0 to 15" % numbers)
+    chain_count = sum(int(count) for count in settings["scan_chains"].split()[1::2])
+    if sorted(numbers) != list(range(chain_count)):
+        fail("chains are %s, not 0 to %d" % (numbers, chain_count - 1))
     if len(chained) != len(set(chained)):
         fail("a flop stands in two chains")
     if set(chained) != flops:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stage margins of bgs_top against routed timing."""
+"""Stage margins of a block against routed timing."""
 
 import argparse
 import csv
@@ -63,7 +63,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", default=reports, help="folder of the stages' STAGE_endpoints.csv")
     parser.add_argument("--routed", default=os.path.join(reports, "final_extracted_endpoints.csv"))
-    parser.add_argument("--settings", default=os.path.join(ROOT, "flow/settings.tcl"))
+    parser.add_argument("--settings", required=True, help="the block's settings.tcl")
     args = parser.parse_args()
 
     failures = []

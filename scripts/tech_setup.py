@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Technology set-up for Lampwork-BGS, generated from the installed ASAP7 platform.
+"""Technology set-up of the layout flow, generated from the installed ASAP7 platform.
 
 Reads the platform's configuration, track and RC files and its Liberty cell names, and
-writes the project's own set-up into one folder. The set-up only removes or tightens
-what the platform gives, with two exceptions that the plan requires: the scan flop SDFH
+writes the set-up of one block and its memory macros into one folder. The set-up only
+removes or tightens what the platform gives, with two exceptions: the scan flop SDFH
 and the clock gate ICGx1 are allowed although the stock dont-use list bars SDF* and ICG*,
 because the kit's Liberty has no test_cell data for OpenROAD's scan commands, so the
 project swaps scan flops and instantiates its clock gates itself.
@@ -18,7 +18,6 @@ import sys
 
 CORNERS = ["slow", "typical", "fast"]
 VT_TAGS = {"RVT": "R", "LVT": "L", "SLVT": "SL"}
-MACROS = ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x21"]
 
 # Vt flavours that synthesis and repair may use; SLVT stays out to hold its share under 28%
 SYNTH_VTS = ["RVT", "LVT"]
@@ -103,6 +102,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     parser.add_argument("--out", required=True)
+    parser.add_argument("--macros", nargs="*", default=[], help="the block's memory macros, as the kit names them")
     args = parser.parse_args()
 
     platform = args.platform
@@ -126,7 +126,7 @@ def main():
             for path in platform_libs(config, lib_dir, role, vt):
                 files.append(path)
                 cells.update(re.findall(r"^\s*cell\s*\(\s*(\w+)\s*\)", read_text(path), re.M))
-        for macro in MACROS:
+        for macro in args.macros:
             path = os.path.join(lib_dir, macro + ".lib")
             if not os.path.exists(path):
                 sys.exit("tech_setup: missing macro view %s" % path)
@@ -193,7 +193,7 @@ def main():
         handle.write(header)
         handle.write("set tech_lef %s\n" % os.path.join(platform, "lef/asap7_tech_1x_201209.lef"))
         cell_lefs = [os.path.join(platform, "lef/asap7sc7p5t_28_%s_1x_220121a.lef" % VT_TAGS[vt]) for vt in SYNTH_VTS]
-        macro_lefs = [os.path.join(platform, "lef/%s.lef" % m) for m in MACROS]
+        macro_lefs = [os.path.join(platform, "lef/%s.lef" % m) for m in args.macros]
         handle.write("set cell_lefs {%s}\n" % " ".join(cell_lefs))
         handle.write("set macro_lefs {%s}\n" % " ".join(macro_lefs))
         for role, files in libs.items():
@@ -218,6 +218,7 @@ def main():
         handle.write("SYNTH_DONT_USE = %s\n" % " ".join(synth_dont_use))
     with open(os.path.join(args.out, "allowed.txt"), "w") as handle:
         handle.write(header + "\n".join(allowed) + "\n")
+
     print("tech_setup: wrote %s" % args.out)
 
 

@@ -1,6 +1,6 @@
 # Floorplan of bgs_top
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. .. flow common.tcl]
 
 # read the netlist
 read_lef $tech_lef

@@ -1,25 +1,4 @@
-# Layout settings by stage
-
-# inputs and outputs
-set flow_dir [file dirname [file normalize [info script]]]
-set root_dir [file dirname $flow_dir]
-proc env_or {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-set tech_dir [env_or FLOW_TECH_DIR $root_dir/build/tech]
-set build_dir [env_or FLOW_BUILD_DIR $root_dir/build/flow]
-set netlist [env_or FLOW_NETLIST $root_dir/build/flow/synth/bgs_top.v]
-set func_sdc [env_or FLOW_SDC $root_dir/constraints/bgs_top_func.sdc]
-set shift_sdc [env_or FLOW_SHIFT_SDC $root_dir/constraints/bgs_top_shift.sdc]
-set report_dir $build_dir/reports
-file mkdir $build_dir $report_dir
-source $tech_dir/setup.tcl
-
-# Runs must repeat, so the thread count is fixed.
-set_thread_count 4
+# Layout settings of bgs_top by stage
 
 # floorplan
 set utilization 0.53
@@ -39,6 +18,18 @@ set tap_distance 25
 set reset_bypass_cells {u_rst_mux_core.u_select u_rst_mux_core.u_mux u_rst_mux_apb.u_select u_rst_mux_apb.u_mux}
 set macro_halo_x 0.054
 set macro_halo_y 0.135
+# Pin sides for the layout check, first match first. The notch side is its horizontal inner edge.
+set pin_sides {isp_* notch m_axi_* bottom * left}
+set notch_pin_distance $isp_corner_distance
+
+# scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+# Chains by the clock port of their flops, numbered in this order
+set scan_chains {clk 15 pclk 1}
+# No chain may end on one of these synchronizer first stages.
+set sync_first_stages {*u_sync*.meta* *u_rst_sync*.meta*}
 
 # power grid
 set rail_width 0.018
@@ -60,6 +51,15 @@ set tag_m5_width 0.408
 set tag_m5_spacing 0.192
 set tag_m5_pitch 1.2
 
+# Memory grids, each with M5 straps over the M4 supply pins of its macros. The tag arrays are only
+# 5.5 um wide, so few core M6 straps cross them. Their M5 straps are wide and dense, because the
+# current of each array runs along them to those few crossings.
+set macro_grids [list \
+  [dict create name memories cells {fakeram_256x128 fakeram_256x64} \
+    width $sram_m5_width pitch $sram_m5_pitch offset [expr {$sram_m5_pitch / 2}]] \
+  [dict create name tag_memories cells {fakeram7_64x21} \
+    width $tag_m5_width spacing $tag_m5_spacing pitch $tag_m5_pitch offset [expr {$tag_m5_pitch / 4}]]]
+
 # Stage margins in ps. An endpoint with at least this slack at a stage must still meet timing at
 # routed sign-off. Hold is judged from the clock tree on.
 set setup_margin_place 40
@@ -72,6 +72,8 @@ set hold_margin_grt 10
 set place_density 0.55
 set slew_margin 10
 set cap_margin 10
+# Cells count by the unit named in the first level of their instance name.
+set unit_pattern {^(u_[a-z]+(_[0-9]+)?)\.}
 
 # clock tree
 set cts_root_buffer BUFx12f_ASAP7_75t_L
@@ -89,41 +91,3 @@ set setup_margin_eco 5
 # -0.80 ps after the shift ECO, fill and extraction (run final-7); 10 and 5 left none (run final-8).
 set hold_margin_eco 10
 set hold_margin_shift 5
-
-# load a stage's database
-proc read_stage {name} {
-  global tech_lef cell_lefs macro_lefs slow_libs build_dir tech_dir
-  read_lef $tech_lef
-  foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-  }
-  foreach lib $slow_libs {
-    read_liberty $lib
-  }
-  read_db $build_dir/$name.odb
-}
-
-# save a stage's database
-proc write_stage {name} {
-  global build_dir
-  write_db $build_dir/$name.odb
-  write_def $build_dir/$name.def
-  puts "stage $name: wrote $build_dir/$name.odb and .def"
-}
-
-# load a stage's database with the slow and the fast corner
-proc read_stage_corners {name} {
-  global tech_lef cell_lefs macro_lefs slow_libs fast_libs build_dir
-  define_corners slow fast
-  read_lef $tech_lef
-  foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-  }
-  foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-  }
-  foreach lib $fast_libs {
-    read_liberty -corner fast $lib
-  }
-  read_db $build_dir/$name.odb
-}

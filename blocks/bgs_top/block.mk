@@ -1,0 +1,16 @@
+# Block bgs_top
+
+TOP ?= bgs_top
+RTL_LIST ?= rtl/bgs_top.f
+FUNC_SDC ?= constraints/bgs_top_func.sdc
+SHIFT_SDC ?= constraints/bgs_top_shift.sdc
+CONFIG ?= signoff/bgs_top.toml
+
+# memory macros, as the kit names them
+MACROS ?= fakeram_256x128 fakeram_256x64 fakeram7_64x21
+
+# Equivalence proves the functional mode only, with the test controls held at 0. The scan outputs
+# are taken off both sides, because the RTL ties them and the stitch drives them from the chains.
+EQUIV_CLOCKS ?= clk pclk
+EQUIV_HELD ?= scan_en scan_mode
+EQUIV_REMOVED ?= scan_out
