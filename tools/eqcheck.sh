@@ -10,6 +10,10 @@ work=$(realpath -m "$3")
 root=$(realpath "$(dirname "$0")/..")
 threads=${THREADS:-6}
 budget=${EQCHECK_BUDGET:-900}
+top=${FLOW_DESIGN:?eqcheck: FLOW_DESIGN is not set}
+read -r -a clocks <<< "${EQUIV_CLOCKS:?eqcheck: EQUIV_CLOCKS is not set}"
+read -r -a held <<< "${EQUIV_HELD:-}"
+removed=${EQUIV_REMOVED:-}
 cd "$root"
 libs=$(sed -n 's/^set slow_libs {\(.*\)}$/\1/p' build/tech/setup.tcl)
 
@@ -36,18 +40,23 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L FILLER* DEC
 TCL
 ${PNR:-laypnr} -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1
 
-# Take scan_out off both designs, since the RTL ties it to zero and the stitch drives it from the chains.
+# Take the removed port off both designs, such as scan outputs that the RTL ties to zero and the
+# stitch drives from the chains. Without one the netlist is copied as it is.
 remove_port() {
-  python3 - "$1" "$2" scan_out <<'PY'
+  if [ -z "$removed" ]; then
+    cp "$1" "$2"
+    return
+  fi
+  python3 - "$1" "$2" "$removed" "$top" <<'PY'
 import re, sys
-source, target, port = sys.argv[1:]
+source, target, port, module = sys.argv[1:]
 text = open(source).read()
-top = text.index("module bgs_top")
+top = text.index("module " + module)
 close = text.index(");", top)
 ports = [p.strip() for p in text[text.index("(", top) + 1:close].split(",")]
 if port not in ports:
     sys.exit(f"eqcheck: no {port} port in {source}")
-header = "module bgs_top(" + ", ".join(p for p in ports if p != port) + ");"
+header = "module " + module + "(" + ", ".join(p for p in ports if p != port) + ");"
 body = text[close + 2:]
 output = re.compile(r"\boutput\s+(\[[^\]]+\]\s+)?" + port + r"\s*;")
 if re.search(r"\bwire\s+(\[[^\]]+\]\s+)?" + port + r"\s*;", body):
@@ -63,7 +72,7 @@ remove_port "$work/netlist_full.v" "$work/in/netlist.v"
 
 # The reference is the RTL as read by the same synthesis run, in word cells, with each flip-flop
 # under its name in the netlist.
-remove_port "$(dirname "$stages")/bgs_top_words.v" "$work/in/reference.v"
+remove_port "$(dirname "$stages")/${top}_words.v" "$work/in/reference.v"
 
 # take synthesis's inner stages as hints
 cp -r "$stages" "$work/in/stages"
@@ -72,23 +81,26 @@ cp -r "$stages" "$work/in/stages"
 # Registers pair one to one by name, since synthesis keeps every register of the source.
 # coarse_cells is words because the reference holds its logic in word cells. Its named flip-flops
 # are what lets the registers pair.
-# control_rule is off because clk and pclk are asynchronous. The crossings and any pulse on a clock
+# control_rule is off because the clocks are asynchronous. The crossings and any pulse on a clock
 # or reset are left to the clock-domain crossing check of sign-off.
-# scan_en and scan_mode are held at 0, so only the functional mode is proved. The chains need a shift
+# The test controls are held at 0, so only the functional mode is proved. The chains need a shift
 # simulation of their own.
+clock_list=$(printf "'%s', " "${clocks[@]}")
+constant_list=$(printf "%s: 0, " "${held[@]}")
+[ ${#held[@]} -gt 0 ] || constant_list=""
 cat > "$work/job.yaml" <<YAML
 input_paths:
   - ['in/reference.v']
   - ['in/netlist.v']
-verilog_design1_top: 'bgs_top'
-verilog_design2_top: 'bgs_top'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [$(echo $libs | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]
 coarse_cells: words
 registers: paired
 golden_x: free
-clock: ['clk', 'pclk']
+clock: [${clock_list%, }]
 control_rule: off
-constants: {scan_en: 0, scan_mode: 0}
+constants: {${constant_list%, }}
 hints: ['in/stages']
 threads: $threads
 budget_wall_s: $budget

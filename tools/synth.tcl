@@ -1,8 +1,8 @@
 # Lampwork-BGS synthesis script
 #
-# Words: TECH_DIR RTL_LIST SDC OUT_DIR THREADS
+# Words: TECH_DIR RTL_LIST SDC OUT_DIR THREADS TOP
 
-lassign $argv tech_dir rtl_list sdc out_dir threads
+lassign $argv tech_dir rtl_list sdc out_dir threads top
 source $tech_dir/setup.tcl
 file mkdir $out_dir
 
@@ -18,7 +18,7 @@ set files [lsearch -all -inline -not [split [read $in] "\n"] {}]
 close $in
 # Fix the values that the language leaves open as the design is read, so that the equivalence
 # reference and the netlist agree on them.
-read_rtl -top bgs_top -ignore_assertions -undefined fixed {*}$files
+read_rtl -top $top -ignore_assertions -undefined fixed {*}$files
 set_flatten_separator .
 
 # Keep every register of the source, so that sign-off's register-by-register check can follow the netlist.
@@ -35,7 +35,7 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # Build, and write the design as read with the flip-flops under their netlist names. That file is
 # the reference of the equivalence check, whose registers pair by name.
-synthesize -stages $out_dir/stages -words $out_dir/bgs_top_words.v
-write_netlist $out_dir/bgs_top.v
+synthesize -stages $out_dir/stages -words $out_dir/${top}_words.v
+write_netlist $out_dir/$top.v
 report_cell_usage
 report_checks -path_count 5

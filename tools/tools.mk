@@ -10,11 +10,11 @@ PYTHON ?= python3
 THREADS ?= 4
 TECH_DIR ?= build/tech
 FLOW_DIR ?= build/flow
-RTL_LIST ?= rtl/bgs_top.f
-FUNC_SDC ?= constraints/bgs_top_func.sdc
-SHIFT_SDC ?= constraints/bgs_top_shift.sdc
-NETLIST ?= $(FLOW_DIR)/synth/bgs_top.v
+NETLIST ?= $(FLOW_DIR)/synth/$(TOP).v
 
+export FLOW_BLOCK_DIR = $(abspath $(BLOCK_DIR))
+export FLOW_DESIGN = $(TOP)
+export EQUIV_CLOCKS EQUIV_HELD EQUIV_REMOVED
 export FLOW_TECH_DIR = $(abspath $(TECH_DIR))
 export FLOW_BUILD_DIR = $(abspath $(FLOW_DIR))
 export FLOW_NETLIST = $(abspath $(NETLIST))
@@ -33,20 +33,27 @@ $(HASH_DIR)/%.sha: % FORCE
 
 FORCE:
 
+# The build folder holds one block at a time. The stamp changes with the block, so that switching
+# blocks redoes every stage even where the other block's inputs are older than its results.
+BLOCK_STAMP = build/block.txt
+$(BLOCK_STAMP): FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(BLOCK) $(TOP) $(MACROS)" > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # technology set-up
-$(TECH_DIR)/setup.tcl: $(call content,scripts/tech_setup.py)
-	$(PYTHON) scripts/tech_setup.py --out $(TECH_DIR)
+$(TECH_DIR)/setup.tcl: $(call content,scripts/tech_setup.py $(BLOCK_STAMP))
+	$(PYTHON) scripts/tech_setup.py --out $(TECH_DIR) --macros $(MACROS)
 
 # synthesis
-$(FLOW_DIR)/synth/bgs_top.v: $(call content,tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(TECH_DIR)/setup.tcl)
+$(FLOW_DIR)/synth/$(TOP).v: $(call content,tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(TECH_DIR)/setup.tcl $(BLOCK_STAMP))
 	mkdir -p $(FLOW_DIR)/synth
-	$(SYNTH) tools/synth.tcl $(TECH_DIR) $(RTL_LIST) $(FUNC_SDC) $(FLOW_DIR)/synth $(THREADS) > $(FLOW_DIR)/synth.log 2>&1
+	$(SYNTH) tools/synth.tcl $(TECH_DIR) $(RTL_LIST) $(FUNC_SDC) $(FLOW_DIR)/synth $(THREADS) $(TOP) > $(FLOW_DIR)/synth.log 2>&1
 
 # layout stages, each from the database before it
-PNR_COMMON = $(call content,flow/settings.tcl $(TECH_DIR)/setup.tcl)
+PNR_COMMON = $(call content,flow/common.tcl $(BLOCK_DIR)/settings.tcl $(TECH_DIR)/setup.tcl)
 
-$(FLOW_DIR)/floorplan.odb: $(call content,flow/floorplan.tcl $(NETLIST) $(FUNC_SDC)) $(PNR_COMMON)
-	$(PNR) -exit flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1
+$(FLOW_DIR)/floorplan.odb: $(call content,$(BLOCK_DIR)/floorplan.tcl $(NETLIST) $(FUNC_SDC) $(BLOCK_STAMP)) $(PNR_COMMON)
+	$(PNR) -exit $(BLOCK_DIR)/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1
 
 $(FLOW_DIR)/scan_swap.odb: $(call content,flow/scan_swap.tcl) $(PNR_COMMON) $(FLOW_DIR)/floorplan.odb
 	$(PNR) -exit flow/scan_swap.tcl > $(FLOW_DIR)/scan_swap.log 2>&1
@@ -82,10 +89,10 @@ $(FLOW_DIR)/final.odb: $(call content,flow/final.tcl $(SHIFT_SDC)) $(STAGE_TIMIN
 	$(PNR) -exit flow/final.tcl > $(FLOW_DIR)/final.log 2>&1
 
 # extraction at both corners, with the correlation timing and the hand-off SPEF
-$(FLOW_DIR)/spef/bgs_top_slow.spef: $(call content,flow/extract.tcl) $(STAGE_TIMING) $(FLOW_DIR)/final.odb
+$(FLOW_DIR)/spef/$(TOP)_slow.spef: $(call content,flow/extract.tcl) $(STAGE_TIMING) $(FLOW_DIR)/final.odb
 	$(PNR) -exit flow/extract.tcl > $(FLOW_DIR)/extract.log 2>&1
 
-$(FLOW_DIR)/spef/bgs_top_fast.spef: $(FLOW_DIR)/spef/bgs_top_slow.spef
+$(FLOW_DIR)/spef/$(TOP)_fast.spef: $(FLOW_DIR)/spef/$(TOP)_slow.spef
 	test -f $@
 
 # hand-off views
@@ -94,14 +101,14 @@ export FLOW_VIEWS_DIR = $(abspath $(VIEWS_DIR))
 VIEWS_COMMON = $(call content,flow/views.tcl $(FUNC_SDC)) $(PNR_COMMON) $(FLOW_DIR)/final.odb
 
 # abstract, netlists and constraints in one session with both corners
-$(VIEWS_DIR)/bgs_top.lef: $(VIEWS_COMMON) $(call content,$(SHIFT_SDC)) \
-  $(FLOW_DIR)/spef/bgs_top_slow.spef $(FLOW_DIR)/spef/bgs_top_fast.spef
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_COMMON) $(call content,$(SHIFT_SDC)) \
+  $(FLOW_DIR)/spef/$(TOP)_slow.spef $(FLOW_DIR)/spef/$(TOP)_fast.spef
 	mkdir -p $(VIEWS_DIR)
 	$(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 \
 	  || { rm -f $@; tail -5 $(VIEWS_DIR)/views.log; exit 1; }
 
 # a timing model per corner, each in a session of its own
-$(VIEWS_DIR)/bgs_top_%.lib: $(VIEWS_COMMON) $(FLOW_DIR)/spef/bgs_top_%.spef
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_COMMON) $(FLOW_DIR)/spef/$(TOP)_%.spef
 	mkdir -p $(VIEWS_DIR)
 	FLOW_VIEWS_CORNER=$* $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 	  || { rm -f $@; tail -5 $(VIEWS_DIR)/views_$*.log; exit 1; }
@@ -120,14 +127,15 @@ scan-shift: $(FLOW_DIR)/scan_stitch.odb
 	PNR=$(PNR) SIM=$(SIM) tools/scan_shift.sh $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/scan_chains.txt
 
 # outputs known after reset, in the RTL and the synthesized netlist
-reset-x: $(FLOW_DIR)/synth/bgs_top.v
-	SIM=$(SIM) RTL_LIST=$(RTL_LIST) NETLIST=$(FLOW_DIR)/synth/bgs_top.v tools/reset_x.sh rtl netlist
+reset-x: $(FLOW_DIR)/synth/$(TOP).v
+	SIM=$(SIM) RTL_LIST=$(RTL_LIST) NETLIST=$(FLOW_DIR)/synth/$(TOP).v tools/reset_x.sh rtl netlist
 
 .PHONY: scan-shift reset-x
 
 # floorplan and scan check of a stitched placement
 $(FLOW_DIR)/check_%.ok: $(FLOW_DIR)/%.odb scripts/check_placed.py $(FLOW_DIR)/scan_swap.odb
 	$(PYTHON) scripts/check_placed.py --placed $(FLOW_DIR)/$*.def --sized $(FLOW_DIR)/scan_swap.def \
+	  --settings $(BLOCK_DIR)/settings.tcl --sdc $(FUNC_SDC) $(SHIFT_SDC) \
 	  --chains $(FLOW_DIR)/scan_chains.txt --tech $(TECH_DIR) > $(FLOW_DIR)/check_$*.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/check_$*.log; exit 1; }
 	touch $@
@@ -138,14 +146,14 @@ $(FLOW_DIR)/check_%.ok: $(FLOW_DIR)/%.odb scripts/check_placed.py $(FLOW_DIR)/sc
 bench-4state:
 	tools/bench_4state.sh
 
-synth: $(FLOW_DIR)/synth/bgs_top.v
+synth: $(FLOW_DIR)/synth/$(TOP).v
 floorplan: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/pdn.odb
 gpl: $(FLOW_DIR)/scan_stitch.odb
 place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/final.odb
-extract: $(FLOW_DIR)/spef/bgs_top_slow.spef
+extract: $(FLOW_DIR)/spef/$(TOP)_slow.spef
 check_gpl: $(FLOW_DIR)/check_scan_stitch.ok
 check_place: $(FLOW_DIR)/check_place.ok
 pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/place.png
