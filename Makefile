@@ -50,9 +50,13 @@ $(FLOW_DIR)/final.gds: $(call content,scripts/merge_gds.py $(TECH_DIR)/setup.tcl
 
 gds: $(FLOW_DIR)/final.gds
 
-# hand-off views, with the SPEF from extraction
-views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib $(FLOW_DIR)/final.gds
-	ls -l $(VIEWS_DIR) $(FLOW_DIR)/final.gds $(FLOW_DIR)/spef/$(TOP)_slow.spef $(FLOW_DIR)/spef/$(TOP)_fast.spef
+# hand-off views, with the GDS and the SPEF of extraction
+$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib $(VIEWS_DIR)/$(TOP).gds
+	ls -l $(VIEWS_DIR)
 
 # the project's own checks of the routed block
 check-final: $(FLOW_DIR)/final.odb
@@ -68,6 +72,31 @@ check-correlation: $(FLOW_DIR)/spef/$(TOP)_slow.spef
 check-margins: $(FLOW_DIR)/spef/$(TOP)_slow.spef
 	$(PYTHON) scripts/check_stage_margins.py --reports $(FLOW_DIR)/reports \
 	  --routed $(FLOW_DIR)/reports/final_extracted_endpoints.csv --settings $(BLOCK_DIR)/settings.tcl
+
+# The flow's own hand-off beside the views: the correlation report of this run and the margin
+# table. A report is kept only when its check passes.
+HANDOFF_FLOW_DIR = $(VIEWS_DIR)/flow
+
+$(HANDOFF_FLOW_DIR)/correlation.txt: $(FLOW_DIR)/spef/$(TOP)_slow.spef scripts/check_correlation.py
+	mkdir -p $(HANDOFF_FLOW_DIR)
+	$(PYTHON) scripts/check_correlation.py --routed-def $(FLOW_DIR)/final.def --spef $(FLOW_DIR)/spef/$(TOP)_slow.spef \
+	  --layer-caps $(FLOW_DIR)/reports/final_layer_caps.csv --estimated $(FLOW_DIR)/reports/final_estimated_endpoints.csv \
+	  --extracted $(FLOW_DIR)/reports/final_extracted_endpoints.csv --tech $(TECH_DIR) \
+	  --report $@.new --endpoints $(HANDOFF_FLOW_DIR)/correlation_endpoints.csv
+	mv $@.new $@
+
+$(HANDOFF_FLOW_DIR)/stage_margins.txt: $(FLOW_DIR)/spef/$(TOP)_slow.spef scripts/stage_drops.py \
+  scripts/check_stage_margins.py $(BLOCK_DIR)/settings.tcl
+	mkdir -p $(HANDOFF_FLOW_DIR)
+	$(PYTHON) scripts/check_stage_margins.py --reports $(FLOW_DIR)/reports \
+	  --routed $(FLOW_DIR)/reports/final_extracted_endpoints.csv --settings $(BLOCK_DIR)/settings.tcl
+	$(PYTHON) scripts/stage_drops.py --reports $(FLOW_DIR)/reports --settings $(BLOCK_DIR)/settings.tcl --out $@.new
+	mv $@.new $@
+
+# every view and the flow's hand-off in build/handoff, checked and listed
+.PHONY: handoff
+handoff: views $(HANDOFF_FLOW_DIR)/correlation.txt $(HANDOFF_FLOW_DIR)/stage_margins.txt $(TECH_DIR)/setup.tcl
+	$(PYTHON) scripts/handoff.py --dir $(VIEWS_DIR) --top $(TOP) --tech $(TECH_DIR)
 
 # The whole sign-off of the routed block and the project's own checks, outside CI. Its failures are
 # the next work. Pass SIGNOFF_ARGS=--record to renew runs/signoff.csv.

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set stage [env_or FLOW_VIEWS_STAGE final]
 set corner [env_or FLOW_VIEWS_CORNER ""]
-set views_dir [env_or FLOW_VIEWS_DIR $root_dir/build/views]
+set views_dir [env_or FLOW_VIEWS_DIR $root_dir/build/handoff]
 file mkdir $views_dir
 if {$corner ni {"" slow fast}} {
   error "views: unknown corner '$corner', expected slow or fast"
@@ -25,6 +25,22 @@ proc read_text {path} {
   set text [read $handle]
   close $handle
   return $text
+}
+
+# Put a first line into a written view that names this script, in the comment style of its format
+proc add_header {path style} {
+  global stage
+  set line "Written by flow/views.tcl from the $stage database"
+  switch $style {
+    hash {set line "# $line"}
+    slash {set line "// $line"}
+    block {set line "/* $line */"}
+  }
+  set text [read_text $path]
+  set handle [open $path w]
+  puts $handle $line
+  puts -nonewline $handle $text
+  close $handle
 }
 
 # report a checked view
@@ -152,6 +168,19 @@ proc delayed_ports {sdc_text} {
 # check the clocks and port delays of a written SDC
 proc check_sdc {path} {
   set text [read_text $path]
+
+  # The written file must stand alone, so it may call no helper and source no file.
+  if {[regexp -line {^\s*source\M} $text]} {
+    fail "$path sources a file"
+  }
+  set queries {list get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins all_inputs all_outputs
+    all_clocks all_registers}
+  foreach {-> command} [regexp -all -inline {\[\s*([A-Za-z_]\w*)} $text] {
+    if {$command ni $queries} {
+      fail "$path calls $command, which a plain constraint file cannot"
+    }
+  }
+
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set period [format %.4f [get_property $clock period]]
@@ -203,6 +232,7 @@ if {$corner eq ""} {
   # write the abstract
   set lef_path $views_dir/$design.lef
   write_abstract_lef -bloat_occupied_layers $lef_path
+  add_header $lef_path hash
 
   # Cut the notch out of every obstruction. The writer blocks the whole bounding box, but the
   # upper-right notch of the L belongs to the neighbouring block.
@@ -298,6 +328,8 @@ if {$corner eq ""} {
   set power_netlist_path $views_dir/${design}_power.v
   write_verilog -remove_cells $physical_cells $netlist_path
   write_verilog -include_pwr_gnd $power_netlist_path
+  add_header $netlist_path slash
+  add_header $power_netlist_path slash
 
   # check the netlists
   foreach path [list $netlist_path $power_netlist_path] ports [list $signal_ports $all_ports] {
@@ -325,12 +357,14 @@ if {$corner eq ""} {
   # write the constraints of both modes as the timer holds them
   set func_path $views_dir/${design}_func.sdc
   write_sdc $func_path
+  add_header $func_path hash
   check_sdc $func_path
   set shift_path $views_dir/${design}_shift.sdc
   set_mode shift
   read_sdc $shift_sdc
   set_propagated_clock [all_clocks]
   write_sdc $shift_path
+  add_header $shift_path hash
   check_sdc $shift_path
 } else {
   # Load one corner only. With both in the session, the fast model kept values of the slow
@@ -358,7 +392,7 @@ if {$corner eq ""} {
       lappend kept $line
     }
   }
-  set model_sdc $views_dir/${design}_${corner}_model.sdc
+  set model_sdc $build_dir/views_${corner}_model.sdc
   set handle [open $model_sdc w]
   puts $handle [join $kept \n]
   close $handle
@@ -368,6 +402,7 @@ if {$corner eq ""} {
   # write the timing model
   set liberty_path $views_dir/${design}_$corner.lib
   write_timing_model -library_name ${design}_$corner $liberty_path
+  add_header $liberty_path block
 
   # check the model
   set signal_ports [signal_port_count]

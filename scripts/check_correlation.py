@@ -32,8 +32,13 @@ class CheckError(Exception):
     pass
 
 
+REPORT = []
+WORST_ENDPOINTS = {}
+
+
 def say(message):
     print("check_correlation: " + message, flush=True)
+    REPORT.append(message)
 
 
 def read_text(path):
@@ -287,6 +292,7 @@ def read_slacks(path):
 
 def compare_slacks(side, estimated, extracted):
     worst = sorted(extracted[side], key=lambda name: extracted[side][name])[:WORST_COUNT]
+    WORST_ENDPOINTS[side] = [(name, estimated[side].get(name), extracted[side][name]) for name in worst]
     if len(worst) < WORST_COUNT:
         raise CheckError("only %d endpoints have %s slack" % (len(worst), side))
     close = 0
@@ -337,6 +343,8 @@ def main():
     parser.add_argument("--estimated", default=os.path.join(reports, "final_estimated_endpoints.csv"))
     parser.add_argument("--extracted", default=os.path.join(reports, "final_extracted_endpoints.csv"))
     parser.add_argument("--only", choices=["capacitance", "slack"])
+    parser.add_argument("--report", help="also write the report to this file")
+    parser.add_argument("--endpoints", help="write the worst endpoints' slacks to this CSV file")
     args = parser.parse_args()
     args.rc = args.rc or os.path.join(args.tech, "layer_rc.tcl")
 
@@ -357,12 +365,33 @@ def main():
                 figures.append("hold %.1f%% (reported, not judged)" % hold_share)
     except CheckError as problem:
         say("FAIL, cannot check: %s" % problem)
+        write_report(args)
         return 1
     for miss in misses:
         say("miss: " + miss)
     verdict = "FAIL" if misses else "PASS"
     say("%s, %s" % (verdict, ", ".join(figures)))
+    write_report(args)
     return 1 if misses else 0
+
+
+def write_report(args):
+    source = "from %s, %s and %s" % (args.spef, args.estimated, args.extracted)
+    if args.report:
+        with open(args.report, "w") as handle:
+            handle.write("# Written by scripts/check_correlation.py %s\n" % source)
+            handle.write("\n".join(REPORT) + "\n")
+        print("check_correlation: wrote " + args.report)
+    if args.endpoints:
+        with open(args.endpoints, "w") as handle:
+            handle.write("# Written by scripts/check_correlation.py %s\n" % source)
+            handle.write("check,rank,endpoint,estimated_ps,extracted_ps,estimate_minus_extracted_ps\n")
+            for side, rows in WORST_ENDPOINTS.items():
+                for rank, (name, estimate, extracted) in enumerate(rows, 1):
+                    gap = "" if estimate is None else "%.2f" % (estimate - extracted)
+                    shown = "" if estimate is None else "%.2f" % estimate
+                    handle.write('%s,%d,"%s",%s,%.2f,%s\n' % (side, rank, name.replace('"', '""'), shown, extracted, gap))
+        print("check_correlation: wrote " + args.endpoints)
 
 
 if __name__ == "__main__":

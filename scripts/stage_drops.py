@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Slack drops from each stage to the extracted layout, for the stage-margin table of doc/flow.rst.
+"""Slack drops from each stage to the extracted layout, and the stage-margin table.
 
 Reads the STAGE_endpoints.csv files that the layout stages write and final_extracted_endpoints.csv
 from flow/extract.tcl. For each stage and check it prints the number of endpoints that were near
@@ -8,11 +8,16 @@ slack from the stage to the extracted layout over those endpoints, and the drop 
 percentile over all endpoints timed in both. A drop is stage slack minus extracted slack. The
 script reports; it judges nothing (scripts/check_stage_margins.py does). It stops with an error on
 a missing file, an unparsed row or a stage with no endpoint in common with the extracted layout.
+
+With --settings and --out it also writes the margin table: every stage margin of the block's
+settings with the run that justifies it (margin_runs) and the drops measured here. A margin
+without a run, or a run without a margin, stops it with an error.
 """
 
 import argparse
 import csv
 import os
+import re
 import sys
 
 NEAR_PS = {"setup": 150.0, "hold": 40.0}
@@ -49,11 +54,36 @@ def percentile(values, share):
     return ordered[int(share * (len(ordered) - 1))]
 
 
+def margin_settings(path):
+    """Stage margins of a settings file, and the runs that justify them."""
+    if not os.path.exists(path):
+        sys.exit(f"stage_drops: missing {path}")
+    text = open(path).read()
+    margins = {name: value for name, value in re.findall(r"^set\s+((?:setup|hold)_margin_\w+)\s+(\S+)\s*$", text, re.M)}
+    match = re.search(r"^set\s+margin_runs\s+\{([^{}]*)\}", text, re.M)
+    if not match:
+        sys.exit(f"stage_drops: {path} has no margin_runs")
+    words = match.group(1).split()
+    if len(words) % 2:
+        sys.exit(f"stage_drops: margin_runs of {path} is not a list of margin and run pairs")
+    runs = dict(zip(words[::2], words[1::2]))
+    unjustified = sorted(set(margins) - set(runs))
+    unknown = sorted(set(runs) - set(margins))
+    if unjustified or unknown:
+        sys.exit(f"stage_drops: {path}: margins without a run {unjustified}, runs of no margin {unknown}")
+    return margins, runs
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--reports", required=True, help="a layout run's reports folder")
+    parser.add_argument("--settings", help="the block's settings.tcl, for the margin table")
+    parser.add_argument("--out", help="write the margin table to this file")
     args = parser.parse_args()
+    if bool(args.settings) != bool(args.out):
+        sys.exit("stage_drops: give --settings and --out together")
     final = load(os.path.join(args.reports, "final_extracted_endpoints.csv"))
+    measured = {}
     print(f"{'stage':6} {'check':6} {'margin-table columns: near-critical ends, largest drop, drop at 99.9%'}")
     for stage, checks in STAGES:
         slacks = load(os.path.join(args.reports, f"{stage}_endpoints.csv"))
@@ -71,6 +101,37 @@ def main():
             if not drops or not near:
                 sys.exit(f"stage_drops: {stage} {check}: no endpoint timed at the stage and after extraction")
             print(f"{stage:6} {check:6} {len(near):>8,} {max(near):>8.1f} ps {percentile(drops, 0.999):>8.1f} ps")
+            measured[(stage, check)] = (len(near), max(near), percentile(drops, 0.999))
+    if args.out:
+        write_table(args, measured)
+
+
+def write_table(args, measured):
+    margins, runs = margin_settings(args.settings)
+    lines = [f"# Written by scripts/stage_drops.py from {args.reports} and {args.settings}",
+             "# Drops are stage slack minus extracted slack in ps. Near-critical ends had setup slack under "
+             f"{NEAR_PS['setup']:.0f} ps",
+             f"# or hold slack under {NEAR_PS['hold']:.0f} ps at the stage. The routed margins repair on extracted "
+             "wires, so no drop is measured for them.",
+             f"{'margin':20} {'stage':6} {'check':6} {'ps':>6} {'run':10} {'near_ends':>9} {'largest':>8} {'at_99.9%':>8}"]
+    order = ["place", "cts", "grt", "eco", "shift"]
+
+    def position(name):
+        check, stage = name.split("_margin_")
+        return (order.index(stage) if stage in order else len(order), check != "setup", stage)
+
+    for name in sorted(margins, key=position):
+        check, stage = name.split("_margin_")
+        row = f"{name:20} {stage:6} {check:6} {margins[name]:>6} {runs[name]:10}"
+        if (stage, check) in measured:
+            near, largest, share = measured[(stage, check)]
+            row += f" {near:>9,} {largest:>8.1f} {share:>8.1f}"
+        else:
+            row += f" {'-':>9} {'-':>8} {'-':>8}"
+        lines.append(row)
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"stage_drops: wrote {args.out}")
 
 
 if __name__ == "__main__":

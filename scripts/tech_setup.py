@@ -120,12 +120,15 @@ def main():
     # collect the cell names of every library in use
     libs = {}
     cells = set()
+    vt_cells = {vt: set() for vt in SYNTH_VTS}
     for role in CORNERS:
         files = []
         for vt in SYNTH_VTS:
             for path in platform_libs(config, lib_dir, role, vt):
                 files.append(path)
-                cells.update(re.findall(r"^\s*cell\s*\(\s*(\w+)\s*\)", read_text(path), re.M))
+                names = re.findall(r"^\s*cell\s*\(\s*(\w+)\s*\)", read_text(path), re.M)
+                cells.update(names)
+                vt_cells[vt].update(names)
         for macro in args.macros:
             path = os.path.join(lib_dir, macro + ".lib")
             if not os.path.exists(path):
@@ -219,6 +222,24 @@ def main():
     with open(os.path.join(args.out, "allowed.txt"), "w") as handle:
         handle.write(header + "\n".join(allowed) + "\n")
 
+    # write the cell lists one cell a line
+    lists = {
+        "dont_use.txt": ("cells barred in layout", dont_use),
+        "synth_dont_use.txt": ("cells barred in synthesis, which also keeps out scan flops and clock gates", synth_dont_use),
+        "cts_buffers.txt": ("buffers of the clock-tree builder", CTS_BUFFERS),
+    }
+    for vt in SYNTH_VTS:
+        lists["vt_%s.txt" % vt.lower()] = ("%s cells, one of the flavours loaded" % vt, sorted(vt_cells[vt]))
+    barred_vts = [vt for vt in VT_TAGS if vt not in SYNTH_VTS]
+    for name, (title, names) in lists.items():
+        with open(os.path.join(args.out, name), "w") as handle:
+            handle.write(header)
+            handle.write("# %s\n" % title)
+            if name.startswith("vt_"):
+                handle.write("# Only the %s libraries are loaded, so no %s cell can be used.\n"
+                             % (" and ".join(SYNTH_VTS), " or ".join(barred_vts)))
+            handle.write("\n".join(names) + "\n")
+    print("tech_setup: cell lists %s" % " ".join(sorted(lists)))
     print("tech_setup: wrote %s" % args.out)
 
 

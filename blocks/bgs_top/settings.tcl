@@ -68,6 +68,12 @@ set setup_margin_grt 20
 set hold_margin_cts 15
 set hold_margin_grt 10
 
+# Runs that justify each stage margin, recorded in runs/
+set margin_runs {
+  setup_margin_place final-8 setup_margin_cts final-8 setup_margin_grt final-8 setup_margin_eco final-8
+  hold_margin_cts final-8 hold_margin_grt final-8 hold_margin_eco final-8 hold_margin_shift final-8
+}
+
 # placement
 set place_density 0.55
 set slew_margin 10
