@@ -95,23 +95,27 @@ $(FLOW_DIR)/spef/$(TOP)_slow.spef: $(call content,flow/extract.tcl) $(STAGE_TIMI
 $(FLOW_DIR)/spef/$(TOP)_fast.spef: $(FLOW_DIR)/spef/$(TOP)_slow.spef
 	test -f $@
 
-# hand-off views
-VIEWS_DIR ?= build/views
+# hand-off views, all in one folder
+VIEWS_DIR ?= build/handoff
 export FLOW_VIEWS_DIR = $(abspath $(VIEWS_DIR))
 VIEWS_COMMON = $(call content,flow/views.tcl $(FUNC_SDC)) $(PNR_COMMON) $(FLOW_DIR)/final.odb
+VIEWS_SPEF = $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef
+
+# The parasitics of each corner with a first line that names their writer. The view sessions read
+# these copies, so that a copy that the timer cannot read stops the hand-off.
+$(VIEWS_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/spef/$(TOP)_%.spef
+	mkdir -p $(VIEWS_DIR)
+	{ echo "// Written by flow/extract.tcl from the final database"; cat $<; } > $@.new && mv $@.new $@
 
 # abstract, netlists and constraints in one session with both corners
-$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_COMMON) $(call content,$(SHIFT_SDC)) \
-  $(FLOW_DIR)/spef/$(TOP)_slow.spef $(FLOW_DIR)/spef/$(TOP)_fast.spef
-	mkdir -p $(VIEWS_DIR)
-	$(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 \
-	  || { rm -f $@; tail -5 $(VIEWS_DIR)/views.log; exit 1; }
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_COMMON) $(call content,$(SHIFT_SDC)) $(VIEWS_SPEF)
+	FLOW_SPEF_DIR=$(abspath $(VIEWS_DIR)) $(PNR) -exit flow/views.tcl > $(FLOW_DIR)/views.log 2>&1 \
+	  || { rm -f $@; tail -5 $(FLOW_DIR)/views.log; exit 1; }
 
 # a timing model per corner, each in a session of its own
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_COMMON) $(FLOW_DIR)/spef/$(TOP)_%.spef
-	mkdir -p $(VIEWS_DIR)
-	FLOW_VIEWS_CORNER=$* $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
-	  || { rm -f $@; tail -5 $(VIEWS_DIR)/views_$*.log; exit 1; }
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_COMMON) $(VIEWS_DIR)/$(TOP)_%.spef
+	FLOW_SPEF_DIR=$(abspath $(VIEWS_DIR)) FLOW_VIEWS_CORNER=$* $(PNR) -exit flow/views.tcl > $(FLOW_DIR)/views_$*.log 2>&1 \
+	  || { rm -f $@; tail -5 $(FLOW_DIR)/views_$*.log; exit 1; }
 
 # equivalence of the stitched placement with the RTL
 EQ_DIR ?= build/eq
