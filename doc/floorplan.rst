@@ -8,7 +8,7 @@ The die is the L polygon itself, and the core is the same L set in by 1.08 um (f
 Size
 ----
 
-The outline is computed by ``flow/floorplan.tcl`` from the netlist, never typed in. Every
+The outline is computed by ``blocks/bgs_top/floorplan.tcl`` from the netlist, never typed in. Every
 DFFHQNx1, x2 and x3 is counted at the area of its SDFH twin, because the scan swap follows the
 floorplan. The die height is then solved so that cells and macros fill 53% of the L core, and
 the height and width are snapped to whole rows (0.27 um) and sites (0.054 um).
@@ -63,7 +63,7 @@ and under each macro, so that no rail runs along a macro edge where no strap rea
 one site at each side, where the grid stops the M1 and M2 rails short of the macro's
 obstructions.
 
-``flow/floorplan.tcl`` stops with an error if a macro leaves the L with its halo, if a macro
+``blocks/bgs_top/floorplan.tcl`` stops with an error if a macro leaves the L with its halo, if a macro
 taller than the arm stands in it, if a macro lies within 12 um of the inside corner, or if a
 pin is off its side.
 
@@ -86,7 +86,7 @@ Signals route on M2 to M7. M8 and M9 carry only the supply.
 Power grid
 ----------
 
-The grid of ``flow/pdn.tcl`` has M1 and M2 rails on every row, sparse M5, M6 and M7 straps,
+The grid of ``flow/pdn.tcl``, with the figures and memory grids of ``blocks/bgs_top/settings.tcl``, has M1 and M2 rails on every row, sparse M5, M6 and M7 straps,
 and dense M8 and M9 straps. The M9 straps are the block's supply pins. Each memory has its own
 M5 straps (0.12 um every 2.4 um) over its M4 supply pins, joined to the M6 straps. The tag
 arrays, 5.5 um wide, have M5 straps of 0.408 um every 1.2 um. With thin M5 straps there and M6

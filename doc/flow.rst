@@ -3,9 +3,12 @@ Implementation flow
 
 ``bgs_top`` is built by a chain of layout stages, each a script in ``flow/`` that reads the
 database of the stage before it and writes its own (``build/flow/STAGE.odb`` and ``STAGE.def``).
-``make route`` runs the chain from synthesis to the final database, and ``make`` adds the GDS and
-the hand-off views. The tools that run each stage are listed in ``tools/README.rst``. A stage is
-redone only when the content of one of its inputs changes.
+The stages are shared by every block of the SoC line. What belongs to ``bgs_top`` alone, its
+floorplan script, its settings and its list of files, is in ``blocks/bgs_top/``, and the make
+variable ``BLOCK`` (``bgs_top`` by default) chooses the block. ``make route`` runs the chain from
+synthesis to the final database, ``make`` adds the GDS and the hand-off views, and ``make handoff``
+adds the flow's own hand-off beside them. The tools that run each stage are listed in
+``tools/README.rst``. A stage is redone only when the content of one of its inputs changes.
 
 Stages
 ------
@@ -13,11 +16,11 @@ Stages
 =============== ========================== =============================================================
 Stage           Script                     What it does
 =============== ========================== =============================================================
-floorplan       ``flow/floorplan.tcl``     L die sized from the scan netlist, macro rows, taps, pins
+floorplan       block's ``floorplan.tcl``  L die sized from the scan netlist, macro rows, taps, pins
 scan_swap       ``flow/scan_swap.tcl``     every flop to its SDFH twin
 pdn             ``flow/pdn.tcl``           power grid, M1 rails to M9 straps, memory grids
 gpl             ``flow/global_place.tcl``  timing-driven global placement
-scan_stitch     ``flow/scan_stitch.tcl``   16 chains stitched by location, ``scan_en`` buffer tree
+scan_stitch     ``flow/scan_stitch.tcl``   chains stitched by location, scan enable buffer tree
 place           ``flow/place.tcl``         placement again from the chains, repair, legalization
 cts             ``flow/cts.tcl``           clock trees, constraints read again, setup and hold repair
 grt             ``flow/grt.tcl``           global route, repair on routed estimates, routes updated
@@ -67,7 +70,7 @@ Stage margins
 
 Each stage repairs setup and hold to the margin below, the slack that an endpoint should keep at
 that stage so that it still meets timing once the layout is routed and extracted. The margins are
-in ``flow/settings.tcl``. ``scripts/check_stage_margins.py`` holds the routed run to them: an
+in ``blocks/bgs_top/settings.tcl``. ``scripts/check_stage_margins.py`` holds the routed run to them: an
 endpoint that meets a stage's margin must not fail after extraction.
 
 The table gives the margins and what run final-8 measured against them: the largest drop of slack
@@ -115,3 +118,144 @@ the functional mode and once more, for hold alone, in the shift mode, whose cons
 reset pins against the tree where the functional ones leave them to their synchronizers. The rows
 are then filled with filler cells alone, because decaps added after routing can break spacing to the wires.
 The kit's technology LEF has no antenna rules, so the antenna check has nothing to judge.
+
+Building another block
+----------------------
+
+The stages in ``flow/`` name no instance, port or macro of ``bgs_top``. Everything that belongs to
+one block is in its folder ``blocks/NAME/``, and ``make BLOCK=NAME route`` (or any other target)
+runs the same stages on it. You provide the files below, the block's RTL file list and its
+sign-off configuration in ``signoff/``.
+
+=============================== =================================================================
+File                            Contents
+=============================== =================================================================
+``blocks/NAME/block.mk``        ``TOP``, ``RTL_LIST``, the constraints of both modes (``FUNC_SDC``,
+                                ``SHIFT_SDC``), the sign-off configuration (``CONFIG``), the memory
+                                macros as the kit names them (``MACROS``), and the clocks, held
+                                test controls and removed scan outputs of equivalence
+                                (``EQUIV_CLOCKS``, ``EQUIV_HELD``, ``EQUIV_REMOVED``)
+``blocks/NAME/settings.tcl``    the block's figures by stage, in the variables of the table below
+``blocks/NAME/floorplan.tcl``   the floorplan stage: read the netlist, make the die and rows, place
+                                macros, taps and pins, check them and ``write_stage floorplan``
+functional and shift SDC        one file a mode, as named in ``block.mk``
+=============================== =================================================================
+
+Every stage sources ``flow/common.tcl``, which reads the technology set-up, fixes the thread
+count, defines ``read_stage``, ``read_stage_corners`` and ``write_stage``, and then sources the
+block's settings. The floorplan script must source ``flow/common.tcl`` too, by its path from the
+block's folder, as ``blocks/bgs_top/floorplan.tcl`` does. The technology set-up is generated for
+the macros of ``MACROS``, and its lists of cells are the same for every block.
+
+A build folder holds one block at a time. A change of ``BLOCK`` redoes every stage from the
+technology set-up on, so use a build folder of its own for each block that you switch to often
+(``build`` may be a link).
+
+======================= ========================================================================
+Stage or check          Settings it reads
+======================= ========================================================================
+scan_swap               ``scan_enable_port``
+pdn                     ``rail_width``, ``m5_width`` to ``m9_width``, ``m5_pitch`` to
+                        ``m9_pitch``, ``macro_grids``, ``macro_halo_x``, ``macro_halo_y``
+gpl                     ``place_density``
+scan_stitch             ``scan_chains``, ``scan_in_port``, ``scan_out_port``,
+                        ``scan_enable_port``, ``sync_first_stages``
+place                   ``place_density``, ``slew_margin``, ``cap_margin``,
+                        ``setup_margin_place``, ``reset_bypass_cells``, ``unit_pattern``
+cts                     ``cts_root_buffer``, ``cts_max_skew``, ``cts_max_sink_slew``,
+                        ``cts_cluster_size``, ``slew_margin``, ``cap_margin``,
+                        ``setup_margin_cts``, ``hold_margin_cts``, ``scan_enable_port``
+grt                     ``grt_layer_adjustment``, ``slew_margin``, ``cap_margin``,
+                        ``setup_margin_grt``, ``hold_margin_grt``, ``scan_enable_port``
+route                   ``route_threads``, ``scan_enable_port``
+eco                     ``route_threads``, ``setup_margin_eco``, ``hold_margin_eco``,
+                        ``scan_enable_port``
+final                   ``route_threads``, ``hold_margin_shift``
+extract                 ``grt_layer_adjustment``, for the estimate that is correlated
+``check_placed.py``     ``utilization``, ``aspect_ratio``, ``core_margin``,
+                        ``macro_channel``, ``pin_sides``, ``scan_chains``,
+                        ``sync_first_stages``, and for an L ``notch_width_share``,
+                        ``notch_height_share``, ``row_end_halo``, ``corner_keepout`` and
+                        ``notch_pin_distance``
+``stage_drops.py``      every ``setup_margin_*`` and ``hold_margin_*``, ``margin_runs``
+======================= ========================================================================
+
+``scan_chains`` lists each scan clock port with its number of chains, in the order in which the
+chains are numbered. ``macro_grids`` gives each group of macros its own M5 straps (width, optional
+spacing, pitch and offset). ``pin_sides`` pairs port patterns with a side (``left``, ``bottom``,
+``right``, ``top`` or ``notch``), and the first pattern that matches decides. The floorplan script
+reads whatever settings it defines itself.
+
+Deriving the margins
+~~~~~~~~~~~~~~~~~~~~
+
+The stage margins of ``bgs_top`` come from its own runs, and they do not carry over to another
+block. Start a new block with these margins, run the whole chain and ``make extract``, and read
+the drops of its run with ``scripts/stage_drops.py --reports build/flow/reports``. ``make
+check-margins`` then fails if an endpoint that met its margin at placement, after the tree or at
+global route fails after extraction. If it fails, find the stage after which the slack was lost,
+raise the margin of that stage and run again. The ``bgs_top`` margins were set this way. Runs
+final-4 and final-8 measured the drops of the table above, and final-7 lost two scan-input hold
+endpoints after the functional ECO, which raised the routed hold margins to 10 and 5 ps
+(``runs/runs.rst``, ``runs/signoff_2.rst``). A margin much larger than its drops costs area and
+run time in repair, so lower it only on the evidence of a run.
+
+Record each run that sets a margin in ``runs/`` and name it in ``margin_runs`` of the block's
+settings. ``make handoff`` writes the margin table from the settings and the drops of the run in
+the build folder, and it stops if a margin has no run.
+
+The per-layer RC table of the set-up raises the M2 capacitance by 1.13, the ratio that the
+per-layer extraction of run final-1 gave against the platform's value. ``make handoff`` writes
+the correlation report of the block's final run to ``build/handoff/flow/correlation.txt``. If a
+layer of another block is more than 10% off there, change its factor in ``CAP_CALIBRATION`` of
+``scripts/tech_setup.py`` from that report. The set-up may only raise a capacitance, so that it
+never eases the estimate, and the factor serves every block.
+
+Traps the flow avoids
+~~~~~~~~~~~~~~~~~~~~~
+
+Each of these was met on ``bgs_top`` or with the kit, and the shared stages already work around
+it. Keep the workaround when you change a stage.
+
+============================================ =================================================================
+Trap                                         What the flow does
+============================================ =================================================================
+The kit's Liberty has no test data for       The scan flops are swapped in by database after the
+OpenROAD's scan commands                     floorplan and stitched by location after the first global
+                                             placement (``flow/scan_swap.tcl``, ``flow/scan_stitch.tcl``),
+                                             with a buffer tree on the scan enable. The set-up allows SDFH
+                                             and ICGx1 against the stock dont-use list.
+A chain that ends on a synchronizer's first  The stitch moves such a flop away from the chain's end.
+stage fails the crossing check
+Held at 0, the scan enable hides the shift   From the clock tree on, the scan enable is left free, so hold
+paths from hold repair                       is also repaired from each flop to the next scan input.
+Port budgets must count from the tree's      The SDC is read again after the tree with ``clock_tree_built``
+mean clock arrival                           set, and before the SPEF is read a second time in extraction
+                                             and the views, because a load set after the parasitics is
+                                             timed wrongly until they are read again.
+A second library of the same name is         The set-up copies each typical-only memory view under a name of
+skipped when two corners are loaded          its corner.
+The resizer buffers no port that a kept      Placement releases the kept reset bypass cells while the ports
+cell loads                                   get their buffers (``reset_bypass_cells``).
+The scan swap would change the utilization   ``bgs_top``'s floorplan counts each flop at the area of its scan
+                                             twin before it sizes the die.
+The via arrays above M6 break the deck's     The grid gives those connections a cut pitch.
+cut spacing
+M8 and M9 have no resistance in the          The set-up adds their resistance from the extraction rules.
+platform's RC table
+Memory clock pins hung on register leaves    The tree builder gets the memories on the clock net and gives
+cost more hold buffers                       each a leaf buffer (``runs/cts.rst``).
+Extraction inside the router does not reach  ``flow/extract.tcl`` writes the SPEF and reads it back before
+the timer                                    it reports.
+Decaps placed after routing break spacing    The final stage fills with filler cells alone.
+to the wires
+A timing model written with both corners     Each model is written in a session with one corner, from the
+loaded keeps slow values, and the input      functional SDC without its ``set_driving_cell`` lines.
+driver counts twice in a parent
+The abstract writer obstructs the whole      ``flow/views.tcl`` cuts the notch out of every obstruction.
+bounding box of an L
+The GDS reader finds LEFs from the DEF's     ``scripts/merge_gds.py`` gives every LEF by its absolute path,
+folder and drops unknown vias with only a    reads none from beside the DEF and counts each via.
+warning
+Results can change with the thread count     The layout stages run on 4 threads and detailed routing on 8.
+============================================ =================================================================

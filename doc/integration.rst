@@ -122,11 +122,14 @@ The chains are full scan of SDFH flops, stitched during placement.
 Hand-off views
 --------------
 
-``make`` builds the views of the routed block from the final database: the merged GDS
-(``build/flow/final.gds``), the abstract (``build/views/bgs_top.lef``), the netlist with and
-without supply pins, the SDC of both modes as applied, the SPEF of the slow and the fast corner
-(``build/flow/spef/``) and a Liberty timing model for each corner. ``runs/views.rst`` says how each
-is checked. Note these points when you use them:
+``make handoff`` builds the views of the routed block from the final database into
+``build/handoff``: the merged GDS (``bgs_top.gds``), the abstract (``bgs_top.lef``), the netlist
+with and without supply pins, the SDC of both modes as applied, with the port budgets as numbers
+and nothing sourced, the SPEF of the slow and the fast corner and a Liberty timing model for each
+corner. Every text view begins with a line that names the script that wrote it, and
+``manifest.txt`` lists each file with its size, checksum and writer. ``runs/views.rst`` says how
+each view is checked. The flow's own hand-off (technology set-up, cell lists, correlation report
+and margin table) is in ``build/handoff/flow``. Note these points when you use the views:
 
 - The timing models keep the block's 5% derates and the 10% on the memories, so do not derate the
   block's arcs again.
