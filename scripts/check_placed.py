@@ -98,6 +98,9 @@ def main():
 
     print("check_placed: settings " + args.settings)
     settings = tcl_settings(args.settings)
+    for name, value in settings.items():
+        if value.startswith("$") and value[1:] in settings:
+            settings[name] = settings[value[1:]]
 
     # A block without notch shares is a rectangle, checked as an L whose notch is empty.
     notched = "notch_width_share" in settings
