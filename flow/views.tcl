@@ -169,7 +169,7 @@ proc delayed_ports {sdc_text} {
 proc check_sdc {path} {
   set text [read_text $path]
 
-  # The written file must stand alone, so it may call no helper and source no file.
+  # The written file must stand alone, so it may source no file and call only object queries.
   if {[regexp -line {^\s*source\M} $text]} {
     fail "$path sources a file"
   }

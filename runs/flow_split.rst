@@ -40,8 +40,8 @@ Checks run on the clean build
 -----------------------------
 
 ``make handoff`` passed with 23 files in ``build/handoff``. ``make check_gpl``, ``make
-check-final``, ``make eqcheck`` (equivalent, the top, clocks and held ports taken from
-``block.mk``), ``make scan-shift`` (16 of 16 chains), ``make reset-x`` and ``make
+check-final``, the equivalence target of CI (equivalent, with the top, clocks and held ports
+taken from ``block.mk``), ``make scan-shift`` (16 of 16 chains), ``make reset-x`` and ``make
 build/flow/floorplan.png`` passed as well. The first ``check_gpl`` stopped because the check read
 ``notch_pin_distance`` as the text ``$isp_corner_distance``, and commit 9e8f0e5 resolves such a
 setting.
