@@ -1,6 +1,6 @@
 # Global-route usage of every gcell and layer
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 read_stage grt
 
 set block [ord::get_db_block]
