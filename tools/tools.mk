@@ -163,7 +163,6 @@ check_place: $(FLOW_DIR)/check_place.ok
 pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/place.png
 
 # global-route congestion by layer, and a picture of the inside corner
-CONGESTION_WINDOW ?= 130 60 300 229.23
 $(FLOW_DIR)/reports/grt_gcells.csv: $(call content,flow/congestion.tcl) $(PNR_COMMON) $(FLOW_DIR)/grt.odb
 	$(PNR) -exit flow/congestion.tcl > $(FLOW_DIR)/congestion.log 2>&1
 
