@@ -699,6 +699,77 @@ module tb_cache #(
         flush_and_check();
       end
 
+      // a lane looks up the valid way of a set while the other way fills for another lane
+      "other_way": begin
+        for (int offset = -2; offset < 10; offset++) begin
+          int set;
+          set = 16 + offset + 2;
+          give(1, line_of(set, 1));
+          wait_lanes(2000);
+          if (offset < 0) begin
+            give(1, line_of(set, 1));
+            wait_cycles(-offset);
+            give(0, line_of(set, 2));
+          end else begin
+            give(0, line_of(set, 2));
+            wait_cycles(offset);
+            give(1, line_of(set, 1));
+          end
+          wait_lanes(2000);
+        end
+        for (int offset = 40; offset <= 120; offset += 40) begin
+          int set;
+          set = 40 + offset / 40;
+          give(1, line_of(set, 1));
+          wait_lanes(2000);
+          give(0, line_of(set, 2));
+          wait_cycles(offset);
+          give(1, line_of(set, 1));
+          wait_lanes(2000);
+        end
+
+        $display("  worst hit latency without prefetches: %0d cycles", bgs_tb_hit_latency_pkg::worst);
+
+        // Prefetches of the set start with the lookup. When they start in a slot of lane 0, each one
+        // is in its tag cycle in the next slot of lane 1.
+        for (int round = 0; round < 4; round++) begin
+          int set;
+          set = 44 + round;
+          give(1, line_of(set, 1));
+          wait_lanes(2000);
+          give(0, line_of(set, 2));
+          wait_cycles(40 + round);
+          for (int n = 0; n < 4; n++) pf_queue.push_back(line_of(set, 1));
+          give(1, line_of(set, 1));
+          wait_lanes(2000);
+        end
+        require("same_set_refused", cover_same_set_refused);
+        flush_and_check();
+      end
+
+      // a lane looks up a present line while the miss table has one free entry or none
+      "table_full": begin
+        give(0, line_of(40, 1));
+        give(1, line_of(41, 1));
+        wait_lanes(2000);
+        read_latency = 600;
+        for (int busy = 15; busy <= 16; busy++) begin
+          for (int offset = 0; offset < 2; offset++) begin
+            for (int n = 0; n < busy; n++) pf_queue.push_back(line_of(n, 2 + 2 * (busy - 15) + offset));
+            while (pf_queue.size() > 0) @(posedge clk);
+            wait_cycles(4 + offset);
+            $display("  %0d entries busy, lanes start at cycle %0d", busy, cycle);
+            give(0, line_of(41, 1));
+            give(1, line_of(40, 1));
+            wait_lanes(4000);
+            wait_idle(4000);
+          end
+        end
+        read_latency = 150;
+        require("refused", cover_refused);
+        flush_and_check();
+      end
+
       // random lines over a few sets with random memory timing
       "random": begin
         int seed;
@@ -768,6 +839,8 @@ module tb_cache #(
     endcase
 
     wait_cycles(10);
+    bgs_tb_hit_latency_pkg::report();
+    errors += bgs_tb_hit_latency_pkg::errors;
     if (errors == 0) $display("PASS %s (%0d cycles)", test, cycle);
     else $display("FAIL %s (%0d errors)", test, errors);
     $finish;
