@@ -68,6 +68,7 @@
       "tb/bgs_tb_pkg.sv",
       "tb/bgs_tb_apb.sv",
       "tb/bgs_tb_axi_mem.sv",
+      "tb/bgs_tb_hit_latency.sv",
       "tb/bgs_tb_isp.sv",
       "tb/bgs_tb_scoreboard.sv",
       "tb/bgs_tb.sv"

@@ -28,6 +28,7 @@ limit=120
 packages="rtl/bgs_pkg.sv rtl/bgs_cache_pkg.sv rtl/bgs_gmm_pkg.sv"
 units=$(ls rtl/bgs_*.sv | grep -v -e _pkg.sv)
 models=$(ls tb/models/*.sv)
+# The hit-latency binding is built here but left out of the sign-off bench, whose rules refuse a bind into the design.
 bench="tb/bgs_tb_pkg.sv $(ls tb/bgs_tb_*.sv | grep -v _pkg.sv) tb/bgs_tb.sv"
 echo "building the testbench in $build"
 start=$(date +%s.%N)
