@@ -37,7 +37,7 @@ run() {
   else
     failed=$((failed + 1))
     echo "$name: FAIL"
-    echo "$out" | grep -E "FAIL|ERROR|Assertion|failed" | head -4 | sed 's/^/    /'
+    echo "$out" | grep -E "FAIL|ERROR|Assertion|failed" | grep -v "^hit latency" | head -4 | sed 's/^/    /'
   fi
   echo "$out" | grep -e "^hit latency" -e "worst hit latency without" | sed 's/^ */    /'
 }
