@@ -437,24 +437,19 @@ module bgs_cache
   schedule_valid: assert property (@(posedge clk)
     (READ_PHASES & WRITE_PHASES) == '0 && FILL_PHASES != '0 && WB_PHASES != '0);
 
-  // hit latency: count the edges a lookup waits for its slot
+  // hit latency: count the edges from a lane's first lookup request to its slot
   logic [N_LANES-1:0][2:0] slot_wait;
   logic [N_LANES-1:0][2:0] wait_at_take;
-  logic [N_LANES-1:0] refused;
-  logic [N_LANES-1:0] refused_at_take;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_wait <= '0;
-      refused <= '0;
     end else begin
       for (int k = 0; k < N_LANES; k++) begin
         if (lookup_taken[k] || !lane_req[k].lookup_valid) begin
           slot_wait[k] <= '0;
-          refused[k] <= 1'b0;
-        end else begin
+        end else if (slot_wait[k] != 3'd7) begin
           slot_wait[k] <= slot_wait[k] + 3'd1;
-          refused[k] <= refused[k] || lookup_refused[k];
         end
       end
     end
@@ -464,7 +459,6 @@ module bgs_cache
     for (int k = 0; k < N_LANES; k++) begin
       if (lookup_taken[k]) begin
         wait_at_take[k] <= slot_wait[k];
-        refused_at_take[k] <= refused[k];
       end
     end
   end
@@ -476,7 +470,7 @@ module bgs_cache
 
   always_comb begin
     for (int k = 0; k < N_LANES; k++) begin
-      timed_hit[k] = lookup_hit[k] && lane_rd_go[k] && !refused_at_take[k];
+      timed_hit[k] = lookup_hit[k] && lane_rd_go[k];
     end
   end
 
@@ -491,7 +485,11 @@ module bgs_cache
   end
 
   for (genvar k = 0; k < N_LANES; k++) begin : g_latency
+    // A lane lookup is never refused, so it waits at most for its own slot.
     slot_in_time: assert property (@(posedge clk) disable iff (reset)
+      lane_req[k].lookup_valid |-> !lookup_refused[k] && 32'(slot_wait[k]) <= N_LANES - 1);
+
+    hit_in_time: assert property (@(posedge clk) disable iff (reset)
       timed_hit[k] |-> 32'(wait_at_take[k]) + 4 <= N_LANES + 3);
 
     data_in_time: assert property (@(posedge clk) disable iff (reset)

@@ -86,8 +86,15 @@ module bgs_cache_lookup
   logic [ENTRIES-1:0] entry_busy;
   logic [ENTRIES-1:0] entry_free;
 
+  // lane lookups held for a retry
+  logic [N_LANES-1:0] replay_valid;
+  logic [N_LANES-1:0][LINE_W-1:0] replay_line;
+  logic [N_LANES-1:0] replay_slot;
+
   // slot rotation
   logic [LANE_W-1:0] slot;
+  logic owner_request;
+  logic owner_replay;
   logic owner_valid;
   logic [LINE_W-1:0] owner_line;
   logic owner_slot;
@@ -108,6 +115,7 @@ module bgs_cache_lookup
   // tag stage
   logic stage_valid;
   logic stage_prefetch;
+  logic stage_replay;
   logic [LANE_W-1:0] stage_lane;
   logic stage_slot;
   logic [LINE_W-1:0] stage_line;
@@ -128,7 +136,12 @@ module bgs_cache_lookup
   logic prev_match;
   logic join_fill;
   logic [ENTRY_W-1:0] join_entry;
+  logic set_wanted;
+  logic room;
+  logic miss;
   logic allocate;
+  logic replay;
+  logic served;
   logic [1:0] stage_usable;
   logic victim;
   logic victim_dirty;
@@ -163,9 +176,11 @@ module bgs_cache_lookup
   assign entry_free = ~entry_busy;
 
   // take the owner's lookup, or give its slot to a tag write or a prefetch
-  assign owner_valid = lane_req[slot].lookup_valid;
-  assign owner_line = lane_req[slot].lookup_line;
-  assign owner_slot = lane_req[slot].lookup_slot;
+  assign owner_request = lane_req[slot].lookup_valid;
+  assign owner_replay = replay_valid[slot];
+  assign owner_valid = owner_request || owner_replay;
+  assign owner_line = owner_request ? lane_req[slot].lookup_line : replay_line[slot];
+  assign owner_slot = owner_request ? lane_req[slot].lookup_slot : replay_slot[slot];
   assign owner_set = owner_line[5:0];
   assign pf_set = pf_line[5:0];
 
@@ -174,11 +189,18 @@ module bgs_cache_lookup
     logic [1:0] pf_busy;
     logic owner_need_two;
     logic pf_need_two;
+    logic pf_wanted;
     logic two_free;
     logic one_free;
 
     owner_busy = '0;
     pf_busy = '0;
+    pf_wanted = 1'b0;
+    for (int k = 0; k < N_LANES; k++) begin
+      if (lane_req[k].lookup_valid && lane_req[k].lookup_line[5:0] == pf_set) begin
+        pf_wanted = 1'b1;
+      end
+    end
     for (int p = 0; p < PINS; p++) begin
       if (pin_valid[p] && pin_set[p] == owner_set) begin
         owner_busy[pin_way[p]] = 1'b1;
@@ -206,20 +228,24 @@ module bgs_cache_lookup
     owner_ok = (owner_need_two ? owner_busy == 2'b00 : owner_busy != 2'b11)
             && (stage_valid ? two_free : one_free);
     pf_ok = (pf_need_two ? pf_busy == 2'b00 : pf_busy != 2'b11)
-         && (stage_valid ? two_free : one_free);
+         && (stage_valid ? two_free : one_free)
+         && !pf_wanted;
   end
 
-  assign take_lane = owner_valid && owner_ok && !flush_active;
+  // A new lane lookup is taken in its slot without a check, because it may hit. A replay is
+  // retried only when it would find a way and an entry, and prefetches wait while one is held.
+  assign take_lane = (owner_request || (owner_replay && owner_ok)) && !flush_active;
   assign tag_write_go = !take_lane && tag_write_pending && !flush_active;
-  assign take_pf = !owner_valid && !tag_write_go && pf_valid && pf_ok && !drain && !flush_active;
+  assign take_pf = !owner_valid && !tag_write_go && pf_valid && pf_ok && replay_valid == '0 && !drain
+                && !flush_active;
   assign take = take_lane || take_pf;
   assign take_line = owner_valid ? owner_line : pf_line;
   assign pf_ready = take_pf;
 
   always_comb begin
     for (int k = 0; k < N_LANES; k++) begin
-      lookup_taken[k] = take_lane && slot == LANE_W'(k);
-      lookup_refused[k] = owner_valid && !take_lane && slot == LANE_W'(k);
+      lookup_taken[k] = take_lane && owner_request && slot == LANE_W'(k);
+      lookup_refused[k] = owner_request && !take_lane && slot == LANE_W'(k);
     end
   end
 
@@ -283,6 +309,7 @@ module bgs_cache_lookup
   always_ff @(posedge clk) begin
     if (take) begin
       stage_prefetch <= !take_lane;
+      stage_replay <= !owner_request;
       stage_lane <= slot;
       stage_slot <= owner_slot;
       stage_line <= take_line;
@@ -301,9 +328,26 @@ module bgs_cache_lookup
   assign prev_match = last_alloc_valid && last_alloc_line == stage_line;
   assign join_fill = stage_valid && way_hit == 2'b00 && (stage_match || prev_match);
   assign join_entry = stage_match ? stage_match_entry : last_alloc_entry;
-  assign allocate = stage_valid && way_hit == 2'b00 && !stage_match && !prev_match;
   assign stage_lane_request = stage_valid && !stage_prefetch;
   assign join_completes = join_fill && complete_valid && complete_entry == join_entry;
+
+  // Hold an allocation in a set that a new lane lookup names. That lookup was counted as a hit
+  // when it was raised, and the allocation could evict its line before the lookup's tag cycle.
+  always_comb begin
+    set_wanted = 1'b0;
+    for (int k = 0; k < N_LANES; k++) begin
+      if (lane_req[k].lookup_valid && lane_req[k].lookup_line[5:0] == stage_set) begin
+        set_wanted = 1'b1;
+      end
+    end
+  end
+
+  // allocate only with a free entry and a usable way, else replay a lane lookup or drop a prefetch
+  assign room = entry_free != '0 && stage_usable != 2'b00 && !set_wanted;
+  assign miss = stage_valid && way_hit == 2'b00 && !stage_match && !prev_match;
+  assign allocate = miss && room;
+  assign replay = miss && !room && !stage_prefetch;
+  assign served = hit || join_fill || allocate;
 
   // choose an empty way, else the LRU way, never a pinned or filling one
   always_comb begin
@@ -359,9 +403,34 @@ module bgs_cache_lookup
   assign alloc_entry = free_entry;
   assign alloc_dirty = victim_dirty;
 
+  // A replay that hits is answered with lookup_done, because its lane already waits.
   always_comb begin
     for (int k = 0; k < N_LANES; k++) begin
-      lookup_hit[k] = hit && stage_lane_request && stage_lane == LANE_W'(k);
+      lookup_hit[k] = hit && stage_lane_request && !stage_replay && stage_lane == LANE_W'(k);
+    end
+  end
+
+  // hold a lane lookup that found no room until its next slot
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replay_valid <= '0;
+    end else begin
+      for (int k = 0; k < N_LANES; k++) begin
+        if (replay && stage_lane == LANE_W'(k)) begin
+          replay_valid[k] <= 1'b1;
+        end else if (take_lane && owner_replay && slot == LANE_W'(k)) begin
+          replay_valid[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < N_LANES; k++) begin
+      if (replay && stage_lane == LANE_W'(k)) begin
+        replay_line[k] <= stage_line;
+        replay_slot[k] <= stage_slot;
+      end
     end
   end
 
@@ -394,13 +463,13 @@ module bgs_cache_lookup
       if (complete_valid) begin
         valid[entry_line[complete_entry][5:0]][entry_way[complete_entry]] <= 1'b1;
       end
-      if (stage_valid) begin
+      if (served) begin
         lru[stage_set] <= !pick_way;
       end
       if (allocate) begin
         valid[stage_set][victim] <= 1'b0;
         dirty[stage_set][victim] <= stage_lane_request;
-      end else if (stage_lane_request) begin
+      end else if (stage_lane_request && served) begin
         dirty[stage_set][pick_way] <= 1'b1;
       end
     end
@@ -471,10 +540,10 @@ module bgs_cache_lookup
           pin_valid[p] <= 1'b0;
           pin_ready[p] <= 1'b0;
         end
-        if (stage_lane_request && stage_lane == LANE_W'(p / 2) && stage_slot == 1'(p % 2)) begin
+        if (stage_lane_request && served && stage_lane == LANE_W'(p / 2) && stage_slot == 1'(p % 2)) begin
           pin_valid[p] <= 1'b1;
           pin_ready[p] <= hit || join_completes;
-          if (join_completes) begin
+          if (join_completes || (hit && stage_replay)) begin
             lookup_done[p / 2] <= 1'b1;
           end
         end
@@ -484,7 +553,7 @@ module bgs_cache_lookup
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PINS; p++) begin
-      if (stage_lane_request && stage_lane == LANE_W'(p / 2) && stage_slot == 1'(p % 2)) begin
+      if (stage_lane_request && served && stage_lane == LANE_W'(p / 2) && stage_slot == 1'(p % 2)) begin
         pin_set[p] <= stage_set;
         pin_way[p] <= pick_way;
         pin_entry[p] <= join_fill ? join_entry : free_entry;
@@ -503,7 +572,7 @@ module bgs_cache_lookup
 
       rd_pin = pin_valid[2 * k + int'(lane_req[k].rd_slot)] && pin_ready[2 * k + int'(lane_req[k].rd_slot)];
       wr_pin = pin_valid[2 * k + int'(lane_req[k].wr_slot)] && pin_ready[2 * k + int'(lane_req[k].wr_slot)];
-      bypass = hit && stage_lane_request && stage_lane == LANE_W'(k) && stage_slot == lane_req[k].rd_slot;
+      bypass = lookup_hit[k] && stage_slot == lane_req[k].rd_slot;
       lane_rd_go[k] = lane_req[k].rd_en && (rd_pin || bypass);
       if (bypass) begin
         lane_rd_addr[k] = {stage_set, hit_way, lane_req[k].rd_half};
@@ -598,7 +667,7 @@ module bgs_cache_lookup
     if (reset) begin
       idle <= 1'b0;
     end else begin
-      idle <= entry_busy == '0 && !allocate && wb_idle && !flush_active && !stage_valid;
+      idle <= entry_busy == '0 && !allocate && wb_idle && !flush_active && !stage_valid && replay_valid == '0;
     end
   end
 
@@ -609,6 +678,10 @@ module bgs_cache_lookup
   // a free entry for every allocation
   entry_available: assert property (@(posedge clk) disable iff (reset)
     allocate |-> entry_free != '0);
+
+  // prefetches always find room, since their slot counts the tag cycle
+  prefetch_room: assert property (@(posedge clk) disable iff (reset)
+    (miss && stage_prefetch) |-> room || set_wanted);
 
   // a line in one way only
   single_copy: assert property (@(posedge clk) disable iff (reset)
@@ -630,6 +703,15 @@ module bgs_cache_lookup
     // a new lookup only into a free line slot
     lookup_free_slot: assert property (@(posedge clk) disable iff (reset)
       lookup_taken[k] |-> !pin_valid[2 * k + int'(lane_req[k].lookup_slot)]);
+
+    // one lookup of a lane at a time
+    replay_alone: assert property (@(posedge clk) disable iff (reset)
+      replay_valid[k] |-> !lane_req[k].lookup_valid);
+
+    // no allocation evicts the line of a waiting lane lookup
+    asked_line_kept: assert property (@(posedge clk) disable iff (reset)
+      (allocate && valid[stage_set][victim] && lane_req[k].lookup_valid)
+      |-> lane_req[k].lookup_line != {tag_rdata[victim], stage_set});
   end
 
 endmodule
