@@ -483,6 +483,17 @@ begin
   undefine pf_line;
 end;
 
+-- A prefetch that would allocate while a lane asks is dropped, so that it cannot evict the
+-- lane's line. Nothing may depend on a prefetch being done.
+rule "cache drops a prefetch"
+  pf_asking & !flushing & !hit_way_exists(pf_line) & !match_exists(pf_line) &
+  exists k: lane_t do lane[k].state = LANE_ASK endexists
+==>
+begin
+  pf_asking := false;
+  undefine pf_line;
+end;
+
 -- cache: victim read-out and write-back
 
 ruleset e: entry_t do

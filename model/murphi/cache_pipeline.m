@@ -9,6 +9,9 @@ const
   NONE: LINES;
 
   -- design rules, each can be turned off to see its check fail
+  NEW_LOOKUP_TAKEN: true;
+  ALLOCATION_WAITS_FOR_LOOKUP: true;
+  REPLAY_CHECKS_ROOM: true;
   PREVIOUS_ALLOCATION_COMPARE: true;
   SLOT_COUNTS_TAG_STAGE: true;
   DONE_IN_COMPLETION_CYCLE: true;
@@ -25,7 +28,8 @@ type
   entry_input_t: 0..ENTRIES;
   slot_t: 0..LANES-1;
 
-  lane_state_t: enum { LANE_IDLE, LANE_ASK, LANE_TAG, LANE_WAIT, LANE_OWN };
+  -- LANE_ASK is a new request (lookup_valid), LANE_REPLAY a lookup that the cache holds
+  lane_state_t: enum { LANE_IDLE, LANE_ASK, LANE_TAG, LANE_REPLAY, LANE_WAIT, LANE_OWN };
 
   lane_rec: record
     state: lane_state_t;
@@ -33,7 +37,7 @@ type
     way: way_t;
     entry: entry_t;
     done: boolean;
-    refused: boolean;
+    present: boolean;
     wait_cycles: 0..LANES;
   end;
 
@@ -47,6 +51,7 @@ type
   tag_stage_rec: record
     valid: boolean;
     requester: requester_t;
+    replay: boolean;
     line: line_t;
     tag_read: array [way_t] of line_t;
     match: boolean;
@@ -122,7 +127,7 @@ begin
   return n;
 end;
 
--- a lookup is taken only if the set keeps a usable way and the table a free entry
+-- a replay or prefetch is taken only if the set keeps a usable way and the table a free entry
 function can_take(): boolean;
 var need: 0..2;
 begin
@@ -131,6 +136,39 @@ begin
     need := 2;
   endif;
   return usable_count() >= need & free_count() >= need;
+end;
+
+-- a new lane request names the set (the model has one set)
+function lookup_asks(): boolean;
+begin
+  for k: lane_t do
+    if lane[k].state = LANE_ASK then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function replay_held(): boolean;
+begin
+  for k: lane_t do
+    if lane[k].state = LANE_REPLAY then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function present(l: line_t): boolean;
+begin
+  for w: way_t do
+    if valid[w] & !isundefined(tag_sram[w]) then
+      if tag_sram[w] = l then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
 end;
 
 function line_busy(l: line_t; k: requester_t): boolean;
@@ -150,6 +188,9 @@ end;
 procedure cycle(lane_in: array [lane_t] of line_input_t; pf_in: line_input_t; fill_in: entry_input_t);
 var
   owner: lane_t;
+  owner_new: boolean;
+  owner_replay: boolean;
+  room: boolean;
   take_lane: boolean;
   take_pf: boolean;
   tag_write: boolean;
@@ -175,10 +216,13 @@ begin
   endfor;
 
   -- slot cycle
-  take_lane := lane[owner].state = LANE_ASK & can_take();
+  owner_new := lane[owner].state = LANE_ASK;
+  owner_replay := lane[owner].state = LANE_REPLAY;
+  take_lane := (owner_new & (NEW_LOOKUP_TAKEN | can_take())) |
+               (owner_replay & (!REPLAY_CHECKS_ROOM | can_take()));
   take_pf := false;
   tag_write := false;
-  if !take_lane & (TAG_WRITE_IN_REFUSED_SLOT | lane[owner].state != LANE_ASK) then
+  if !take_lane & (TAG_WRITE_IN_REFUSED_SLOT | !(owner_new | owner_replay)) then
     for i: entry_t do
       if !tag_write & entry[i].active & !entry[i].tag_written then
         tag_write := true;
@@ -186,12 +230,14 @@ begin
       endif;
     endfor;
   endif;
-  if !take_lane & !tag_write & lane[owner].state != LANE_ASK & pf_valid & can_take() then
+  if !take_lane & !tag_write & !owner_new & !owner_replay & pf_valid & can_take() &
+     !replay_held() & !lookup_asks() then
     take_pf := true;
   endif;
 
   next_stage.valid := take_lane | take_pf;
   undefine next_stage.requester;
+  undefine next_stage.replay;
   undefine next_stage.line;
   undefine next_stage.tag_read;
   next_stage.match := false;
@@ -199,9 +245,11 @@ begin
   if take_lane | take_pf then
     if take_lane then
       next_stage.requester := owner;
+      next_stage.replay := owner_replay;
       next_stage.line := lane[owner].line;
     else
       next_stage.requester := PREFETCH;
+      next_stage.replay := false;
       next_stage.line := pf_line;
     endif;
     for w: way_t do
@@ -226,6 +274,7 @@ begin
   hit := false;
   joined := false;
   found := false;
+  room := false;
   if tag_stage.valid then
     r := tag_stage.requester;
     for w: way_t do
@@ -249,6 +298,11 @@ begin
         endif;
       endif;
     endif;
+    if r != PREFETCH then
+      if !tag_stage.replay & lane[r].present then
+        assert hit "a line present at the request misses";
+      endif;
+    endif;
     if !hit & !joined then
       for i: entry_t do
         if !found & !entry[i].active then
@@ -256,22 +310,27 @@ begin
           e := i;
         endif;
       endfor;
-      assert found "lookup taken with the miss table full";
-      if !valid[lru] & usable(lru) then
-        victim := lru;
-      elsif !valid[1 - lru] & usable(1 - lru) then
-        victim := 1 - lru;
-      elsif usable(lru) then
-        victim := lru;
-      else
-        victim := 1 - lru;
+      room := found & usable_count() >= 1 & !(ALLOCATION_WAITS_FOR_LOOKUP & lookup_asks());
+      if r = PREFETCH then
+        assert room | lookup_asks() "prefetch taken without room";
       endif;
-      assert usable(victim) "lookup taken without a usable way";
-      for i: entry_t do
-        if entry[i].active then
-          assert entry[i].line != tag_stage.line "line allocated twice";
+      if room then
+        if !valid[lru] & usable(lru) then
+          victim := lru;
+        elsif !valid[1 - lru] & usable(1 - lru) then
+          victim := 1 - lru;
+        elsif usable(lru) then
+          victim := lru;
+        else
+          victim := 1 - lru;
         endif;
-      endfor;
+        assert usable(victim) "victim pinned or in fill";
+        for i: entry_t do
+          if entry[i].active then
+            assert entry[i].line != tag_stage.line "line allocated twice";
+          endif;
+        endfor;
+      endif;
     endif;
   endif;
 
@@ -304,8 +363,13 @@ begin
     if hit then
       lru := 1 - hit_way;
       if r != PREFETCH then
-        lane[r].state := LANE_OWN;
         lane[r].way := hit_way;
+        if tag_stage.replay then
+          lane[r].state := LANE_WAIT;
+          new_done[r] := true;
+        else
+          lane[r].state := LANE_OWN;
+        endif;
       endif;
     elsif joined then
       lru := 1 - join_way;
@@ -316,6 +380,10 @@ begin
         if DONE_IN_COMPLETION_CYCLE & fill_in = join_entry then
           new_done[r] := true;
         endif;
+      endif;
+    elsif !room then
+      if r != PREFETCH then
+        lane[r].state := LANE_REPLAY;
       endif;
     else
       entry[e].active := true;
@@ -348,22 +416,19 @@ begin
     endif;
   endfor;
 
-  -- slot wait accounting
+  -- slot wait, counted from the request
   for k: lane_t do
     if lane[k].state = LANE_ASK & !(take_lane & owner = k) then
-      if k = owner then
-        lane[k].refused := true;
-      endif;
-      assert lane[k].refused | lane[k].wait_cycles < LANES - 1 "lookup waits past its slot";
-      if lane[k].wait_cycles < LANES then
-        lane[k].wait_cycles := lane[k].wait_cycles + 1;
-      endif;
+      assert lane[k].wait_cycles < LANES - 1 "lookup waits past its slot";
+      lane[k].wait_cycles := lane[k].wait_cycles + 1;
+    endif;
+    if lane[k].state != LANE_ASK & lane[k].state != LANE_TAG then
+      lane[k].present := false;
     endif;
   endfor;
   if take_lane then
     lane[owner].state := LANE_TAG;
     lane[owner].wait_cycles := 0;
-    lane[owner].refused := false;
   endif;
   if take_pf then
     pf_valid := false;
@@ -377,7 +442,7 @@ begin
         lane[k].state := LANE_ASK;
         lane[k].line := lane_in[k];
         lane[k].wait_cycles := 0;
-        lane[k].refused := false;
+        lane[k].present := present(lane_in[k]);
       elsif lane[k].state = LANE_OWN & !done_now[k] then
         lane[k].state := LANE_IDLE;
         undefine lane[k].line;
@@ -425,7 +490,7 @@ begin
     undefine lane[k].way;
     undefine lane[k].entry;
     lane[k].done := false;
-    lane[k].refused := false;
+    lane[k].present := false;
     lane[k].wait_cycles := 0;
   endfor;
   pf_valid := false;
@@ -444,6 +509,7 @@ begin
   endfor;
   tag_stage.valid := false;
   undefine tag_stage.requester;
+  undefine tag_stage.replay;
   undefine tag_stage.line;
   undefine tag_stage.tag_read;
   tag_stage.match := false;
@@ -486,7 +552,7 @@ invariant "a waiting lane waits on its own line"
   endforall;
 
 liveness "every waiting lane gets its line"
-  forall k: lane_t do lane[k].state != LANE_WAIT endforall;
+  forall k: lane_t do lane[k].state != LANE_WAIT & lane[k].state != LANE_REPLAY endforall;
 
 liveness "every prefetch is taken"
   !pf_valid;
