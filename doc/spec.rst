@@ -4,7 +4,8 @@ Lampwork-BGS specification
 
 Lampwork-BGS finds moving objects in an 8K (7680 x 4320) luma stream at 60 frames a second.
 It builds a three-level pyramid from the stream, keeps a mixture of three Gaussians for every pixel of the two coarse levels, and classifies full-resolution pixels only in tiles where the coarse levels saw foreground.
-The block is one flat level, ``bgs_top``, on ASAP7 at a 1.0 GHz core clock, with about 48,000 cell instances and 19 single-port SRAM macros.
+The block is one flat level, ``bgs_top``, on ASAP7 at a 1.0 GHz core clock, with about 90,000 cell instances and 19 single-port SRAM macros.
+The requirements estimated 48,000 cell instances, and `Planned size`_ gives the corrected figure.
 
 The ports, registers and interface rules that you verify against are given in the interface specification, and the SoC-facing rules in the integration notes.
 
@@ -427,8 +428,86 @@ Units
      - mask packing and write-out, coarse results to ``u_prop``
 
 The number of lanes ``N_LANES`` is 2.
-The first synthesis counted about 104,600 cell instances with three lanes and about 86,900 with two, so two lanes come nearest the planned 48,000.
+The first synthesis counted about 104,600 cell instances with three lanes and about 86,900 with two, so two lanes, the fewest the architecture accepts, come nearest the requirements' estimate of 48,000.
 The hit-latency bound in `Bank schedule and hit latency`_ excludes four lanes.
+
+Planned size
+------------
+
+The planned size of ``bgs_top`` is about 90,000 cell instances from synthesis at two lanes, not the 48,000 that the requirements estimated.
+The estimate counted logic and left out most of the state, but the design holds about 23,400 registers, and each one costs more than a single cell in this kit.
+The kit's flip-flops give QN only, so a register needs an inverter beside its flop, and a register with an enable also needs a gate that holds its value (mostly an AO32), because synthesis maps no enable flop.
+Registers are kept by name so that the RTL check can pair them, and none is merged with a register of equal value.
+
+The synthesized netlist of the frozen RTL (two lanes, the same in runs final-8 and signoff-6) counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - part
+     - cells
+     - note
+   * - flip-flops
+     - 23,400
+     - one a register bit
+   * - inverters
+     - 21,982
+     - mostly at the QN outputs
+   * - AO32 gates
+     - 16,585
+     - mostly enable holds
+   * - other logic
+     - 27,352
+     - arithmetic, compares, muxes and control
+   * - total
+     - 89,319
+     - standard cells, without the 19 macros
+
+Registers, inverters and hold gates make about 62,000 cells, 2.65 a register.
+The registers by unit are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - unit
+     - registers
+     - main contents
+   * - ``u_cache``
+     - 4,915
+     - valid, dirty, LRU and pin state, miss table, fill and write-back buffers, crossbar pipeline
+   * - ``u_lane_0``, ``u_lane_1``
+     - 4,266 each
+     - line descriptors with their 64 children, the update pipeline
+   * - ``u_seq``
+     - 3,973
+     - luma read-back window, line descriptors in dispatch
+   * - ``u_pyramid``
+     - 1,923
+     - stream input, pair sums, level write-out
+   * - ``u_mask``
+     - 1,283
+     - mask beat assembly
+   * - ``u_prop``
+     - 914
+     - two 240-bit tile-row registers
+   * - ``u_axi``
+     - 781
+     - channel slices, IDs and burst counters
+   * - ``u_regs``
+     - 559
+     - registers and the APB crossing
+   * - ``u_sched``
+     - 516
+     - refine-list walk, tile fetch
+   * - reset synchronizers
+     - 4
+     -
+
+The design is therefore about 1.9 times the requirements' estimate.
+Nothing is padded or cut to meet either figure, and the ceiling of the locked limits (96,000) stands.
+Layout adds clock-tree, hold and repair buffers and taps, about 20,000 cells.
 
 Lines of a pass are numbered q = 0, 1, 2 and so on, and line q goes to lane q mod ``N_LANES``.
 A lane takes a line descriptor (model line, pass, refine flag, the 16 pixels and, for a refine line, their 64 children) and returns the line's mask bits.
@@ -660,7 +739,43 @@ With two lanes the lane load at a quarter of the tiles active is 9.33 M cycles, 
 The requirement is 8K60, which is 33,177,600 x 60 level-0 pixels a second, or 1,991 pixels per 1,000 cycles.
 The testbench's workload measures it on frames of 8 x 4 tiles with a quarter of the tiles active, against a memory model with a read latency of 150 cycles and one beat a cycle on each of R and W.
 The testbench offers each frame as soon as the slot that it will use is free, so that no frame is dropped, and counts the cycles from frame start to frame start.
-A frame of 8 x 4 tiles holds 32,768 pixels, so a steady-state frame must take at most 16,458 cycles.
+A frame of 8 x 4 tiles holds 32,768 pixels, so the steady-state frames must take at most 16,458 cycles on average.
+At that size the start and end of a frame and the dilation weigh far more than at 8K, so the run ``throughput_8k`` measures full 8K frames in the same way, outside the bench.
+An 8K frame must then take at most 16,663,787 cycles on average.
+
+Frames over budget
+------------------
+
+The rate is required of the mean, and a single frame can take longer than a frame period without a drop.
+Frame f uses the slot and the level-0 buffer of frame f-2, while frame f-1 is built or processed in the other slot.
+Its passes therefore need not end within the period in which it was streamed, only before the first beat of frame f+2.
+
+Let P be the frame period (16,666,667 cycles at 60 Hz) and count from the first beat of frame f at f P:
+
+- Frame f is READY at f P + S, where S is the time that the ISP takes to send it. At four pixels a cycle S is 8,294,400 cycles plus the wait for the last pyramid B responses.
+- Its passes start when it is READY or when frame f-1 is done, whichever is later, and take C_f cycles.
+- Frame f+2 is dropped if frame f is not done by (f+2) P.
+
+A frame that starts on time can therefore take up to 2 P - S cycles, about 25.0 M at 8K or 1.5 frame periods, before a frame is dropped.
+A longer frame delays the frames after it, and every frame that takes less than P works off P - C_f cycles of that delay.
+In general frame n+2 is dropped only when, for some run of consecutive frames k to n, the cycles over the period add up to more than P - S:
+
+.. math::
+
+   \sum_{j=k}^{n} (C_j - P) > P - S
+
+With the stream at four pixels a cycle, P - S is 8.37 M cycles at 8K.
+While the mean of C_f stays below P, the excess of a long frame is repaid by the shorter frames after it, so a frame is dropped only after a run of long frames whose excess adds up to 8.37 M cycles.
+For the workload's frames the same bound is 16,458 - 8,192 = 8,266 cycles, and a single frame may take up to 24,724 cycles.
+
+The level-0 handover gives no slack of its own and takes none while the level-0 writer keeps pace with the stream.
+The writer may fill buffer f mod 2 from the first beat of frame f, because the engine takes frame f only if frame f-2 was released before that beat.
+The fine pass waits for the handover, which costs nothing when ``L0_DONE`` arrives before the coarse pass and the dilation end. At 8K the coarse pass alone takes at least 2.33 M cycles of R after READY.
+A later handover adds its delay to C_f.
+
+The slack rests on an ISP that sends a frame faster than the frame period.
+If the ISP spreads a frame over the whole period, S approaches P and every frame must end within one period.
+Because the testbench offers each frame as soon as its slot is free, it measures C_f directly and does not replay the fixed period of a camera.
 
 
 Clocks, resets and modes
@@ -1026,7 +1141,9 @@ The hit-latency assertion runs on every hit of every run.
    * - run
      - what it does
    * - ``workload``
-     - Sustained frames of 8 x 4 tiles with a quarter of the tiles active, a memory model with 150 cycles of read latency and one beat a cycle on R and W, and a level-0 writer model that follows the handover. It prints ``FIGURE px_per_kcycle N`` for the steady-state frames and gives the activity for power. It also checks that ``frame_done`` follows the last mask B response.
+     - Sustained frames of 8 x 4 tiles with a quarter of the tiles active, a memory model with 150 cycles of read latency and one beat a cycle on R and W, and a level-0 writer model that follows the handover. It prints ``FIGURE px_per_kcycle N`` for the steady-state frames, fails below 1,991 and on a dropped frame, and gives the activity for power. It also checks that ``frame_done`` follows the last mask B response.
+   * - ``throughput_8k``
+     - Outside the bench and CI (``make throughput-8k``). Frames of 240 x 135 tiles with the workload's memory and a quarter of the tiles active, the last tile row among them. It prints ``FIGURE px_per_kcycle_8k N`` for three steady-state frames, fails below 1,991 and on a dropped frame, and checks the pyramid, the masks and the refine bitmap of every frame.
    * - ``lane_rate``
      - All lines hit, every lane retires one operation a cycle.
    * - ``reset_core``

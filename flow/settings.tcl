@@ -22,7 +22,12 @@ source $tech_dir/setup.tcl
 set_thread_count 4
 
 # floorplan
+# The outline was sized at RTL freeze for 53% starting utilization of the frozen netlist, an L in
+# a 1.6:1 box with a notch of 40% of the width and 35% of the height. It stays as frozen.
+set die_size {366.768 229.230}
+set inside_corner {220.050 149.040}
 set utilization 0.53
+set utilization_tolerance 0.005
 set aspect_ratio 1.6
 set notch_width_share 0.40
 set notch_height_share 0.35
@@ -89,6 +94,9 @@ set setup_margin_eco 5
 # -0.80 ps after the shift ECO, fill and extraction (run final-7); 10 and 5 left none (run final-8).
 set hold_margin_eco 10
 set hold_margin_shift 5
+# Port paths get 20 ps in both modes, so that at least 10 ps remain after fill and extraction and
+# a parent's flat timing has room for the 4 to 6 ps it loses against the block alone.
+set hold_margin_port 20
 
 # load a stage's database
 proc read_stage {name} {

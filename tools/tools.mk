@@ -75,10 +75,10 @@ $(FLOW_DIR)/grt.odb: $(call content,flow/grt.tcl) $(STAGE_TIMING) $(FLOW_DIR)/ct
 $(FLOW_DIR)/route.odb: $(call content,flow/route.tcl) $(STAGE_TIMING) $(FLOW_DIR)/grt.odb
 	$(PNR) -exit flow/route.tcl > $(FLOW_DIR)/route.log 2>&1
 
-$(FLOW_DIR)/eco.odb: $(call content,flow/eco.tcl) $(STAGE_TIMING) $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/eco.odb: $(call content,flow/eco.tcl flow/port_hold.tcl) $(STAGE_TIMING) $(FLOW_DIR)/route.odb
 	$(PNR) -exit flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1
 
-$(FLOW_DIR)/final.odb: $(call content,flow/final.tcl $(SHIFT_SDC)) $(STAGE_TIMING) $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/final.odb: $(call content,flow/final.tcl flow/port_hold.tcl $(SHIFT_SDC)) $(STAGE_TIMING) $(FLOW_DIR)/eco.odb
 	$(PNR) -exit flow/final.tcl > $(FLOW_DIR)/final.log 2>&1
 
 # extraction at both corners, with the correlation timing and the hand-off SPEF
@@ -108,7 +108,7 @@ $(VIEWS_DIR)/bgs_top_%.lib: $(VIEWS_COMMON) $(FLOW_DIR)/spef/bgs_top_%.spef
 
 # equivalence of the stitched placement with the RTL
 EQ_DIR ?= build/eq
-eqcheck: $(FLOW_DIR)/scan_stitch.odb
+equivalence: $(FLOW_DIR)/scan_stitch.odb
 	PNR=$(PNR) EQUIV=$(EQUIV) THREADS=$(THREADS) tools/eqcheck.sh $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/synth/stages $(EQ_DIR)
 
 # pictures, drawn by the open tool from each stage's DEF
@@ -132,7 +132,7 @@ $(FLOW_DIR)/check_%.ok: $(FLOW_DIR)/%.odb scripts/check_placed.py $(FLOW_DIR)/sc
 	  || { tail -20 $(FLOW_DIR)/check_$*.log; exit 1; }
 	touch $@
 
-.PHONY: FORCE synth floorplan gpl place cts grt route extract eqcheck check_gpl check_place pictures bench-4state
+.PHONY: FORCE synth floorplan gpl place cts grt route extract equivalence check_gpl check_place pictures bench-4state
 
 # testbench runs in the four-state simulator
 bench-4state:
@@ -149,3 +149,13 @@ extract: $(FLOW_DIR)/spef/bgs_top_slow.spef
 check_gpl: $(FLOW_DIR)/check_scan_stitch.ok
 check_place: $(FLOW_DIR)/check_place.ok
 pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/place.png
+
+# global-route congestion by layer, and a picture of the inside corner
+CONGESTION_WINDOW ?= 130 60 300 229.23
+$(FLOW_DIR)/reports/grt_gcells.csv: $(call content,flow/congestion.tcl) $(PNR_COMMON) $(FLOW_DIR)/grt.odb
+	$(PNR) -exit flow/congestion.tcl > $(FLOW_DIR)/congestion.log 2>&1
+
+congestion: $(FLOW_DIR)/reports/grt_gcells.csv
+	$(PYTHON) scripts/congestion_picture.py --gcells $< --window $(CONGESTION_WINDOW) --png $(FLOW_DIR)/grt_corner.png
+
+.PHONY: congestion
