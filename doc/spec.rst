@@ -552,7 +552,7 @@ Lookup and pinning
 The lookup port does one lookup a cycle, in which both tag arrays are read, both ways compared and the way selected.
 The port's slots rotate over ``N_LANES`` cycles, slot k (the cycles c with c mod ``N_LANES`` = k) belonging to lane k.
 The sequencer's prefetches and the tag writes of allocations use any slot whose lane does not request.
-A lane looks a line up once, in its own slot.
+A lane looks a line up once, in its own slot, and the lookup is always taken there, because it may hit, and a hit must not wait for a way or a miss-table entry that it does not need.
 
 A lane owns up to two lines, the one it works on and the next, and looks the next one up while it still works on the current one.
 The lookup that gives a lane a line pins it and sets its dirty bit, because every model line that a pass takes is rewritten.
@@ -560,7 +560,7 @@ A pinned line is never chosen as a victim, and the lane's reads and writes of it
 The pin is released after the lane's last write to the line.
 A mixture belongs to exactly one lane during its update, so two lanes never touch one mixture.
 
-A lookup has one of four outcomes:
+A lookup has one of four outcomes, decided in its tag cycle:
 
 .. list-table::
    :header-rows: 1
@@ -572,13 +572,19 @@ A lookup has one of four outcomes:
      - a hit. The line is pinned and marked dirty, the LRU bit points at the other way, and the lane reads at once.
    * - a line in the miss table, or the line allocated in the previous cycle
      - the line is pinned and marked dirty, and the lane waits for the fill's last beat. The lookup neither hits on the victim's data nor allocates the line a second time.
-   * - no match, miss table not full
+   * - no match, with a free miss-table entry and a usable way
      - the LRU way of the set is the victim (the other way if the LRU way is pinned or being filled), the line enters the miss table and its fill is issued. A dirty victim is written back first.
-   * - no match, miss table full
-     - nothing changes and the requester repeats the lookup in its next slot
+   * - no match, and no free entry, no usable way, or a waiting lane lookup of the same set
+     - nothing changes. A lane's lookup is held in the cache and retried in the lane's later slots, and the lane waits for ``lookup_done`` as for any miss. A prefetch is dropped.
+
+A way is usable when it is neither pinned nor being filled.
+No allocation is made in a set while a lane's lookup of that set waits for its slot, because the victim could be the line that the lane asks for, which must still hit.
+A held lookup is retried only when its set has a usable way and the table a free entry, counting the lookup in its tag cycle, and a tag write may take the slot of a held lookup that is not retried.
+No prefetch is taken while a lookup is held, so that a prefetch cannot take the entry or the way that the lookup waits for.
 
 A prefetch allocates on a miss like a lane's lookup, but it never pins and never sets dirty.
 A prefetch that hits or matches the miss table only updates the LRU bit.
+A dropped prefetch has no effect, and the lane's own lookup of the line allocates it later.
 The sequencer keeps its prefetches at most 48 lines ahead of the oldest unfinished line of the pass.
 That window spans fewer lines than there are sets, so no two lines of the window share a set, and every allocation finds a way that is neither pinned nor being filled.
 
@@ -663,7 +669,9 @@ No other register may stand between a bank and a lane.
 Hit latency
 -----------
 
-The latency of a hit is counted from the edge at which the lane's lookup request is registered to the edge at which the line's first mixture enters the lane's input register.
+The latency of a hit is counted from the edge at which the lane's lookup request is first registered to the edge at which the line's first mixture enters the lane's input register.
+A lane's lookup is never refused, so it waits at most for its own slot.
+A line that is valid when the lane raises the request still hits in the tag cycle, because no allocation is made in its set while the request waits.
 The table gives the worst case, a request that has just missed its slot:
 
 .. list-table::
@@ -692,7 +700,7 @@ Four lanes would need 7 cycles, so ``N_LANES`` is at most 3.
 
 A lane that looks up its next line while it still reads its current one has its read phase busy, so that line's first read is issued in the cycle after the current line's last read.
 For such a lookup the lookup result must come within ``N_LANES`` cycles of the request and the first mixture within 3 cycles of its first bank request.
-A testbench assertion checks the bound on every hit in every run.
+The cache asserts on every lookup that the request is taken within ``N_LANES`` - 1 cycles and that a hit read in its tag cycle reaches the lane in time, and the testbench checks the bound on every hit of a line that was valid at the request.
 
 
 Throughput budget
@@ -1097,7 +1105,8 @@ The RTL is frozen at commit 401ccb8. Its last changes were the APB byte offset a
 keeps building when ``CTRL.enable`` is cleared (924fd5e, from two failing testbench checks) and
 the kept scan reset bypass (401ccb8, from sign-off's crossing check). From the freeze on, an RTL
 change needs a reason from a sign-off report, a review finding or a failing test, named in its
-commit and in a run record.
+commit and in a run record. The lookup rule of the state cache was changed after the freeze
+(2592912), from the failing hit-latency check of the testbench.
 
 
 Cache protocol model
@@ -1113,14 +1122,16 @@ Protocol model findings
 -----------------------
 
 The cache protocol was model-checked in Murphi before its RTL was written, with two lanes and a prefetch on one set of two ways, three line addresses and a miss table of two entries (the cache protocol document, Model check, gives the sizes, state counts and what the models leave out).
-The models forced these rules, which the RTL follows:
+The models forced these rules, which the RTL follows. The first two were added to the pipeline model when the testbench's hit-latency check failed on the first RTL, and the model fails with either of them turned off.
 
 #. A miss-table entry stays open until its victim's B response has arrived, even after its fill is complete, so that a refetch of the victim's line can wait for that B.
 #. The tag cycle compares the lookup with the allocation of the previous cycle as well as with the miss table.
-#. A lookup is taken in its slot only if its set keeps a usable way and the table a free entry when the lookup in the tag cycle is counted.
+#. A lane's lookup is taken in its slot without a check of ways or entries, and only a miss that finds no room is held and retried. A check before the tag read lets a lookup wait past its slot for a line that it would hit.
+#. An allocation is held while a lane's lookup of the same set waits for its slot. Without the hold, a prefetch in its tag cycle can evict the line that a lane requests in that cycle, and the lane's lookup then misses.
+#. A held lookup and a prefetch are taken only if the set keeps a usable way and the table a free entry when the lookup in the tag cycle is counted.
 #. A lookup that joins an entry in the cycle of its last fill beat gets ``lookup_done`` in the next cycle.
 #. A fill completes only after its tag is written.
-#. A tag write may take the slot of a refused lane, so that refused lanes cannot starve the fills they wait for.
+#. A tag write may take the slot of a held lookup that is not retried, so that held lookups cannot starve the fills they wait for. The one-set pipeline model shows this rule only for the earlier lookup, in which a new lookup could be refused.
 #. A lane that joins a fill sets the dirty bit.
 
 Each counterexample of the models is replayed by the cache unit testbench (``tests/unit/cache``), and those that can be reached from the ports are also exercised by the top-level run ``lookup_during_fill``.
