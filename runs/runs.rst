@@ -57,7 +57,7 @@ netlist), ``coverage.rst`` (coverage and the two RTL faults it found), ``cts.rst
 memories hang in the clock tree), ``route.rst`` (the first routes), ``own_checks.rst`` (the
 project's own layout checks), ``views.rst`` (the GDS merge and hand-off views),
 ``signoff_1.rst`` to ``signoff_4.rst`` and ``signoff_6.rst`` (the full sign-off runs, with the
-stopped signoff-5 at the end of ``signoff_4.rst``) and ``clock_gating.rst`` (the
-cell-count trial). ``routed.png`` is the routed block of final-8, drawn by ``flow/picture.tcl``.
+stopped signoff-5 at the end of ``signoff_4.rst``), ``clock_gating.rst`` (the
+cell-count trial) and ``hit_latency.rst`` (the lookup change after the hit-latency check failed). ``routed.png`` is the routed block of final-8, drawn by ``flow/picture.tcl``.
 ``signoff.csv`` holds the figures of the last recorded sign-off run, signoff-6, which equal those
 of signoff-3 and signoff-4.
