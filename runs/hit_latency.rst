@@ -75,6 +75,14 @@ name the same latest path, from the AXI W register slice to ``m_axi_wdata``, out
 The 59 new registers are the replay of each lane (line and line slot) and one stage flag. The
 model figures before the change are those of the protocol document at 9034d01.
 
+Each new assertion was seen to fail once on a changed copy of the lookup, built with the cache unit
+bench and not committed. Without the hold of allocations, ``asked_line_kept`` fails in ``last_way``
+and random seed 2. With the old check before the tag read, ``slot_in_time`` fails in
+``table_full``. With a prefetch check that leaves out the lookup in its tag cycle,
+``prefetch_room`` fails in ``tag_write_starved``, ``last_way`` and random seeds 1 and 3.
+``replay_alone`` watches the lane's side of the protocol and was not seen to fail, because no
+bench lane raises a second lookup while one waits.
+
 Open
 ----
 
