@@ -5,6 +5,7 @@ Design review
 The plan was reviewed against the requirements by reviewers who had no part in it.
 They worked concrete cases through it and reported only faults that they could show.
 A second review of the refined plan added six cases (S1 to S6).
+Cases C1 to C5 were found during closure, by new tests and by reading the routed layout's reports.
 Every finding was fixed in the specification, and no requirement was eased.
 The testbench runs named in the last column are in the testbench's run list. A cover marked four-state or unit is a check outside the top-level testbench, named in the README's list of checks.
 
@@ -132,3 +133,28 @@ The testbench runs named in the last column are in the testbench's run list. A c
      - serious
      - ``frame_done`` follows the B response of every mask and refine-bitmap write.
      - every run's scoreboard, with a memory model that applies writes only when it sends B
+   * - C1
+     - Detailed routing ends with two markers at each of the 68 ISP pins, because the router models the notch as wide metal on every layer and each pin ends on the notch's edge.
+     - minor
+     - None in the layout: the pins stay on the notch's inner edge, where abutment needs them, and no drawn shape stands within a rule's distance of them. The markers stay listed as ``router_notch_markers``.
+     - sign-off's routing and DRC checks, ``runs/route_markers.rst``
+   * - C2
+     - A lookup of a present line is refused while its set has a way in fill or the miss table has fewer than two free entries, and lane 1 waits 618 cycles for its data in the workload.
+     - serious
+     - Every lane lookup is taken in its own slot, and only a miss that finds no free entry or usable way is replayed. No allocation is made in a set that a waiting lane request names.
+     - hit-latency check from the first request in every testbench run and the cache unit tests, the pipeline model
+   * - C3
+     - A lane waits for luma or a tile behind a long memory stall while the cache is idle, and software aborts then.
+     - minor
+     - None needed: the lanes finish their lines and hold no pin while they wait, so the sequencer's idle rule sees empty lanes.
+     - ``abort`` (last phase, with read data held 1,000 cycles or more)
+   * - C4
+     - Eight mutants of the default draw changed only timing, burst shape, victim way or a gated clock and no test saw them.
+     - minor
+     - Tests of the rules that the specification states for each.
+     - ``runs/mutants.rst``
+   * - C5
+     - The workload measures 8 x 4-tile frames, where frame start and end weigh far more than at 8K, so the 8K rate is not measured.
+     - minor
+     - A run of three full 8K frames with a quarter of the tiles active, outside CI, and a drop check in the workload.
+     - ``make throughput-8k`` (``runs/throughput.rst``), ``workload``
