@@ -6,7 +6,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
 They worked concrete cases through it and reported only faults that they could show.
 A second review of the refined plan added six cases (S1 to S6).
 Cases C1 to C5 were found during closure, by new tests and by reading the routed layout's reports.
-Every finding was fixed in the specification, and no requirement was eased.
+Every finding of the two reviews was fixed in the specification, and no requirement was eased.
 The testbench runs named in the last column are in the testbench's run list. A cover marked four-state or unit is a check outside the top-level testbench, named in the README's list of checks.
 
 .. list-table::
