@@ -26,6 +26,8 @@ final-6        trial      shift ECO       0 (+60)   0         +8.0             2
 final-7        trial      shift ECO       0 (+55)   0         -2.3             447        136   39,533
 final-8        c9bbadf    shift ECO       0 (+55)   0         +13.8            447        136   39,533
 final-9        trial      shift ECO       0 (+24)   0         +12.0            451        136   39,424
+final-10       7cc4e44    shift ECO       0 (+55)   0         +13.7            447        136   39,533
+final-11       43ec18e    shift ECO       0 (+55)   0         +9.5             869        136   39,659
 ============== ========== =============== ========= ========= ================ ========== ===== ============
 
 The figure in brackets is the worst setup slack where WNS is 0. DRC counts the detailed router's
@@ -49,6 +51,15 @@ the layout of signoff-3, the first whole sign-off to end in SIGNOFF PASS (``runs
 of signoff-4, which rebuilt it from an empty build folder on another machine and gave the same
 figures (``runs/signoff_4.rst``), and of signoff-6, which passed with the final testbench
 (``runs/signoff_6.rst``).
+
+final-10 keeps the outline frozen at RTL freeze and gives the port paths their own hold margin of
+20 ps at the routed ECO (``flow/port_hold.tcl``). Its figures are sign-off's own from a partial run
+(``signoff run --only slack,routing,placement,goals``, run so-final-10): the worst port hold at FF
+rose from +6.3 ps (signoff-6, at ``presetn`` in shift) to +25.0 ps in both modes, at a cost of 290
+hold buffers. final-11 is the same flow on the RTL with the lookup that never holds back a hit
+(``hit_latency.rst``), split into shared stages and block settings (``flow_split.rst``), and is
+the layout of signoff-7. Its overflow over the adjusted capacity doubled (869 edges, against 447),
+with no edge over the real capacity (``worst_paths.rst`` has the congestion by layer).
 
 The records of the runs that decided something are in this folder: ``synth_lanes.rst`` (the first
 synthesis and the lane count), ``place.rst`` (the three placements), ``throughput.rst`` (the
