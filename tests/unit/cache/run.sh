@@ -39,7 +39,7 @@ run() {
     echo "$name: FAIL"
     echo "$out" | grep -E "FAIL|ERROR|Assertion|failed" | grep -v "^hit latency" | head -4 | sed 's/^/    /'
   fi
-  echo "$out" | grep -e "^hit latency" -e "worst hit latency without" | sed 's/^ */    /'
+  echo "$out" | grep -e "^hit latency" -e "worst hit latency without" -e "^  covered" | sed 's/^ */    /'
 }
 for test in basic restart during_fill join_last_beat last_way pinned early_fill refetch join_dirty tag_write_starved other_way table_full flush drain; do
   run "$test" +TEST=$test

@@ -383,28 +383,61 @@ module tb_cache #(
   int cover_join = 0;
   int cover_prev_alloc = 0;
   int cover_join_last_beat = 0;
-  int cover_refused = 0;
   int cover_pf_refused = 0;
-  int cover_same_set_refused = 0;
   int cover_fill_waits_readout = 0;
   int cover_read_waits_b = 0;
   int cover_fill_before_b = 0;
-  int cover_tag_write_in_refused_slot = 0;
+  int cover_replay_held = 0;
+  int cover_replay_taken = 0;
+  int cover_replay_same_set = 0;
+  int cover_tag_write_in_replay_slot = 0;
+  int cover_victim_kept = 0;
+  int cover_prefetch_waits_lane = 0;
+  int cover_same_set_hit = 0;
+  int cover_table_short_hit = 0;
+  logic taken_same_set = 0;
+  logic taken_table_short = 0;
 
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      taken_same_set <= 0;
+      taken_table_short <= 0;
+    end else begin
       if (dut.u_lookup.join_fill) cover_join++;
       if (dut.u_lookup.join_fill && !dut.u_lookup.stage_match) cover_prev_alloc++;
       if (dut.u_lookup.join_completes) cover_join_last_beat++;
-      if (dut.u_lookup.owner_valid && !dut.u_lookup.take_lane) cover_refused++;
       if (dut.u_lookup.pf_valid && !dut.u_lookup.pf_ok) cover_pf_refused++;
-      if (dut.u_lookup.owner_valid && !dut.u_lookup.take_lane && dut.u_lookup.stage_valid
-          && dut.u_lookup.stage_set == dut.u_lookup.owner_set) cover_same_set_refused++;
       if (rd_valid && !rd_ready && dut.u_fill.return_count != 0
           && !dut.entry_readout_done[dut.u_fill.return_entry]) cover_fill_waits_readout++;
       if (dut.u_fill.request_count != 0 && dut.u_fill.blocked) cover_read_waits_b++;
       if ((dut.entry_wb_pending & ~dut.u_lookup.entry_active) != 0) cover_fill_before_b++;
-      if (dut.u_lookup.tag_write_go && dut.u_lookup.owner_valid) cover_tag_write_in_refused_slot++;
+
+      // replays held, retried, kept back by a lookup of their set, and giving their slot to a tag write
+      if (dut.u_lookup.replay) cover_replay_held++;
+      if (dut.u_lookup.take_lane && dut.u_lookup.owner_replay && !dut.u_lookup.owner_request) cover_replay_taken++;
+      if (dut.u_lookup.owner_replay && !dut.u_lookup.owner_request && !dut.u_lookup.take_lane
+          && dut.u_lookup.stage_valid && dut.u_lookup.stage_set == dut.u_lookup.owner_set) cover_replay_same_set++;
+      if (dut.u_lookup.tag_write_go && dut.u_lookup.owner_replay) cover_tag_write_in_replay_slot++;
+
+      // allocations held with room, whose victim is the line of a waiting lane request
+      for (int k = 0; k < N_LANES; k++) begin
+        if (dut.u_lookup.miss && dut.u_lookup.set_wanted && dut.u_lookup.entry_free != '0
+            && dut.u_lookup.stage_usable != 2'b00
+            && dut.u_lookup.valid[dut.u_lookup.stage_set][dut.u_lookup.victim] && lane_req[k].lookup_valid
+            && lane_req[k].lookup_line == {dut.u_lookup.tag_rdata[dut.u_lookup.victim], dut.u_lookup.stage_set})
+          cover_victim_kept++;
+        if (pf_valid && !pf_ready && lane_req[k].lookup_valid && lane_req[k].lookup_line[5:0] == pf_line[5:0])
+          cover_prefetch_waits_lane++;
+      end
+
+      // New lane lookups taken where a replay would wait, behind a lookup of their set or with the
+      // table short of entries, which then hit in their tag cycle.
+      taken_same_set <= dut.u_lookup.owner_request && dut.u_lookup.take_lane && !dut.u_lookup.owner_ok
+          && dut.u_lookup.stage_valid && dut.u_lookup.stage_set == dut.u_lookup.owner_set;
+      taken_table_short <= dut.u_lookup.owner_request && dut.u_lookup.take_lane
+          && $countones(dut.u_lookup.entry_free) < (dut.u_lookup.stage_valid ? 2 : 1);
+      if (taken_same_set && dut.u_lookup.hit) cover_same_set_hit++;
+      if (taken_table_short && dut.u_lookup.hit) cover_table_short_hit++;
     end
   end
 
@@ -601,7 +634,9 @@ module tb_cache #(
           give(N_LANES - 1, line_of(set, 2));
           wait_lanes(4000);
         end
-        require("same_set_refused", cover_same_set_refused);
+        require("victim_kept", cover_victim_kept);
+        require("replay_held", cover_replay_held);
+        require("replay_taken", cover_replay_taken);
         flush_and_check();
       end
 
@@ -682,7 +717,7 @@ module tb_cache #(
         flush_and_check();
       end
 
-      // lanes refused in every slot while tag writes are still pending
+      // lanes held as replays while tag writes are still pending
       "tag_write_starved": begin
         for (int round = 0; round < 4; round++) begin
           int set;
@@ -695,7 +730,9 @@ module tb_cache #(
           give(N_LANES - 1, line_of(set, 5));
           wait_lanes(6000);
         end
-        require("tag_write_in_refused_slot", cover_tag_write_in_refused_slot);
+        require("replay_held", cover_replay_held);
+        require("replay_same_set", cover_replay_same_set);
+        require("tag_write_in_replay_slot", cover_tag_write_in_replay_slot);
         flush_and_check();
       end
 
@@ -730,20 +767,23 @@ module tb_cache #(
 
         $display("  worst hit latency without prefetches: %0d cycles", bgs_tb_hit_latency_pkg::worst);
 
-        // Prefetches of the set start with the lookup. When they start in a slot of lane 0, each one
-        // is in its tag cycle in the next slot of lane 1.
-        for (int round = 0; round < 4; round++) begin
+        // Prefetches of lane 1's line start with its lookup in the first four rounds, where they must wait
+        // for the request, and one cycle ahead of it in the last four. A prefetch taken in a slot of lane 0
+        // is then in its tag cycle when lane 1's lookup is taken, with the other way still filling.
+        for (int round = 0; round < 8; round++) begin
           int set;
           set = 44 + round;
           give(1, line_of(set, 1));
           wait_lanes(2000);
           give(0, line_of(set, 2));
-          wait_cycles(40 + round);
+          wait_cycles(40 + round % 4);
           for (int n = 0; n < 4; n++) pf_queue.push_back(line_of(set, 1));
+          wait_cycles(round / 4);
           give(1, line_of(set, 1));
           wait_lanes(2000);
         end
-        require("same_set_refused", cover_same_set_refused);
+        require("prefetch_waits_lane", cover_prefetch_waits_lane);
+        require("same_set_hit", cover_same_set_hit);
         flush_and_check();
       end
 
@@ -766,7 +806,7 @@ module tb_cache #(
           end
         end
         read_latency = 150;
-        require("refused", cover_refused);
+        require("table_short_hit", cover_table_short_hit);
         flush_and_check();
       end
 
