@@ -40,7 +40,7 @@ while read -r args; do
   log="$build/$(echo "$name" | tr ',=' '__').log"
   start=$SECONDS
   # shellcheck disable=SC2086
-  timeout 600 poppy sim -f "$build/files.f" --top bgs_tb --timescale 1ns/1ps --seed $seed --threads 4 \
+  timeout 600 poppy sim -f "$build/files.f" --top bgs_tb --timescale 1ns/1ps --seed $seed --threads "${THREADS:-4}" \
     --cache "$build/cache" "${extra[@]}" $plain +period_ns=1.0 > "$log" 2>&1
   code=$?
   last=$(grep -v '^ *$' "$log" | tail -1)

@@ -148,7 +148,7 @@ $(FLOW_DIR)/check_%.ok: $(FLOW_DIR)/%.odb scripts/check_placed.py $(FLOW_DIR)/sc
 
 # testbench runs in the four-state simulator
 bench-4state:
-	tools/bench_4state.sh
+	THREADS=$(THREADS) tools/bench_4state.sh
 
 synth: $(FLOW_DIR)/synth/$(TOP).v
 floorplan: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/pdn.odb
