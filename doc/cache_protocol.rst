@@ -311,7 +311,7 @@ cache, listed with the check that it must pass.
      - 1. Line A of set s is valid.
        2. A prefetch or the other lane's lookup of line C of set s is in its tag cycle, with A's
           way as the victim, in the cycle in which a lane raises its request for A
-          (``other_way`` with prefetches, random seeds).
+          (``last_way``, random seeds).
      - C's allocation is held, the lane hits A within the limit
    * - join on last beat
      - 1. The prefetch of line A allocates.
@@ -356,8 +356,8 @@ cache's assertions enabled: every lane request taken in its slot, hit latency on
 counted from the first request, no eviction of a requested line, one writer per bank, no pinned or
 filling victim, and no fill beat before its victim's read-out.
 
-Three of these tests fail on their coverage goals alone (``last_way``, ``other_way`` and
-``table_full``). Each goal counts a slot in which a lane lookup is refused while the owner lane
-requests (``same_set_refused``, ``refused``), and a new lane lookup is no longer refused, so
-the goals count only refused replays, which these tests do not make. Their hit-latency and data
-checks pass.
+The unit bench also counts, inside the cache, whether each test reached its scenario, and a test
+that did not fails. The goals of the tests of the room rules (``last_way``, ``other_way``,
+``table_full`` and ``tag_write_starved``) count held allocations, replays held, retried and kept
+back, and new lookups taken where a replay would wait. The testbench guide (Cache unit bench) lists
+them.

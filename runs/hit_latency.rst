@@ -83,17 +83,53 @@ and random seed 2. With the old check before the tag read, ``slot_in_time`` fail
 ``replay_alone`` watches the lane's side of the protocol and was not seen to fail, because no
 bench lane raises a second lookup while one waits.
 
+Unit goals and the abort run
+----------------------------
+
+The new lookup left two failures in the tests, not in the design. ``last_way``, ``other_way`` and
+``table_full`` of the cache unit bench failed on their coverage goals alone. The goals counted slots
+in which the owner lane requests and is refused (``same_set_refused`` and ``refused``), and a new
+lookup is no longer refused, so the tests could not reach them. Commit 441aca0 replaces them with
+goals that follow the lookup section of the specification: an allocation held whose victim a
+waiting request names, a replay held, retried, or kept back by a lookup of its set, a tag write in
+the slot of a replay, and new lookups that are taken and hit where a replay would wait (the
+testbench guide, Cache unit bench, lists them by test). A prefetch that starts with a lane's request
+now waits for it, so ``other_way`` gained four rounds in which the prefetches start one cycle ahead
+of the lane. No data or latency check was changed.
+
+The last scenario of the ``abort`` run wrote the abort once the cache port had been quiet for 40
+cycles inside a 1,000-cycle read hold, and the port now goes quiet 910 cycles into the hold in the
+four-state simulator. Commit a091d47 holds the reads for up to five read holds while the cache
+finishes its fills and restarts the hold at the abort, so that the hold ends ``+rhold`` cycles
+after the abort. The cache still stays idle far longer than the sequencer's 15-cycle rule before
+the abort. Lines from the ``abort`` run in the four-state simulator after the change::
+
+  cache port quiet from cycle 910 of the hold, 16 luma and 64 tile reads held, STATUS 0x000000a7
+  read hold restarted for 1000 cycles at the abort
+  abort done within 1472 cycles, 472 cycles after the read hold ended
+  BENCH PASS
+
+==================================== ================================ ==============================
+figure                               fc157d4                          a091d47
+==================================== ================================ ==============================
+``make unit-cache``, 2 lanes         23 pass, 3 fail                  26 pass, worst 5
+``tests/unit/cache/run.sh 3``        23 pass, 3 fail, worst 6         26 pass, worst 6
+``make bench-4state``                11 pass, 1 fail (``abort``)      12 pass
+``tests/run_bench.sh``               12 pass                          12 pass in 21.7 s, worst 5
+==================================== ================================ ==============================
+
+Each new goal was seen to fail on a changed copy of the unit bench, built and not committed.
+Without the prefetch of line C, ``last_way`` reaches none of ``victim_kept``, ``replay_held`` and
+``replay_taken``. Without its lane lookups, ``tag_write_starved`` reaches none of its three goals.
+Without the prefetches, ``other_way`` reaches neither of its goals, and with the prefetches started
+together with the lane it misses ``same_set_hit`` alone. With two entries fewer kept busy,
+``table_full`` misses ``table_short_hit``. The new bound of the quiet search was seen to fail with
+``+rhold=150`` in Verilator (no 40 quiet cycles within 750 cycles), and the check that the abort is
+written inside the hold failed on a copy of the bench that restarts the hold for 10 cycles only.
+
 Open
 ----
 
-- ``last_way``, ``other_way`` and ``table_full`` of the unit bench fail on their coverage goals
-  only. The goals count slots in which the owner lane requests and is refused (``same_set_refused``
-  and ``refused``), which a new lookup no longer is. Their hit-latency and data checks pass.
-- The ``abort`` run of ``make bench-4state`` stops with ``abort written after the read hold
-  ended``. Its last scenario waits for the cache port to be quiet for 40 cycles inside a 1,000-cycle
-  read hold, and the port now goes quiet 910 cycles into the hold (881 in ``tests/run_bench.sh``,
-  which passes, and 410 on the old RTL). With ``+rhold=2000`` the four-state run passes, with the
-  port again quiet from cycle 910. The cache's fills of the prefetched lines take that long.
 - The sign-off bench leaves the hit-latency checker out, so sign-off does not run it.
 - No layout was run on the new RTL. The timing of the tag cycle rests on the synthesis estimate.
 - The 8K throughput run (``tests/run_throughput_8k.sh``) was not run.
