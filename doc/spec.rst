@@ -621,6 +621,13 @@ An abort stops the engine while the SoC runs, without a reset:
 6. Every frame in a slot is abandoned without ``frame_done``, its slot returns to FREE and its level-0 buffer is released.
 7. ``IRQ_STATUS.abort_done`` is set and the engine is idle.
 
+The sequencer decides that the lanes are empty from signals it already has, without a count of the lines in the lanes.
+It finishes the abort when all of these hold in one cycle: none of its own luma and tile reads is open or waiting to be issued, the cache has been idle (no lookup, replay, fill or write-back) with no line pinned for 15 cycles in a row, the mask writer has ended its frame, and no slot is still being built.
+A lane that owns a line holds its pin until its last write, so it keeps the cache from counting as idle.
+A lane that waits for luma or a tile holds no pin, but its read stays open in the sequencer until the data arrive, so the wait ends the abort only after the lane has its data and has pinned its next line or finished.
+The 15 cycles cover the gap between a lane taking a line and its lookup taking the pin.
+The ``abort`` run covers a lane that waits behind reads held for 1,000 cycles or more with the cache idle.
+
 The models stay consistent after an abort, because every line of the abandoned frame is either fully updated or untouched, and the updated lines stay dirty in the cache.
 An abort during a flush lets the flush complete, so ``flush_done`` comes before ``abort_done``.
 
