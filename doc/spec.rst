@@ -624,7 +624,7 @@ An abort stops the engine while the SoC runs, without a reset:
 The sequencer decides that the lanes are empty from signals it already has, without a count of the lines in the lanes.
 It finishes the abort when all of these hold in one cycle: none of its own luma and tile reads is open or waiting to be issued, the cache has been idle (no lookup, replay, fill or write-back) with no line pinned for 15 cycles in a row, the mask writer has ended its frame, and no slot is still being built.
 A lane that owns a line holds its pin until its last write, so it keeps the cache from counting as idle.
-A lane that waits for luma or a tile holds no pin, but its read stays open in the sequencer until the data arrive, so the wait ends the abort only after the lane has its data and has pinned its next line or finished.
+A lane that waits for luma or a tile may hold no pin, but its read stays open in the sequencer until the data arrive, so the abort cannot end during the wait.
 The 15 cycles cover the gap between a lane taking a line and its lookup taking the pin.
 The ``abort`` run covers a lane that waits behind reads held for 1,000 cycles or more with the cache idle.
 
