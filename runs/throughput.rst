@@ -190,6 +190,31 @@ the frame number at each start and at each ``frame_done``, the ``axi_error`` bit
 open AXI transfers at the end were not seen to fail, because no bad input at the ports reaches
 them without a fault in the engine.
 
+8K frames with the final lookup
+-------------------------------
+
+The run was repeated at commit 43ec18e, whose cache takes every lane lookup in its own slot
+(``hit_latency.rst``). The workload rose from 2,014 to 2,064 pixels per 1,000 cycles with that
+change, and the 8K frames from 2,077 to 2,084:
+
+=========================== ============ =====================================
+interval, start to start    cycles       frame, ``frame_done`` to ``frame_done``
+=========================== ============ =====================================
+frame 2 to 3                15,993,864   frame 1: 15,993,865
+frame 3 to 4                15,993,865   frame 2: 15,993,865
+frame 4 to 5                15,758,437   frame 3: 15,758,437
+mean                        15,915,388
+=========================== ============ =====================================
+
+::
+
+  frames 2 to 5: 99532800 pixels in 47746166 cycles, mean 15915388 cycles a frame against 16666667 at 60 Hz
+  FIGURE px_per_kcycle_8k 2084
+  ran in 708 s, peak memory 963 MB
+  throughput_8k PASS
+
+The longest frame takes 96.0% of the 60 Hz period, and every check listed above passed.
+
 Dropped frames in the workload
 ------------------------------
 
