@@ -2,9 +2,231 @@
 Lampwork-BGS integration
 ========================
 
-Lampwork-BGS is one flat hard block, ``bgs_top``, placed in the L-shaped area next to the ISP statistics block.
-It needs a 1.0 GHz core clock, a 100 MHz APB clock, one AXI4 port on the NoC router, the ISP luma stream, and a level-0 writer that follows the handover below.
+Lampwork-BGS is one flat hard block, ``bgs_top``, placed in an L-shaped area beside the ISP
+statistics block, which takes the notch of the L.
+It needs a 1.0 GHz core clock, a 100 MHz APB clock, one AXI4 port on the NoC router, the ISP luma
+stream and a level-0 writer that follows the handover below.
 The ports and registers are specified in the interface specification.
+
+Every layout figure here was read from the routed layout of run final-11 (commit 43ec18e).
+Sign-off figures name the run that measured them.
+
+Outline
+=======
+
+The die is the L polygon itself, and the abstract's size is its bounding box.
+Coordinates are in um from the die's lower-left corner.
+
+=================== ===============================================================
+Item                Value (final-11)
+=================== ===============================================================
+Bounding box        366.768 x 229.230 um (1.600:1), 84,074 um2
+L polygon           (0, 0), (0, 229.230), (220.050, 229.230), (220.050, 149.040),
+                    (366.768, 149.040), (366.768, 0)
+Notch               x from 220.050 to 366.768, y from 149.040 to 229.230, which is
+                    146.718 x 80.190 um, 40.0% of the width by 35.0% of the height
+Inside corner       (220.050, 149.040)
+L area              72,309 um2
+=================== ===============================================================
+
+The abstract obstructs every layer from M1 to M9 over the L and nothing in the notch, so you
+cannot route over the block on any layer.
+The notch is free for the ISP statistics block.
+Signals inside the block use M1 to M7, and M8 and M9 carry only the supply.
+
+Pins
+====
+
+The block has 612 signal pins and two supply pins.
+Every signal pin lies on the 0.096 um track grid of its edge (offset 0.012 um).
+
+=============================== ======== ============================ ======================
+Edge                            Layer    Pin shape                    Offset measured from
+=============================== ======== ============================ ======================
+Notch's horizontal edge (ISP)   M5       0.024 um wide, 0.240 um deep the inside corner, in x
+Bottom edge (AXI)               M5       0.024 um wide, 0.084 um deep the die's corner, in x
+Left edge (APB, scan, clocks)   M4       0.024 um tall, 0.084 um deep the die's corner, in y
+=============================== ======== ============================ ======================
+
+Offsets are those of the pin centres.
+An ISP pin's upper end lies on the notch edge at y = 149.040 um.
+
+ISP stream, notch edge
+----------------------
+
+The ISP pins are at a 1.2 um pitch, centred on the notch's horizontal edge and in bit order.
+
+=================== ===== ====== ================================ ==========================
+Pins                Dir   Count  Offset from the inside corner    Absolute x
+=================== ===== ====== ================================ ==========================
+``isp_tvalid``      in    1      32.538                           252.588
+``isp_tready``      out   1      33.738                           253.788
+``isp_tlast``       in    1      34.938                           254.988
+``isp_tuser``       in    1      36.138                           256.188
+``isp_tdata[63:0]`` in    64     37.338 + 1.2 i for bit i,        257.388 to 332.988
+                                 to 112.938
+=================== ===== ====== ================================ ==========================
+
+AXI, bottom edge
+----------------
+
+The pin placer spread each bus over a span and interleaved the channels, so a bus is not in bit
+order.
+The table gives each group's span, and `Offsets by bit`_ gives every bit.
+
+======================== ===== ====== =========================
+Pins                     Dir   Count  x (um)
+======================== ===== ====== =========================
+``m_axi_araddr[39:0]``   out   40     144.204 to 153.804
+``m_axi_arlen[7:0]``     out   8      147.756 to 197.964
+``m_axi_arid[3:0]``      out   4      150.060 to 197.388
+``m_axi_arsize[2:0]``    out   3      179.436 to 198.252
+``m_axi_arburst[1:0]``   out   2      178.380 to 180.300
+``m_axi_arcache[3:0]``   out   4      179.724 to 198.732
+``m_axi_arprot[2:0]``    out   3      181.260 to 199.020
+``m_axi_arvalid``        out   1      150.732
+``m_axi_arready``        in    1      150.156
+``m_axi_rdata[127:0]``   in    128    63.852 to 157.452
+``m_axi_rid[3:0]``       in    4      152.940 to 154.764
+``m_axi_rresp[1:0]``     in    2      156.492 to 156.876
+``m_axi_rlast``          in    1      154.476
+``m_axi_rvalid``         in    1      155.340
+``m_axi_rready``         out   1      155.532
+``m_axi_awaddr[39:0]``   out   40     146.700 to 171.468
+``m_axi_awlen[7:0]``     out   8      172.332 to 199.788
+``m_axi_awid[3:0]``      out   4      171.660 to 180.972
+``m_axi_awsize[2:0]``    out   3      192.396 to 199.308
+``m_axi_awburst[1:0]``   out   2      197.772 to 198.828
+``m_axi_awcache[3:0]``   out   4      177.420 to 198.348
+``m_axi_awprot[2:0]``    out   3      178.092 to 197.868
+``m_axi_awvalid``        out   1      171.564
+``m_axi_awready``        in    1      171.372
+``m_axi_wdata[127:0]``   out   128    190.380 to 237.228
+``m_axi_wstrb[15:0]``    out   16     177.996 to 199.692
+``m_axi_wlast``          out   1      196.140
+``m_axi_wvalid``         out   1      184.140
+``m_axi_wready``         in    1      183.948
+``m_axi_bid[3:0]``       in    4      158.028 to 158.508
+``m_axi_bresp[1:0]``     in    2      157.932 to 158.220
+``m_axi_bvalid``         in    1      157.836
+``m_axi_bready``         out   1      157.740
+======================== ===== ====== =========================
+
+The 424 AXI pins lie between x = 63.852 and 237.228 um.
+
+APB, interrupt, scan, clocks and resets, left edge
+--------------------------------------------------
+
+======================== ===== ====== =========================
+Pins                     Dir   Count  y (um)
+======================== ===== ====== =========================
+``scan_in[15:1]``        in    15     2.028 to 3.372
+``scan_en``              in    1      89.196
+``apb_pwdata[31:0]``     in    32     90.636 to 102.348
+``apb_prdata[31:0]``     out   32     93.132 to 100.140
+``clk``                  in    1      93.804
+``pclk``                 in    1      96.588
+``rst_n``                in    1      96.780
+``apb_pwrite``           in    1      96.972
+``apb_pslverr``          out   1      97.068
+``scan_mode``            in    1      97.164
+``apb_pready``           out   1      97.356
+``apb_psel``             in    1      97.452
+``apb_paddr[11:2]``      in    10     97.548 to 98.988
+``presetn``              in    1      97.932
+``irq``                  out   1      101.100
+``scan_out[15:0]``       out   16     109.356 to 119.628
+``scan_in[0]``           in    1      226.860
+``apb_penable``          in    1      226.956
+``apb_paddr[1:0]``       in    2      227.052 (bit 1), 227.148 (bit 0)
+======================== ===== ====== =========================
+
+Offsets by bit
+--------------
+
+Each row gives eight bits of a bus, lowest bit first, in um from the die's corner.
+
+.. code-block:: text
+
+   bottom edge, x (um)
+   m_axi_araddr 0..7        153.708  152.268  152.652  151.404  153.036  153.420  153.324  153.228
+   m_axi_araddr 8..15       152.076  151.692  152.556  153.612  153.804  153.516  151.884  150.636
+   m_axi_araddr 16..23      149.196  149.292  147.852  147.564  146.220  146.604  146.124  145.836
+   m_axi_araddr 24..31      144.492  144.684  144.588  144.300  144.780  144.204  144.876  145.644
+   m_axi_araddr 32..39      145.068  145.164  146.508  147.948  148.332  149.676  149.484  151.308
+   m_axi_arburst 0..1       178.380  180.300
+   m_axi_arcache 0..3       198.732  179.724  180.588  180.012
+   m_axi_arid 0..3          150.060  150.252  197.388  179.532
+   m_axi_arlen 0..7         151.500  147.756  148.908  148.812  197.964  180.108  197.580  177.900
+   m_axi_arprot 0..2        198.540  181.260  199.020
+   m_axi_arsize 0..2        180.780  198.252  179.436
+   m_axi_rdata 0..7         148.140  145.260  155.724  144.108  152.460  154.572  145.740  148.236
+   m_axi_rdata 8..15        154.860  155.436  156.396  156.204  155.916  151.788  145.548  149.100
+   m_axi_rdata 16..23        63.948  122.028  155.628  120.972   98.124   65.196  155.148   66.252
+   m_axi_rdata 24..31        65.484  128.940  156.300  137.388  151.980  139.692  152.364  148.044
+   m_axi_rdata 32..39        89.580  124.428   86.124  153.132   72.108  124.524   64.140  127.980
+   m_axi_rdata 40..47       122.892  109.452  157.164  157.068  154.668  156.588  156.780  154.284
+   m_axi_rdata 48..55        97.932  154.092  146.316  101.580   68.076  149.004  156.012   66.924
+   m_axi_rdata 56..63       149.868   99.180  133.740  149.964  153.900  156.108  141.996  155.820
+   m_axi_rdata 64..71       150.540  125.868   97.260  150.924   64.428  122.796  146.028  145.356
+   m_axi_rdata 72..79       121.068  151.596  152.844  143.916  151.212  149.388  155.244  151.116
+   m_axi_rdata 80..87       137.484  125.196  144.012   65.868   63.852   98.892  154.956   97.548
+   m_axi_rdata 88..95        66.060   93.900  150.828  105.900  148.716  143.820  146.412  152.748
+   m_axi_rdata 96..103       64.332  125.292   98.412  147.276   71.436  123.372   64.236  144.972
+   m_axi_rdata 104..111     116.652   67.884  157.356  156.972  144.396  157.452  156.684  147.468
+   m_axi_rdata 112..119      64.044  120.396  145.452   65.100   68.460  114.252   87.756   93.036
+   m_axi_rdata 120..127     118.476   96.780  136.236  145.932  154.380  155.052  138.444  150.348
+   m_axi_rid 0..3           154.188  154.764  152.940  153.996
+   m_axi_rresp 0..1         156.492  156.876
+   m_axi_awaddr 0..7        169.932  168.876  167.340  168.012  171.468  170.604  171.180  170.508
+   m_axi_awaddr 8..15       169.452  168.108  168.780  167.436  170.412  169.644  166.572  168.492
+   m_axi_awaddr 16..23      163.116  162.156  161.868  160.716  158.124  157.644  157.548  157.260
+   m_axi_awaddr 24..31      147.660  146.796  147.372  146.892  146.988  147.084  146.700  147.180
+   m_axi_awaddr 32..39      148.524  148.620  148.428  149.580  149.772  150.444  151.020  152.172
+   m_axi_awburst 0..1       198.828  197.772
+   m_axi_awcache 0..3       198.348  180.492  177.420  177.804
+   m_axi_awid 0..3          171.852  171.660  180.972  179.820
+   m_axi_awlen 0..7         172.620  172.428  172.332  172.524  196.908  199.788  181.164  178.188
+   m_axi_awprot 0..2        181.932  197.868  178.092
+   m_axi_awsize 0..2        192.396  199.308  197.100
+   m_axi_wdata 0..7         213.516  225.804  200.748  235.692  213.036  236.364  237.036  209.964
+   m_axi_wdata 8..15        212.364  208.236  191.916  203.724  225.132  233.196  210.636  192.780
+   m_axi_wdata 16..23       202.668  237.228  196.428  192.108  211.692  237.132  233.964  228.108
+   m_axi_wdata 24..31       210.732  218.508  211.404  194.124  234.828  206.316  224.460  226.476
+   m_axi_wdata 32..39       196.716  236.556  194.220  202.476  222.252  210.444  230.508  205.932
+   m_axi_wdata 40..47       204.780  232.524  206.892  217.548  234.444  215.340  236.652  201.804
+   m_axi_wdata 48..55       219.372  196.044  229.260  198.156  232.332  197.484  219.468  208.620
+   m_axi_wdata 56..63       203.244  209.580  234.252  192.300  199.212  221.580  219.276  205.836
+   m_axi_wdata 64..71       214.764  215.532  197.292  235.308  213.708  232.620  229.452  207.564
+   m_axi_wdata 72..79       216.492  207.180  195.756  205.164  218.124  220.908  191.820  193.452
+   m_axi_wdata 80..87       190.668  231.084  199.884  190.764  209.676  231.180  228.684  218.412
+   m_axi_wdata 88..95       208.044  225.420  209.004  192.492  233.388  205.068  222.540  219.180
+   m_axi_wdata 96..103      196.812  226.380  190.572  199.596  191.724  206.220  219.564  202.092
+   m_axi_wdata 104..111     190.476  227.436  203.532  217.164  204.684  215.148  231.564  198.636
+   m_axi_wdata 112..119     212.076  197.196  235.020  207.468  214.380  195.372  217.452  204.300
+   m_axi_wdata 120..127     190.380  209.196  230.028  194.700  212.844  215.244  216.876  203.436
+   m_axi_wstrb 0..7         179.148  182.316  198.924  177.996  178.956  197.676  199.692  198.060
+   m_axi_wstrb 8..15        198.444  180.396  179.916  178.572  199.116  199.404  199.500  197.004
+   m_axi_bid 0..3           158.028  158.316  158.412  158.508
+   m_axi_bresp 0..1         157.932  158.220
+   left edge, y (um)
+   apb_paddr 0..7           227.148  227.052   98.892   98.988   98.412   98.700   98.124   98.220
+   apb_paddr 8..11           98.604   98.508   97.740   97.548
+   apb_prdata 0..7           98.316  100.044   99.180   99.948   99.852   98.796   99.084   99.756
+   apb_prdata 8..15          93.612   98.028  100.140   99.276   97.836   99.660   97.644   99.468
+   apb_prdata 16..23         97.260   96.204   95.532   95.148   94.860   94.956   94.188   93.900
+   apb_prdata 24..31         96.876   96.012   96.108   96.684   93.132   93.516   93.420   93.324
+   apb_pwdata 0..7          100.908  101.388  100.236  100.332  102.156  101.964  101.868  101.292
+   apb_pwdata 8..15         102.060  102.348  101.772  102.252   95.724   94.764   95.628  100.620
+   apb_pwdata 16..23        100.812   91.788  101.196  101.580   93.228   91.020  101.004  101.676
+   apb_pwdata 24..31         91.596   91.884   91.692   92.652   90.924   90.828   90.636   90.732
+   scan_in 0..7             226.860    2.796    2.700    2.604    2.508    2.412    2.316    2.220
+   scan_in 8..15              2.124    2.028    3.372    3.276    3.180    3.084    2.988    2.892
+   scan_out 0..7            111.180  111.084  112.716  118.668  119.532  119.628  109.356  119.244
+   scan_out 8..15           118.476  118.188  118.380  118.860  119.436  111.468  109.932  118.956
+
+The abstract of final-11 (``bgs_top.lef`` in the hand-off) carries the same layer and rectangle
+for every one of the 612 pins.
 
 Clocks
 ======
@@ -68,26 +290,6 @@ It needs from the NoC:
 - A response to every request, with no timeout on the block's side.
 - For 8K60 with a quarter of the tiles active: 13.7 M read cycles and 11.8 M write beats in each 16.67 M-cycle frame, which is 82% of one R beat a cycle and 71% of one W beat a cycle.
 - At least 16 outstanding reads of ID 0, and a 16-beat read returned within about 176 cycles, so that the cache's miss table covers the latency.
-
-Pins and layers
-===============
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - pins
-     - side
-   * - ``isp_``
-     - the inner edges of the notch, in practice the horizontal edge, at least 15 um from the inside corner
-   * - ``m_axi_``
-     - bottom edge
-   * - ``apb_``, ``irq``, ``scan_``, ``clk``, ``rst_n``, ``pclk``, ``presetn``
-     - left edge
-
-Signals are on M1 to M7.
-M8 and M9 carry power only, so you cannot route SoC signals over the block on them.
-Where a stage takes the block as its bounding box, the notch carries placement and routing blockages on M1 to M9 and the LEF describes the L with an OVERLAP obstruction, so the notch is free for the ISP statistics block.
 
 Power
 =====
