@@ -231,35 +231,254 @@ for every one of the 612 pins.
 Clocks
 ======
 
+============ ======== ============ ============== ============== ============= =============
+Clock        Port     SDC name     ``func``       ``shift``      Setup         Hold
+                                   period         period         uncertainty   uncertainty
+============ ======== ============ ============== ============== ============= =============
+core         ``clk``  ``core_clk`` 1,000 ps       10,000 ps      30 ps         8 ps
+APB          ``pclk`` ``apb_clk``  10,000 ps      10,000 ps      300 ps        8 ps
+============ ======== ============ ============== ============== ============= =============
+
+The ISP stream and the AXI port are on ``clk``, and the APB port and ``irq`` are on ``pclk``.
+The two clocks are asynchronous, and you must treat them as asynchronous at the SoC level too.
+Setup is timed at SS (0.63 V, 100 C) and hold at FF (0.77 V, 0 C), with 5% of on-chip variation
+on the cells and 10% on the memories.
+
+Your clock tree must balance the block's insertion delay, which the timing models of the hand-off
+carry as clock-tree-path arcs on ``clk`` and ``pclk``.
+The table gives them for a rising edge at the pin with no input slew.
+They grow by about 10 ps at 40 ps of input slew.
+
+============ ======= ================================= ========================================
+Clock        Corner  Insertion delay, earliest to      Run
+                     latest register
+============ ======= ================================= ========================================
+``core_clk`` SS      296.2 to 359.8 ps                 final-11, timing model after extraction
+``core_clk`` FF      187.5 to 230.0 ps                 final-11, timing model after extraction
+``apb_clk``  SS      107.3 to 113.9 ps                 final-11, timing model after extraction
+``apb_clk``  FF      67.1 to 70.7 ps                   final-11, timing model after extraction
+============ ======= ================================= ========================================
+
+The earliest and latest figures include the block's early and late derates of 5%, so they lie
+further apart than the registers' own skew.
+The skew of the tree itself is given below.
+The skew at FF has not been reported on its own by any run.
+
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 70
+   :widths: 30 25 25 20
 
-   * - port
-     - SDC name
-     - requirement
-   * - ``clk``
+   * - Figure
      - ``core_clk``
-     - 1.0 GHz in ``func``, 100 MHz in ``shift``. The ISP stream and the AXI port are on this clock.
-   * - ``pclk``
      - ``apb_clk``
-     - 100 MHz, asynchronous to ``clk``. The APB port and ``irq`` are on this clock.
+     - Run
+   * - Tree latency and skew as built, on estimated wires
+     - 375.4 to 396.3 ps, skew 20.8 ps
+     - 146.9 to 148.6 ps, skew 1.7 ps
+     - final-11, clock tree stage
+   * - Sinks
+     - 23,390, of which 19 are memories
+     - 88
+     - final-11, clock tree stage
+   * - Clock skew and port skew by sign-off, one figure each for the block
+     - 42 ps and 21 ps
+     -
+     - signoff-6 on final-8
 
-Port delays are counted from the mean clock arrival at the block's port registers: 400 ps on ``isp_``, 550 ps on ``m_axi_``, and 4 ns on ``apb_`` and ``irq``.
-In ``shift`` every port has 4 ns in and out.
-Treat the two clocks as asynchronous at the SoC level as well.
+The tree builder's latencies are 40 to 50 ps larger than the timing model's. The two are measured
+differently (the builder on estimated wires, the model after extraction from a pin with no
+driver), and the difference was not analysed further. Balance your tree against the timing model.
+
+The 8K throughput run (``throughput_8k`` on the frozen RTL) took at most 16,101,311 cycles for a
+steady-state frame, 96.6% of the 60 Hz period. A longer frame is absorbed only because the ISP
+sends each frame at four pixels a cycle, in 8.29 M cycles (the specification, Frames over budget).
+If the ISP spreads a frame over the whole period, every frame must end within one period, and a
+frame that does not causes the frame after the next one to be dropped with ``overrun``.
 
 Resets
 ======
 
-``rst_n`` and ``presetn`` are active low and can be asserted and released asynchronously.
+``rst_n`` (core) and ``presetn`` (APB) are active low and can be asserted and released
+asynchronously.
+Each is synchronized by two flops in its own domain, so the block sees assertion and release two
+clock edges after the pin.
+Both clocks must run during either reset.
 
-- ``rst_n`` must stay low for at least 40 ``clk`` cycles and at least 4 ``pclk`` periods, with both clocks running.
-- ``presetn`` must stay low for at least 4 ``pclk`` periods, with both clocks running.
-- ``rst_n`` is also the reset of the AXI port. You must reset the NoC router's port to the block whenever ``rst_n`` is asserted, as AXI requires, because the block drops its valids and readies during the reset and drains no traffic.
-  To stop the engine without resetting the NoC, software uses the abort command.
-- ``irq`` comes from a synchronizer without reset, so it is unknown at power-up until ``rst_n`` has been low for 3 ``pclk`` cycles.
-- The block can be reset in either domain alone. The interface specification gives what each reset does.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 42 32
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+     - First cycle after it ends
+   * - ``rst_n``
+     - 40 ``clk`` cycles and 4 ``pclk`` periods
+     - Every core register returns to reset, including the registers, ``IRQ_STATUS``, the frame counters (from 0 afterwards), the slots and the cache state, whose dirty lines are lost. ``isp_tready`` and every AXI valid and ready are low. APB accesses complete at once with PSLVERR and no effect. ``irq`` falls within 3 ``pclk`` cycles.
+     - ``isp_tready`` can be high and a beat is taken, and discarded until a beat with ``isp_tuser``. The block may issue AXI requests. APB accesses complete with PSLVERR for 2 to 3 more ``pclk`` cycles and normally after that.
+   * - ``presetn``
+     - 4 ``pclk`` periods
+     - The APB bridge returns to reset, ``apb_pready`` is low and a request in flight is withdrawn. The core keeps its state, its registers and ``IRQ_STATUS``, and ``irq`` keeps following the core.
+     - An access that is still open completes normally.
+
+No port accepts a transfer while the logic behind it is in reset.
+The interface specification (Resets) gives the port behaviour in each case and the specification
+(Clocks, resets and modes) the reason for each minimum length.
+
+- ``rst_n`` is also the reset of the AXI port. You must reset the NoC router's port to the block
+  whenever ``rst_n`` is asserted, as AXI requires, because the block drops its valids and readies
+  during the reset and drains no traffic. To stop the engine without resetting the NoC, software
+  uses the abort command.
+- ``irq`` comes from a synchronizer without reset, so it is unknown at power-up until ``rst_n``
+  has been low for 3 ``pclk`` cycles.
+- With ``scan_mode`` at 1 each reset acts directly from its pin, bypassing its synchronizer.
+
+Port timing
+===========
+
+Port delays count from the mean clock arrival at the block's port registers, because the block's
+constraints are applied with the clock tree built.
+In both modes every input is driven by a BUFx2_ASAP7_75t_R cell and every output drives 5 fF.
+Every AXI port signal is driven from or captured in a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 18 14 16 16
+
+   * - Ports
+     - Clock
+     - ``func`` max and min delay
+     - ``func`` left in the block
+     - ``shift`` max and min delay
+     - ``shift`` left in the block
+   * - ``isp_*``
+     - ``core_clk``
+     - 400 ps, 0 ps
+     - 570 ps
+     - 4,000 ps, 0 ps
+     - 5,970 ps
+   * - ``m_axi_*``
+     - ``core_clk``
+     - 550 ps, 0 ps
+     - 420 ps
+     - 4,000 ps, 0 ps
+     - 5,970 ps
+   * - ``apb_*``, ``irq``
+     - ``apb_clk``
+     - 4,000 ps, 0 ps
+     - 5,700 ps
+     - 4,000 ps, 0 ps
+     - 5,700 ps
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``core_clk``
+     - 500 ps, 0 ps
+     - 470 ps
+     - 4,000 ps, 0 ps
+     - 5,970 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``apb_clk``
+     - 5,000 ps, 0 ps
+     - 4,700 ps
+     - 4,000 ps, 0 ps
+     - 5,700 ps
+   * - ``rst_n``
+     - ``core_clk``
+     - bound of 1,000 ps from the pin
+     - see `Clock crossings`_
+     - 4,000 ps, 0 ps
+     - 5,970 ps
+   * - ``presetn``
+     - ``apb_clk``
+     - bound of 10,000 ps from the pin
+     - see `Clock crossings`_
+     - 4,000 ps, 0 ps
+     - 5,700 ps
+   * - ``scan_en``, ``scan_mode``
+     -
+     - held at 0
+     -
+     - held at 1
+     -
+
+The time left in the block is the period less the external delay and the setup uncertainty.
+The scan ports in ``func`` have half a period because ``scan_en`` at 0 deselects the scan inputs
+and the scan outputs are the last flops of their chains.
+
+Hold at the ports
+-----------------
+
+Every port is timed for hold against a minimum external delay of 0 ps.
+The routed ECO repairs port-to-register and register-to-port paths to a hold margin of 20 ps in
+both modes, against 10 ps (``func``) and 5 ps (``shift``) for the rest of the block, so that
+flat timing in a parent keeps room.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - Hold at FF
+     - Slack
+     - Run
+   * - Worst port path, ``func`` and ``shift`` (``m_axi_rdata[26]`` into ``u_axi.u_r_slice.skid_data[29]``)
+     - +25.0 ps
+     - sign-off on final-10
+   * - ``presetn`` into the APB reset synchronizer, ``shift``
+     - +28.2 ps
+     - sign-off on final-10
+   * - Worst register-to-port path, ``func`` (``m_axi_wdata[38]``)
+     - +29.8 ps
+     - final-11, router's extraction
+   * - ``u_axi.u_r_slice.skid_data[29]``, ``func``
+     - +31.3 ps
+     - final-11, router's extraction
+   * - Worst endpoint of the block, functional constraints with ``scan_en`` left free
+     - +9.5 ps
+     - final-11, router's extraction
+
+A parent that times the block flat sees hold 4 to 6 ps worse than the block alone.
+At the worst port of final-10 that leaves at least +19.0 ps, and at ``presetn`` +22.2 ps, so
+your paths to and from the block's ports may be that much faster than the 0 ps minimum of the
+budget.
+
+Clock crossings
+===============
+
+These are the only paths between the two clocks and from the asynchronous reset pins.
+Every synchronizer is a two-flop ``bgs_sync``.
+Hold is not checked between the clocks in either mode, nor from the reset pins in ``func``.
+In ``shift`` the reset pins are timed as ports, hold included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 14 14
+
+   * - Crossing
+     - Scheme
+     - ``func`` bound
+     - ``shift`` bound
+   * - ``rst_n`` into ``u_rst_sync_core``
+     - synchronizer
+     - 1,000 ps from the pin
+     - timed as a ``core_clk`` port, 4 ns
+   * - ``presetn`` into ``u_rst_sync_apb``
+     - synchronizer
+     - 10,000 ps from the pin
+     - timed as an ``apb_clk`` port, 4 ns
+   * - ``apb_clk`` to ``core_clk``: the request (``u_regs.u_bridge.req``) with its held index, write data and direction
+     - synchronizer on the request, with the held index, data and direction qualified by it
+     - 1,000 ps
+     - 10,000 ps
+   * - ``core_clk`` to ``apb_clk``: the acknowledge (``u_regs.u_file.ack``), the interrupt level, the core's synchronized reset, and the read data (``u_regs.u_file.rdata`` into ``u_regs.u_bridge.prdata_q``)
+     - synchronizers on the acknowledge, the interrupt and the reset, with the read data qualified by the acknowledge
+     - 1,000 ps
+     - 10,000 ps
+
+Each bound is a ``set_max_delay`` that ignores clock latency.
+The timing models leave out exceptions that name ``-to``, so they do not hold the two bounds
+between the clocks. Both ends of those paths lie inside the block and the block's own sign-off
+times them, but if you time the block flat you must apply them from the block's constraints.
+The reset bounds name only the pin, and the models carry them as setup arcs of ``rst_n`` on
+``clk`` and of ``presetn`` on ``pclk``.
 
 Level-0 writer
 ==============
