@@ -480,86 +480,226 @@ times them, but if you time the block flat you must apply them from the block's 
 The reset bounds name only the pin, and the models carry them as setup arcs of ``rst_n`` on
 ``clk`` and of ``presetn`` on ``pclk``.
 
+NoC
+===
+
+The block is an AXI4 master with 128-bit data, a 40-bit address and a 4-bit ID, of which it uses
+IDs 0 to 2.
+It drives no AxLOCK, AxQOS, AxREGION or user signals, so tie them to 0 on the NoC side.
+The NoC router's port must provide the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requirement
+     - Value
+   * - Protocol
+     - AXI4, including per-ID order of R and B. R beats of different IDs may be interleaved.
+   * - Reset
+     - together with ``rst_n`` (see `Resets`_)
+   * - Responses
+     - one for every request. The block neither times out nor retries.
+   * - Read bandwidth for 8K60 with a quarter of the tiles active
+     - 13.7 M cycles of R in each 16.67 M-cycle frame, 82% of one beat a cycle
+   * - Write bandwidth, same case
+     - 11.8 M W beats in each frame, 71% of one beat a cycle
+   * - Outstanding reads
+     - at least 16 of ID 0
+   * - Read latency
+     - a 16-beat read returned within about 176 cycles, so that the cache's miss table covers it
+
 Level-0 writer
 ==============
 
 The engine does not write level 0.
-Another master (the ISP's DMA) writes level 0 of frame f, raster, 16 bits a pixel with the luma in the low 10 bits, row pitch 2 W0 bytes, into ``l0_base[f mod 2]``.
+Another master (the ISP's DMA) writes level 0 of frame f into ``l0_base[f mod 2]``, in raster
+order, 16 bits a pixel with the luma in the low 10 bits and a row pitch of 2 W0 bytes.
 Its contract with the engine is:
 
-- Start writing buffer f mod 2 only after frame f-2 is released, by its ``frame_done``, its drop, an ``abort_done``, or because it was discarded while ``CTRL.enable`` was 0.
-  Both buffers are released after a core reset.
-- Skip frame f only when the engine has dropped it (``DROP_NUM[15:0]`` = f) or discarded it. Otherwise wait for the release of frame f-2 and write the buffer, because a frame that the engine took always finds frame f-2 released at its first beat.
-- If a frame that the engine took gets no handover, its fine pass waits until software aborts.
-- Complete every write of the buffer, with its B response, before software writes f to ``L0_DONE``.
-- Do not touch the buffer again until the frame is released.
+#. Start writing buffer f mod 2 only after frame f-2 is released, by its ``frame_done``, by its
+   drop, by an ``abort_done``, or because it was discarded while ``CTRL.enable`` was 0.
+   Both buffers are released after a core reset.
+#. Skip frame f only when the engine has dropped it (``DROP_NUM[15:0]`` = f) or discarded it.
+   Otherwise wait for the release of frame f-2 and write the buffer, because a frame that the
+   engine took always finds frame f-2 released at its first beat.
+#. Complete every write of the buffer, with its B response, before software writes f to
+   ``L0_DONE``.
+#. Do not touch the buffer again until the frame is released.
 
-The engine holds the fine pass of frame f until the handover, so a late handover costs throughput but not data.
+The engine holds the fine pass of frame f until the handover, so a late handover costs throughput
+but not data.
+If a frame that the engine took gets no handover, its fine pass waits until software aborts.
 Both level-0 buffers, and every other luma buffer, must be 256-byte aligned.
-
-NoC
-===
-
-The block is an AXI4 master with 128-bit data, a 40-bit address and a 4-bit ID (IDs 0 to 2 are used).
-It drives no AxLOCK, AxQOS, AxREGION or user signals, so tie them to 0 on the NoC side.
-It needs from the NoC:
-
-- AXI4 behaviour, including per-ID order of R and B. R beats of different IDs may be interleaved.
-- A reset together with ``rst_n``.
-- A response to every request, with no timeout on the block's side.
-- For 8K60 with a quarter of the tiles active: 13.7 M read cycles and 11.8 M write beats in each 16.67 M-cycle frame, which is 82% of one R beat a cycle and 71% of one W beat a cycle.
-- At least 16 outstanding reads of ID 0, and a 16-beat read returned within about 176 cycles, so that the cache's miss table covers the latency.
 
 Power
 =====
 
-The supply pins are the block's M9 straps, VDD and VSS.
-Connect the SoC's M9 grid to them along their length.
-The block holds its static IR drop within 3% of the supply on each rail, measured from its M9 pins.
-The SoC grid's own drop to those pins adds to it, so the SoC budget must leave room for both.
-The 19 SRAM macros draw 66.6 mW for IR analysis, 32 mW of it in the bank row in the upper part of the left column.
+The supply pins are the block's vertical M9 straps, each 1.6 um wide.
+Connect the SoC grid to them along their length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 35 45
+
+   * - Net
+     - Straps
+     - x of the strap centres
+     - y extent
+   * - VDD
+     - 36
+     - 11.08 to 361.08 um at a 10.0 um pitch
+     - 1.071 to 228.159 um for the 21 straps left of the notch, 1.071 to 148.040 um for the 15 under it
+   * - VSS
+     - 36
+     - 6.08 to 356.08 um at a 10.0 um pitch
+     - 1.071 to 228.159 um for the 22 straps left of the notch, 1.071 to 148.040 um for the 14 under it
+
+The block holds its static IR drop within 3% of the supply on each rail (18.9 mV at the SS supply
+of 0.63 V), measured from its M9 pins.
+Your grid's drop to those pins adds to it, so the SoC's drop budget must give the block its 3%
+and hold your own grid to what remains.
+Take the limit, not the measured figure, as the block's share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Figure
+     - Value
+     - Run
+   * - Worst static drop, VDD and VSS
+     - 1.67% and 1.62%, estimate
+     - signoff-6 on final-8
+   * - Power on the workload run
+     - 164.8 mW, 121.1 mW of it in the memories, estimate
+     - signoff-6 on final-8
+   * - Memory power taken for the drop analysis
+     - 66.6 mW for the 19 macros, 32 mW of it in the bank row at the top of the left column
+     - the specification's figures
+
+Layout final-11 keeps the grid of final-8. Its drop and power are measured by signoff-7, which was
+still running when these notes were written.
 
 Scan
 ====
 
+The block has full scan of SDFH flops in 16 chains, stitched during placement.
+Clock gates are ICGx1 cells whose SE input is ``scan_en``, so every gated clock runs during shift.
+No chain ends on the first stage of a synchronizer.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 10 10 12 30 38
 
-   * - port
-     - use
-   * - ``scan_en``
-     - shift enable, also SE of every clock gate. Tie to 0 in functional mode.
-   * - ``scan_mode``
-     - 1 during test, so that the resets act directly from their pins. Tie to 0 in functional mode.
-   * - ``scan_in[14:0]``, ``scan_out[14:0]``
-     - chains 0 to 14, shifted by ``clk``
-   * - ``scan_in[15]``, ``scan_out[15]``
-     - chain 15, shifted by ``pclk``
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+     - Resets
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` at 1.0 GHz, ``pclk`` at 100 MHz
+     - synchronized in their own domains
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` and ``pclk`` at 100 MHz
+     - act directly from their pins. The tester holds both inactive while it shifts, because a reset clears the chains.
 
-Shift runs at 100 MHz on both clocks, with ``scan_en`` and ``scan_mode`` at 1.
-The chains are full scan of SDFH flops, stitched during placement.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 33 13 12 30
+
+   * - Chains
+     - Ports
+     - Shift clock
+     - Domain
+     - Flops in each chain (final-11)
+   * - 0 to 13
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - ``clk``
+     - core
+     - 1,558
+   * - 14
+     - ``scan_in[14]`` to ``scan_out[14]``
+     - ``clk``
+     - core
+     - 1,559
+   * - 15
+     - ``scan_in[15]`` to ``scan_out[15]``
+     - ``pclk``
+     - APB
+     - 88
+
+The chains hold 23,459 flops in all.
+A full load takes 1,559 shift cycles, 15.6 us at 100 MHz.
+The project's shift simulation passed through all 16 chains of final-8.
+Sign-off times ``func`` and ``shift`` only, so capture with ``scan_mode`` at 1 is not timed as a
+mode of its own.
+
+Estimates from typical memory views
+===================================
+
+The kit's memory macros have typical views only, for timing and for power.
+The flow copies each view under a name of the slow and of the fast corner and puts 10% of
+derate on the memories against 5% on the cells.
+These figures are therefore estimates:
+
+- setup at SS and hold at FF on every path that starts or ends at a memory, including the
+  memories' clock-to-output time (0.22 ns in the typical view) and the hold that they ask of
+  their inputs
+- the memories' share of the workload power (121.1 mW of 164.8 mW in signoff-6)
+- the static drop, which takes the memories' power from the specification's figures
+
+The kit has no layout for the memories either, so the GDS holds each as an empty structure and
+the layout checks take it as a black box by its abstract.
 
 Hand-off views
---------------
+==============
 
-``make handoff`` builds the views of the routed block from the final database into
-``build/handoff``: the merged GDS (``bgs_top.gds``), the abstract (``bgs_top.lef``), the netlist
-with and without supply pins, the SDC of both modes as applied, with the port budgets as numbers
-and nothing sourced, the SPEF of the slow and the fast corner and a Liberty timing model for each
-corner. Every text view begins with a line that names the script that wrote it, and
-``manifest.txt`` lists each file with its size, checksum and writer. ``runs/views.rst`` says how
-each view is checked. The flow's own hand-off (technology set-up, cell lists, correlation report
-and margin table) is in ``build/handoff/flow``. Note these points when you use the views:
+``make handoff`` writes the views of the routed block from the final database into
+``build/handoff`` and checks each one as it is written.
+``make views`` writes the views alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``bgs_top.gds``
+     - the merged layout, with each memory as an empty structure under its macro's name
+   * - ``bgs_top.lef``
+     - the abstract: the bounding box as its size, every pin, and obstructions on every layer over the L only
+   * - ``bgs_top.v``
+     - the netlist without supply pins, fillers and taps
+   * - ``bgs_top_power.v``
+     - the netlist with VDD and VSS and every instance
+   * - ``bgs_top_func.sdc``, ``bgs_top_shift.sdc``
+     - the constraints of both modes as applied, with the port budgets as numbers and nothing sourced
+   * - ``bgs_top_slow.spef``, ``bgs_top_fast.spef``
+     - the parasitics of the final extraction, slow and fast corner
+   * - ``bgs_top_slow.lib``, ``bgs_top_fast.lib``
+     - a timing model for each corner, written with that corner alone
+   * - ``flow/``
+     - the flow's own hand-off: the technology set-up and cell lists, the correlation report with its endpoints, and the stage margin table
+   * - ``manifest.txt``
+     - every file with its size, checksum and writer
+
+Every text view begins with a line that names the script that wrote it.
+The run record on the hand-off views says how each view is checked.
+Note these points when you use the views:
 
 - The timing models keep the block's 5% derates and the 10% on the memories, so do not derate the
   block's arcs again.
-- The timing models leave out the ``set_max_delay`` bounds of the clock crossings, which name
-  ``-to``; time the crossings in the block.
+- The timing models were written without the constraints' input driver, so that your own driver
+  is not counted twice.
+- The timing models leave out the ``set_max_delay`` bounds between the two clocks (see
+  `Clock crossings`_).
 - The written SDC names the memories' timing libraries under a name of each corner
   (``fakeram_256x128_slow``, ``fakeram_256x128_fast`` and so on), which the technology set-up
-  generates.
-- The abstract's size is the bounding box of the L. Its obstructions follow the L, and the notch is
-  free for the ISP statistics block.
-- The fakeram macros have no layout in the kit, so the GDS holds each as an empty structure under
-  its name.
+  generates, so a flow that reads it must load the memories under those names.
+- The abstract's size is the bounding box of the L, because the kit's technology LEF has no
+  overlap layer. Its obstructions follow the L, and the notch is free for the ISP statistics block.
