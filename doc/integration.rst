@@ -38,7 +38,8 @@ Pins
 ====
 
 The block has 612 signal pins and two supply pins.
-Every signal pin lies on the 0.096 um track grid of its edge (offset 0.012 um).
+The AXI and left-edge pins lie on a 0.096 um grid and the ISP pins on a 0.048 um grid, both
+offset by 0.012 um from the die's corner.
 
 =============================== ======== ============================ ======================
 Edge                            Layer    Pin shape                    Offset measured from
@@ -285,7 +286,7 @@ The skew at FF has not been reported on its own by any run.
      -
      - signoff-6 on final-8
 
-The tree builder's latencies are 40 to 50 ps larger than the timing model's. The two are measured
+The tree builder reported larger latencies than the timing model gives. The two are measured
 differently (the builder on estimated wires, the model after extraction from a pin with no
 driver), and the difference was not analysed further. Balance your tree against the timing model.
 
@@ -338,7 +339,8 @@ Port timing
 
 Port delays count from the mean clock arrival at the block's port registers, because the block's
 constraints are applied with the clock tree built.
-In both modes every input is driven by a BUFx2_ASAP7_75t_R cell and every output drives 5 fF.
+In both modes the constraints drive every input through a BUFx2_ASAP7_75t_R cell and load every
+output with 5 fF.
 Every AXI port signal is driven from or captured in a register.
 
 .. list-table::
