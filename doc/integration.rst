@@ -9,7 +9,9 @@ stream and a level-0 writer that follows the handover below.
 The ports and registers are specified in the interface specification.
 
 Every layout figure here was read from the routed layout of run final-11 (commit 43ec18e).
-Sign-off figures name the run that measured them.
+Sign-off figures name the run that measured them. The sign-off of final-11, signoff-7, was still
+running when these notes were written, so the figures that it had not yet reported come from the
+earlier run named beside them.
 
 Outline
 =======
@@ -423,10 +425,10 @@ flat timing in a parent keeps room.
      - Run
    * - Worst port path, ``func`` and ``shift`` (``m_axi_rdata[26]`` into ``u_axi.u_r_slice.skid_data[29]``)
      - +25.0 ps
-     - sign-off on final-10
+     - so-final-10, the sign-off of final-10
    * - ``presetn`` into the APB reset synchronizer, ``shift``
      - +28.2 ps
-     - sign-off on final-10
+     - so-final-10, the sign-off of final-10
    * - Worst register-to-port path, ``func`` (``m_axi_wdata[38]``)
      - +29.8 ps
      - final-11, router's extraction
@@ -644,7 +646,7 @@ mode of its own.
 Estimates from typical memory views
 ===================================
 
-The kit's memory macros have typical views only, for timing and for power.
+The kit's memory macros have typical views only.
 The flow copies each view under a name of the slow and of the fast corner and puts 10% of
 derate on the memories against 5% on the cells.
 These figures are therefore estimates:
