@@ -584,8 +584,9 @@ Take the limit, not the measured figure, as the block's share.
      - 66.6 mW for the 19 macros, 32 mW of it in the bank row at the top of the left column
      - the specification's figures
 
-Layout final-11 keeps the grid of final-8. Its drop and power are measured by signoff-7, which was
-still running when these notes were written.
+Layout final-11 keeps the grid of final-8, and sign-off's grid check found every shape of VDD and
+of VSS connected on it (signoff-7). Its drop and power are measured by signoff-7, which was still
+running when these notes were written.
 
 Scan
 ====
