@@ -9,9 +9,9 @@ stream and a level-0 writer that follows the handover below.
 The ports and registers are specified in the interface specification.
 
 Every layout figure here was read from the routed layout of run final-11 (commit 43ec18e).
-Sign-off figures name the run that measured them. The sign-off of final-11, signoff-7, was still
-running when these notes were written, so the figures that it had not yet reported come from the
-earlier run named beside them.
+Sign-off figures come from signoff-7, the sign-off of final-11, which had reported its timing but
+not yet its drop, power and skew checks when these notes were written. Those figures come from
+the earlier run named beside them.
 
 Outline
 =======
@@ -263,34 +263,54 @@ Clock        Corner  Insertion delay, earliest to      Run
 ============ ======= ================================= ========================================
 
 The earliest and latest figures include the block's early and late derates of 5%, so they lie
-further apart than the registers' own skew.
-The skew of the tree itself is given below.
-The skew at FF has not been reported on its own by any run.
+further apart than the registers' own skew, which sign-off gives below.
+Sign-off counts the clock arrival from the clock source through the constraints' input driver, and
+it was the same in both modes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 25 25 20
+   :widths: 14 10 24 12 24 16
 
-   * - Figure
-     - ``core_clk``
-     - ``apb_clk``
+   * - Clock
+     - Corner
+     - Earliest to latest register
+     - Skew
+     - Reference register of the port budgets
      - Run
-   * - Tree latency and skew as built, on estimated wires
-     - 375.4 to 396.3 ps, skew 20.8 ps
-     - 146.9 to 148.6 ps, skew 1.7 ps
-     - final-11, clock tree stage
-   * - Sinks
-     - 23,390, of which 19 are memories
-     - 88
-     - final-11, clock tree stage
-   * - Clock skew and port skew by sign-off, one figure each for the block
-     - 42 ps and 21 ps
-     -
-     - signoff-6 on final-8
+   * - ``core_clk``
+     - SS
+     - 321.3 to 369.5 ps
+     - 48.3 ps
+     - 343.1 ps
+     - signoff-7
+   * - ``core_clk``
+     - FF
+     - 199.4 to 234.7 ps
+     - 35.3 ps
+     - 210.3 ps
+     - signoff-7
+   * - ``apb_clk``
+     - SS
+     - 127.3 to 130.3 ps
+     - 3.0 ps
+     - 128.4 ps
+     - signoff-7
+   * - ``apb_clk``
+     - FF
+     - 77.5 to 80.0 ps
+     - 2.5 ps
+     - 78.2 ps
+     - signoff-7
 
-The tree builder reported larger latencies than the timing model gives. The two are measured
-differently (the builder on estimated wires, the model after extraction from a pin with no
-driver), and the difference was not analysed further. Balance your tree against the timing model.
+The reference register is the one at the mean clock arrival, from which the port budgets count
+(see `Port timing`_).
+``core_clk`` reaches 23,371 registers and the clock pins of the 19 memories, and ``apb_clk`` 88
+registers.
+The earliest ``core_clk`` registers are in the propagation unit (``u_prop``) and the latest in the
+cache crossbar (``u_cache.u_xbar``).
+The clock tree stage of final-11 built ``core_clk`` with 20.8 ps of skew and ``apb_clk`` with
+1.7 ps on estimated wires. signoff-6 measured a clock skew of 42 ps and a port skew of 21 ps on
+final-8, and signoff-7 had not yet reported these two figures.
 
 The 8K throughput run (``throughput_8k`` on the frozen RTL) took at most 16,101,311 cycles for a
 steady-state frame, 96.6% of the 60 Hz period. A longer frame is absorbed only because the ISP
@@ -423,26 +443,32 @@ flat timing in a parent keeps room.
    * - Hold at FF
      - Slack
      - Run
-   * - Worst port path, ``func`` and ``shift`` (``m_axi_rdata[26]`` into ``u_axi.u_r_slice.skid_data[29]``)
+   * - Worst port-to-register path, ``func`` and ``shift`` (``m_axi_rdata[72]`` into ``u_axi.u_r_slice.main_data[75]``)
+     - +21.3 ps
+     - signoff-7
+   * - Worst register-to-port path, ``func`` and ``shift`` (``u_axi.u_w_slice.main_data[38]`` to ``m_axi_wdata[38]``)
+     - +55.0 ps
+     - signoff-7
+   * - ``presetn`` into the APB reset synchronizer (``u_rst_sync_apb``), ``shift``
+     - +23.4 ps
+     - signoff-7
+   * - ``rst_n`` into the core reset synchronizer (``u_rst_sync_core``), ``shift``
+     - +28.7 ps
+     - signoff-7
+   * - Worst endpoint of the block, ``func`` and ``shift`` (a write-data input of ``u_cache.u_bank_7``, an estimate)
+     - +10.6 ps
+     - signoff-7
+   * - Worst port path on final-10, ``func`` and ``shift`` (``m_axi_rdata[26]`` into ``u_axi.u_r_slice.skid_data[29]``)
      - +25.0 ps
      - so-final-10, the sign-off of final-10
-   * - ``presetn`` into the APB reset synchronizer, ``shift``
+   * - ``presetn`` into the APB reset synchronizer on final-10, ``shift``
      - +28.2 ps
      - so-final-10, the sign-off of final-10
-   * - Worst register-to-port path, ``func`` (``m_axi_wdata[38]``)
-     - +29.8 ps
-     - final-11, router's extraction
-   * - ``u_axi.u_r_slice.skid_data[29]``, ``func``
-     - +31.3 ps
-     - final-11, router's extraction
-   * - Worst endpoint of the block, functional constraints with ``scan_en`` left free
-     - +9.5 ps
-     - final-11, router's extraction
 
 A parent that times the block flat sees hold 4 to 6 ps worse than the block alone.
-At the worst port of final-10 that leaves at least +19.0 ps, and at ``presetn`` +22.2 ps, so
-your paths to and from the block's ports may be that much faster than the 0 ps minimum of the
-budget.
+At the worst port of final-11 that leaves at least +15.3 ps, and at ``presetn`` in ``shift``
++17.4 ps, so your paths to and from the block's ports may be that much faster than the 0 ps
+minimum of the budget.
 
 Clock crossings
 ===============
