@@ -505,7 +505,8 @@ In ``shift`` the reset pins are timed as ports, hold included.
 
 Each bound is a ``set_max_delay`` that ignores clock latency.
 Sign-off's crossing check passed all 8 of its items on final-11 (signoff-7). It checks the
-structure of each crossing, and the testbench covers the handshake itself.
+structure of each crossing only and leaves pulse widths and the stability of the held data to
+the testbench.
 The timing models leave out exceptions that name ``-to``, so they do not hold the two bounds
 between the clocks. Both ends of those paths lie inside the block and the block's own sign-off
 times them, but if you time the block flat you must apply them from the block's constraints.
