@@ -312,8 +312,8 @@ The clock tree stage of final-11 built ``core_clk`` with 20.8 ps of skew and ``a
 1.7 ps on estimated wires. signoff-6 measured a clock skew of 42 ps and a port skew of 21 ps on
 final-8, and signoff-7 had not yet reported these two figures.
 
-The 8K throughput run (``throughput_8k`` on the frozen RTL) took at most 16,101,311 cycles for a
-steady-state frame, 96.6% of the 60 Hz period. A longer frame is absorbed only because the ISP
+The 8K throughput run at commit 43ec18e (``throughput_8k``) took at most 15,993,865 cycles for a
+steady-state frame, 96.0% of the 60 Hz period. A longer frame is absorbed only because the ISP
 sends each frame at four pixels a cycle, in 8.29 M cycles (the specification, Frames over budget).
 If the ISP spreads a frame over the whole period, every frame must end within one period, and a
 frame that does not causes the frame after the next one to be dropped with ``overrun``.
