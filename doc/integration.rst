@@ -9,9 +9,9 @@ stream and a level-0 writer that follows the handover below.
 The ports and registers are specified in the interface specification.
 
 Every layout figure here was read from the routed layout of run final-11 (commit 43ec18e).
-Sign-off figures come from signoff-7, the sign-off of final-11, which had reported its timing but
-not yet its drop, power and skew checks when these notes were written. Those figures come from
-the earlier run named beside them.
+Sign-off figures come from signoff-7, the sign-off of final-11, which was still running when these
+notes were written. The figures that it had not yet reported come from the earlier run named
+beside them.
 
 Outline
 =======
@@ -588,8 +588,8 @@ Connect the SoC grid to them along their length.
      - 6.08 to 356.08 um at a 10.0 um pitch
      - 1.071 to 228.159 um for the 22 straps left of the notch, 1.071 to 148.040 um for the 14 under it
 
-The block holds its static IR drop within 3% of the supply on each rail (18.9 mV at the SS supply
-of 0.63 V), measured from its M9 pins.
+The block holds its static IR drop within 3% of the supply on each rail, measured from its M9
+pins.
 Your grid's drop to those pins adds to it, so the SoC's drop budget must give the block its 3%
 and hold your own grid to what remains.
 Take the limit, not the measured figure, as the block's share.
@@ -601,19 +601,26 @@ Take the limit, not the measured figure, as the block's share.
    * - Figure
      - Value
      - Run
-   * - Worst static drop, VDD and VSS
-     - 1.67% and 1.62%, estimate
+   * - Worst static drop on VDD
+     - 1.67% (11.7 mV at the 0.70 V of the analysis), estimate
+     - signoff-7
+   * - Worst static drop on VSS
+     - not yet reported by signoff-7. 1.62% on final-8, estimate
      - signoff-6 on final-8
+   * - Total power in the drop analysis
+     - 164 mW, estimate
+     - signoff-7
    * - Power on the workload run
      - 164.8 mW, 121.1 mW of it in the memories, estimate
      - signoff-6 on final-8
-   * - Memory power taken for the drop analysis
+   * - Memory power for the drop analysis in the specification
      - 66.6 mW for the 19 macros, 32 mW of it in the bank row at the top of the left column
      - the specification's figures
 
 Layout final-11 keeps the grid of final-8, and sign-off's grid check found every shape of VDD and
-of VSS connected on it (signoff-7). Its drop and power are measured by signoff-7, which was still
-running when these notes were written.
+of VSS connected on it (signoff-7).
+signoff-7 had not yet reported the drop on VSS or the split of its power between logic and
+memories when these notes were written.
 
 Scan
 ====
