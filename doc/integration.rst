@@ -605,8 +605,8 @@ Take the limit, not the measured figure, as the block's share.
      - 1.67% (11.7 mV at the 0.70 V of the analysis), estimate
      - signoff-7
    * - Worst static drop on VSS
-     - not yet reported by signoff-7. 1.62% on final-8, estimate
-     - signoff-6 on final-8
+     - 1.50% (10.5 mV), estimate
+     - signoff-7
    * - Total power in the drop analysis
      - 164 mW, estimate
      - signoff-7
@@ -619,8 +619,9 @@ Take the limit, not the measured figure, as the block's share.
 
 Layout final-11 keeps the grid of final-8, and sign-off's grid check found every shape of VDD and
 of VSS connected on it (signoff-7).
-signoff-7 had not yet reported the drop on VSS or the split of its power between logic and
-memories when these notes were written.
+Its drop check passed on both rails, with each net fed at its 36 M9 pin shapes as ideal
+supplies. signoff-7 had not yet reported the split of its power between logic and memories when
+these notes were written.
 
 Scan
 ====
