@@ -619,7 +619,7 @@ Take the limit, not the measured figure, as the block's share.
 
 Layout final-11 keeps the grid of final-8, and sign-off's grid check found every shape of VDD and
 of VSS connected on it (signoff-7).
-Its drop check passed on both rails, with each net fed at its 36 M9 pin shapes as ideal
+The drop check of signoff-7 passed on both rails, with each net fed at its 36 M9 pin shapes as ideal
 supplies. signoff-7 had not yet reported the split of its power between logic and memories when
 these notes were written.
 
