@@ -73,8 +73,9 @@ Pins
 ======================= ============================================ =======
 Ports                   Side                                         Layer
 ======================= ============================================ =======
-``isp_*``               notch's horizontal edge, from 15 um beyond   M5
-                        the inside corner, 1.2 um apart
+``isp_*``               notch's horizontal edge, centred on it and   M5
+                        at least 15 um from the inside corner (the
+                        first at 32.538 um in final-11), 1.2 um apart
 ``m_axi_*``             bottom                                       M5
 ``apb_*``, ``irq``,     left                                         M4
 ``scan_*``, clocks and
@@ -132,7 +133,7 @@ Total                                                                   6.7
 The sum is 1.1% of the supply (at the first grid's M6 pitch of 10.24 um it was 11.2 mV, 1.8%).
 This leaves over half of the limit for uneven current, such as the memories and the densest
 logic. The first full sign-off measured 164.8 mW on the workload,
-121.0 mW of it in the memories, and a static drop of 1.9% away from the tag arrays
+121.0 mW of it in the memories by that run's split, and a static drop of 1.9% away from the tag arrays
 (``runs/signoff_1.rst``). Note that the router's tables give M8 and M9 no resistance,
 so the drop analysis needs their values set before it can run.
 

@@ -61,8 +61,8 @@ writer) are balanced with the free branches.
 =============== ================== ============== ================= ===========================
 Clock           Sinks              Latency (ps)   Skew (ps)         Run
 =============== ================== ============== ================= ===========================
-``core_clk``    23,331             342 to 363     21.1              final-4, slow corner
-``apb_clk``     88                 149 to 152     3.2               final-4, slow corner
+``core_clk``    23,390             375 to 396     20.8              final-11, slow corner
+``apb_clk``     88                 147 to 149     1.7               final-11, slow corner
 =============== ================== ============== ================= ===========================
 
 Stage margins
