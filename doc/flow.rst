@@ -86,10 +86,18 @@ cts     setup  30 ps    1,299                 74.8 ps                 84.5 ps
 cts     hold   15 ps    30,171                22.4 ps                 27.3 ps
 grt     setup  20 ps    2,276                 37.3 ps                 44.0 ps
 grt     hold   10 ps    29,606                20.6 ps                 18.4 ps
-eco     setup  5 ps     (the functional ECO on extracted wires)
-eco     hold   10 ps    (the functional ECO on extracted wires)
-final   hold   5 ps     (the shift-mode ECO on extracted wires)
+eco     setup  5 ps     n/a                   n/a                     n/a
+eco     hold   10 ps    n/a                   n/a                     n/a
+final   hold   5 ps     n/a                   n/a                     n/a
+ports   hold   20 ps    n/a                   n/a                     n/a
 ======= ====== ======== ===================== ======================= ================================
+
+The eco rows are the functional ECO on extracted wires and the final row the shift-mode ECO, whose
+slack is the routed sign-off's own, so they have no drop to a later stage. The ports row is the
+hold margin that both ECOs give port-to-register and register-to-port paths (``flow/port_hold.tcl``),
+so that a parent that times the block flat, and sees hold 4 to 6 ps worse than the block alone,
+keeps at least 10 ps. On final-10 it raised the worst port hold at sign-off from +6.3 ps to
++25.0 ps, and on final-11 sign-off read +21.3 ps (signoff-7).
 
 A drop larger than the margin does not fail by itself, because each later stage repairs again to
 its own margin. The drops include that repair's work as well as wire and tree changes, and the
