@@ -70,6 +70,7 @@
       "tb/bgs_tb_axi_mem.sv",
       "tb/bgs_tb_isp.sv",
       "tb/bgs_tb_scoreboard.sv",
+      "tb/bgs_tb_port_rules.sv",
       "tb/bgs_tb.sv"
     ],
     "inc": [],

@@ -373,13 +373,50 @@ Each client has one ID, so the responses of each client return in its request or
    * - mask writer
      - AW, W
      - 2
-     - 1 to 16
+     - 1 to 4
      - 16-aligned
-     - masks and refine bitmap, a burst never crossing a 256-byte boundary
+     - masks and refine bitmap, split as `Mask bursts`_ gives
 
 The alignments hold when every luma base is 256-byte aligned, which software must ensure (the LO registers only force 16-byte alignment).
 No burst then crosses a 4 KB boundary.
 The cache can have up to one fill outstanding for each miss-table entry (16).
+
+Mask bursts
+-----------
+
+The mask writer writes three kinds of run, each a range of consecutive 16-byte beats written in address order.
+The offsets are counted from ``mask_base[s]`` as the specification gives them (Masks):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - run
+     - offsets
+     - beats a burst
+   * - level-2 and level-1 masks, one run
+     - 0 to 40 T
+     - 4
+   * - level 0 of active tile t, one run a tile
+     - 40 T + 128 t to 40 T + 128 t + 128
+     - 2
+   * - refine bitmap, one run
+     - 168 T to 168 T + 16 ceil(T / 128)
+     - 4
+
+Every run starts with a new burst, and each next burst starts where the one before it ended.
+A burst has the beats of the table, and fewer only where a 256-byte boundary of the address or the end of the run comes first.
+For example, with ``mask_base[s]`` = 0xC0_0000_0FE0 and T = 32, the first run is written as bursts of 2, 4, 4, 4, 4, 4, 4 and so on, because the first burst ends at the boundary at 0xC0_0000_1000.
+The order of bursts of different runs is free.
+
+Tile-row reads
+--------------
+
+The tile scheduler reads an active tile as 32 row reads of 4 beats (ID 2), each one row pitch (2 W0 bytes) after the one before.
+It requests the rows of one tile at least 8 cycles apart, the time in which the tile buffers take a row's four beats (see `Ordering`_).
+At the port, the next row read of a tile comes at least 8 cycles after the one before whenever ``m_axi_arvalid`` has not been held without ``m_axi_arready`` from 4 cycles before the earlier read on.
+A read address held by the slave can let the request behind it close up in the AR register slice.
+The first row of a tile can follow the last row of the tile before it in any cycle.
 
 Ordering
 --------

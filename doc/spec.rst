@@ -384,7 +384,7 @@ Every mask byte holds eight pixels, bit j of the region at byte j / 8, bit j mod
 
 The mask writer packs the results of consecutive lines into full 128-bit beats (eight lines of level-2 or level-1 bits, or two lines of level-0 bits) and writes full beats only (every WSTRB bit is 1).
 Because T is even, each region starts on a 16-byte boundary.
-The writer ends a burst at every 256-byte boundary of the address, so that no burst crosses 4 KB from a 16-byte-aligned base.
+The writer ends a burst at every 256-byte boundary of the address, so that no burst crosses 4 KB from a 16-byte-aligned base (the interface specification, Mask bursts, gives the whole split).
 You find the valid level-0 tiles of a frame from its refine bitmap.
 
 
