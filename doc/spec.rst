@@ -435,6 +435,7 @@ A lane takes a line descriptor (model line, pass, refine flag, the 16 pixels and
 The mask writer takes the results in line order.
 A lane retires one operation a cycle on a hit.
 A plain line reads one mixture a cycle, and a refine line one mixture every five cycles (one update and four compares).
+A lane frees a line's slot at the edge that ends the cycle in which both the line's last mixture write and its result have been issued, so that the slot can take the next descriptor in the cycle after.
 
 
 State cache
@@ -700,6 +701,32 @@ The two clocks are asynchronous, and these are the only crossings:
 
 Every synchronizer is a two-flop ``bgs_sync``.
 The held address, write data and read data cross as qualified data, stable while the synchronized request or acknowledge passes.
+
+Clock gating
+------------
+
+Four clock gates stop wide data registers while their unit has no work.
+Each is an ICG cell behind ``bgs_clock_gate``, and its enable is forced on while the domain's reset is asserted and, through SE, while ``scan_en`` is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - gate
+     - registers
+     - enable
+   * - ``u_lane_0.u_clock_gate``, ``u_lane_1.u_clock_gate``
+     - the lane's pixel buffers and line fields
+     - a line descriptor is offered to the lane, or one of its line slots is busy
+   * - ``u_mask.u_clock_gate``
+     - the mask packing registers
+     - a lane result is taken
+   * - ``u_pyramid.u_clock_gate``
+     - the stream input register and the averaging pipeline
+     - a stream beat is in the input register or in the pipeline
+
+A gated clock rises only at a ``clk`` edge that ends a cycle in which its enable, the reset or ``scan_en`` was high.
+A lane's clock therefore stops while the lane holds no line and is offered none.
 
 Resets
 ------
