@@ -71,7 +71,6 @@
       "tb/bgs_tb_isp.sv",
       "tb/bgs_tb_scoreboard.sv",
       "tb/bgs_tb_port_rules.sv",
-      "tb/bgs_tb_bind.sv",
       "tb/bgs_tb.sv"
     ],
     "inc": [],

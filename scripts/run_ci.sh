@@ -35,6 +35,9 @@ step bench_4state make bench-4state
 # cache unit tests and protocol counterexample replays
 step cache_unit make unit-cache
 
+# bench runs with checkers bound into the design units
+step bound_checks make unit-bound
+
 # sign-off groups on the sources
 step signoff_function make signoff-function
 

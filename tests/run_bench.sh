@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
 mkdir -p "$build"
 
 # runs, as listed for the sign-off bench
@@ -28,7 +28,7 @@ limit=120
 packages="rtl/bgs_pkg.sv rtl/bgs_cache_pkg.sv rtl/bgs_gmm_pkg.sv"
 units=$(ls rtl/bgs_*.sv | grep -v -e _pkg.sv)
 models=$(ls tb/models/*.sv)
-bench="tb/bgs_tb_pkg.sv $(ls tb/bgs_tb_*.sv | grep -v _pkg.sv) tb/bgs_tb.sv"
+bench="tb/bgs_tb_pkg.sv $(ls tb/bgs_tb_*.sv | grep -v _pkg.sv) ${BENCH_EXTRA:-} tb/bgs_tb.sv"
 echo "building the testbench in $build"
 start=$(date +%s.%N)
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --build-jobs 3 \
