@@ -59,6 +59,7 @@ Each frame uses one of two DRAM frame slots, slot s = f mod 2, where f is the 16
 
 1. The pyramid builder takes the stream, averages it 2 x 2 twice and writes level 1 and level 2 of frame f into slot s.
    The frame is ready when every one of these writes has its B response.
+   The builder reports each frame that it takes to the sequencer once, as ready or, if the frame is cancelled, as cancelled.
 2. The coarse pass classifies and updates every level-2 pixel in raster order.
    A foreground pixel marks its tile in the coarse tile bitmap.
 3. The propagation unit dilates the coarse bitmap by one tile in every direction into the refine tile bitmap.
@@ -386,6 +387,8 @@ The mask writer packs the results of consecutive lines into full 128-bit beats (
 Because T is even, each region starts on a 16-byte boundary.
 The writer ends a burst at every 256-byte boundary of the address, so that no burst crosses 4 KB from a 16-byte-aligned base (the interface specification, Mask bursts, gives the whole split).
 You find the valid level-0 tiles of a frame from its refine bitmap.
+The mask writer copies the refine bitmap through the read port that it shares with the tile scheduler.
+The scheduler wins a cycle in which both read, and the mask writer then repeats its read, so the copy in DRAM always equals the bitmap.
 
 
 Units
@@ -431,6 +434,7 @@ The first synthesis counted about 104,600 cell instances with three lanes and ab
 The hit-latency bound in `Bank schedule and hit latency`_ excludes four lanes.
 
 Lines of a pass are numbered q = 0, 1, 2 and so on, and line q goes to lane q mod ``N_LANES``.
+The sequencer runs both passes of a frame as one stream of 20 T lines, the 4 T coarse lines first, and it sets the stream's last coarse line (4 T - 1) and last fine line (20 T - 1) before the stream starts.
 A lane takes a line descriptor (model line, pass, refine flag, the 16 pixels and, for a refine line, their 64 children) and returns the line's mask bits.
 The mask writer takes the results in line order.
 A lane retires one operation a cycle on a hit.
@@ -498,6 +502,11 @@ A lookup has one of four outcomes:
      - the LRU way of the set is the victim (the other way if the LRU way is pinned or being filled), the line enters the miss table and its fill is issued. A dirty victim is written back first.
    * - no match, miss table full
      - nothing changes and the requester repeats the lookup in its next slot
+
+A lane's lookup is refused in its slot, whatever it would find, exactly when its set has no usable way or the miss table has no free entry.
+A way is usable when no pin holds it and no miss-table entry fills it, and an entry is free when it is neither filling nor waiting for its victim's B response.
+A lookup of the same set in the tag cycle may still take a way and an entry, so while it is there the lane's lookup needs both ways usable, and any lookup needs two free entries while the tag cycle holds a lookup.
+Every lookup is refused while a flush runs.
 
 A prefetch allocates on a miss like a lane's lookup, but it never pins and never sets dirty.
 A prefetch that hits or matches the miss table only updates the LRU bit.

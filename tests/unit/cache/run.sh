@@ -15,7 +15,8 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert -j 2 -
     -GN_LANES=$lanes \
     "$root"/rtl/bgs_pkg.sv "$root"/rtl/bgs_cache_pkg.sv "$root"/rtl/bgs_gmm_pkg.sv "$root"/tb/models/*.sv \
     "$root"/rtl/bgs_sram.sv "$root"/rtl/bgs_cache_lookup.sv "$root"/rtl/bgs_cache_xbar.sv "$root"/rtl/bgs_cache_fill.sv \
-    "$root"/rtl/bgs_cache_wb.sv "$root"/rtl/bgs_cache.sv "$root"/tests/unit/cache/tb_cache.sv -o tb_cache \
+    "$root"/rtl/bgs_cache_wb.sv "$root"/rtl/bgs_cache.sv "$root"/tests/unit/cache/tb_cache.sv \
+    "$root"/tests/unit/bound/bgs_bound_checks.sv -o tb_cache \
     > "$obj/build.log" 2>&1; then
   tail "$obj/build.log"
   echo "0 passed, 1 failed"
@@ -39,7 +40,7 @@ run() {
     echo "$out" | grep -E "FAIL|ERROR|Assertion|failed" | head -4 | sed 's/^/    /'
   fi
 }
-for test in basic restart during_fill join_last_beat last_way pinned early_fill refetch join_dirty tag_write_starved flush drain; do
+for test in basic restart during_fill join_last_beat last_way busy_way pinned early_fill refetch join_dirty tag_write_starved flush drain; do
   run "$test" +TEST=$test
 done
 for seed in $(seq 1 12); do

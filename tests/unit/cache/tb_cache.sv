@@ -605,6 +605,27 @@ module tb_cache #(
         flush_and_check();
       end
 
+      // A lane's lookup in a set whose one way is filling is taken at once while the table has free entries.
+      // The twelfth allocation fills entry 11, so that every table entry up to it is checked.
+      "busy_way": begin
+        int start;
+        read_latency = 600;
+        for (int i = 0; i < 11; i++) begin
+          pf_queue.push_back(line_of(30 + i, 1));
+        end
+        pf_queue.push_back(line_of(50, 1));
+        while (pf_queue.size() > 0 || dut.u_lookup.entry_active[11] == 1'b0) @(posedge clk);
+        wait_cycles(4);
+        give(0, line_of(50, 2));
+        start = cycle;
+        while (!lane_rsp[0].lookup_taken && cycle - start < 100) @(posedge clk);
+        $display("  lookup taken %0d cycles after it was given", cycle - start);
+        if (cycle - start > N_LANES + 4) fail("lookup refused although way 1 of its set was usable and entries free");
+        read_latency = 150;
+        wait_lanes(4000);
+        flush_and_check();
+      end
+
       // both ways pinned: the prefetch of a third line waits
       "pinned": begin
         int start;
