@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG = signoff/bgs_top.toml
 
 .DEFAULT_GOAL := all
-.PHONY: all setup gds views test-model bench unit-cache unit-bound model eqcheck early ci signoff check-final check-correlation check-margins clean
+.PHONY: all setup gds views test-model bench unit-cache unit-mask unit-bound model eqcheck early ci signoff check-final check-correlation check-margins clean
 
 all: route gds views
 
@@ -23,6 +23,10 @@ bench:
 # cache unit tests, with the protocol model counterexamples
 unit-cache:
 	tests/unit/cache/run.sh 2
+
+# mask writer unit tests
+unit-mask:
+	tests/unit/mask/run.sh
 
 # top-level runs with checkers bound into the design units
 unit-bound:

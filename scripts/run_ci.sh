@@ -35,6 +35,9 @@ step bench_4state make bench-4state
 # cache unit tests and protocol counterexample replays
 step cache_unit make unit-cache
 
+# mask writer unit tests
+step mask_unit make unit-mask
+
 # bench runs with checkers bound into the design units
 step bound_checks make unit-bound
 
