@@ -1054,6 +1054,7 @@ A reference model of the function above is written before the RTL.
 The self-checking top-level testbench is written from this specification by someone other than the RTL's author.
 It checks the masks, the refine bitmaps and, after a flush, the models in DRAM against the reference model, and it checks every AXI, AXI4-Stream and APB rule of the interface specification on every run.
 The hit-latency assertion runs on every hit of every run.
+The timing rules that the ports do not show (clock gating, slot release, frame reports, line-stream counts and lookup refusals) are checked by checker modules bound into the design units, in a build of the same bench of its own and in the unit benches, because the sign-off bench may not reach inside the design.
 
 .. list-table::
    :header-rows: 1

@@ -158,3 +158,123 @@ The sign-off's gate-level simulation and every physical check were not run for t
 The design, bench and coverage checks ran on ab9253f (run func-1) and passed: twelve runs, the
 workload at 2,014 pixels per 1,000 cycles, and coverage at 99.8% of lines and branches. The
 limits lock was not compared, because the clone has no lock to compare with.
+
+Tests for the default-draw survivors
+------------------------------------
+
+Each of the eight survivors above now has a test that fails on it. mutants-s1-3 repeated the
+default draw on 3b59d29 first and left the same eight. Two of them change what the ports show,
+once the interface specification fixes it, and the sign-off bench now catches both. The other six
+change timing inside the block, or states that no top-level run reaches. Sign-off refuses a
+``bind`` in its bench::
+
+    fail bench/inside: 4 places where the bench reaches inside the design: tb/bgs_tb_bind.sv:109 bind bgs_lane, ...
+
+so their checks are bound into the design units in a bench run of their own (``make unit-bound``,
+all twelve runs with ``tests/unit/bound/bgs_bound_checks.sv``), or are unit tests. The sign-off's
+mutant check simulates a flattened netlist, where no unit is left to bind to, so these six still
+count as survivors in its score.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - survivor
+     - test
+     - where
+   * - ``bgs_mask.sv:189``
+     - Every mask burst has the length that the interface specification (AXI master, Mask bursts)
+       now gives. The level-2 and level-1 masks are one run, so a burst crosses from one to the
+       other.
+     - sign-off bench, ``bgs_tb_port_rules.sv``
+   * - ``bgs_sched.sv:292``
+     - Two row reads of one tile are at least 8 cycles apart (Tile-row reads) where the slave held
+       no read address.
+     - sign-off bench, ``bgs_tb_port_rules.sv``
+   * - ``bgs_clock_gate.sv:16``
+     - A gated clock rises only after a cycle with its enable, reset or ``scan_en`` high
+       (specification, Clock gating).
+     - bound into ``bgs_lane``, ``bgs_mask``, ``bgs_pyramid``
+   * - ``bgs_lane.sv:237``
+     - A line slot is free in the cycle after the line's last write and result (specification,
+       Units).
+     - bound into ``bgs_lane``
+   * - ``bgs_pyramid_writer.sv:334``
+     - Each frame taken is reported once (specification, Frame flow).
+     - bound into ``bgs_pyramid_writer``
+   * - ``bgs_seq.sv:349``
+     - The line stream starts with its last lines set to 4 T - 1 and 20 T - 1 (specification,
+       Units).
+     - bound into ``bgs_seq``
+   * - ``u_cache.u_lookup.owner_ok``
+     - A lane lookup is refused exactly when the specification (State cache, Lookup and pinning)
+       says, and the cache unit test ``busy_way`` looks up a set whose other way fills in entry 11
+       while entries are free.
+     - bound into ``bgs_cache_lookup``, cache unit bench
+   * - ``bgs_mask.sv:186``
+     - The mask writer repeats a refine-bitmap read that lost the shared port, and the bitmap in
+       DRAM equals the one read (specification, Masks).
+     - mask writer unit bench, ``bitmap_conflict``
+
+The owner_ok survivor was described above by its effect on the victim, which is wrong. It inverts bit
+1 of the one-hot way of miss-table entry 11 where the lane's set is checked for busy ways, so a
+fill of way 0 in entry 11 makes both ways look busy and a fill of way 1 neither. It changes which
+lookups are refused, not the victim. Entry 11 is used only when entries 0 to 10 are busy, and no
+top-level run met it with an entry free: with entry 11 changed by hand, all twelve runs passed
+with the bound checks in. The victim way itself keeps the check of the seed-2 draw (a set with two
+lines is filled once), and no check at the ports models the LRU order of sets with more lines.
+
+Demonstrations
+~~~~~~~~~~~~~~
+
+The two port-level tests failed in the sign-off's own mutant runs of mutants-s1-4, and each
+failed again when its ``.log.cmd`` was run by hand from an export of aeb41f6::
+
+    $ sh build/so_mut1/mutants/runs/3.log.cmd          # bgs_mask.sv:189, model_base_high
+    BENCH ERROR 13491.5 ns rules: mask burst at 0xc0000010c0 in the level-2 and level-1 mask run has 2 beats, expected 4
+
+    $ sh build/so_mut1/mutants/runs/100.log.cmd        # bgs_sched.sv:292, lookup_during_fill
+    BENCH ERROR 10504.5 ns rules: tile-row read at 0x0025000200 6 cycles after the one before, less than 8
+
+The other six were applied by hand to a copy of ``rtl/``, as the sign-off describes them, and the
+bench with the bound checks (as ``tests/unit/bound/run.sh`` builds it) ran ``workload``, or the
+unit bench ran its test. The copy is not part of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - survivor and change
+     - failing line
+   * - ``bgs_clock_gate.sv:16``, lane 1's gate held on: ``.test_enable (scan_en || LANE == 1)`` in
+       ``bgs_lane.sv``
+     - ``[43.0 ns] %Error: bgs_bound_checks.sv:25: Assertion failed in
+       bgs_tb.dut.u_lane_1.u_gate_check: gated clock ran while its enable was low``
+   * - ``bgs_lane.sv:237``, lane 1's ``write_valid`` inverted: ``(LANE == 1 ? !write_valid :
+       write_valid) && write_last``
+     - ``[11294.0 ns] %Error: bgs_bound_checks.sv:63: Assertion failed in
+       bgs_tb.dut.u_lane_1.u_lane_check...: slot 0 still busy in the cycle after its last write
+       and result``
+   * - ``bgs_pyramid_writer.sv:334``, ``active[0]`` at 1: ``(slot == 0 ? 1'b1 : active[slot]) &&
+       mark_valid[slot]``
+     - ``[10445.0 ns] %Error: bgs_bound_checks.sv:110: Assertion failed in
+       bgs_tb.dut.u_pyramid.u_writer.u_report_check...: slot 0 reported ready with no frame of
+       the slot waiting``
+   * - ``bgs_seq.sv:349``, ``fine_last`` loaded in every state but ``SETUP_START``
+     - ``[10456.0 ns] %Error: bgs_bound_checks.sv:145: Assertion failed in
+       bgs_tb.dut.u_seq.u_stream_check...: line stream starts with last lines 127 and 0, expected
+       127 and 639``
+   * - ``owner_ok``, entry 11's way bit inverted: ``owner_busy = owner_busy | ((e == 11) ?
+       {!entry_way[e], !entry_way[e]} : (2'b01 << entry_way[e]))``, cache unit test ``busy_way``
+     - ``[72000] %Error: bgs_bound_checks.sv:215: Assertion failed in
+       tb_cache.dut.u_lookup.u_refuse_check...: lane 0 lookup of line 178 refused, with usable
+       ways 10, 4 free entries and the tag cycle elsewhere``
+   * - ``bgs_mask.sv:186``, ``1'b1 && (bitmap_wait == 2'd3)``, mask unit test
+       ``bitmap_conflict``
+     - ``ERROR   113.5 ns refine bitmap at 0x12340002a0 is dbbeec0c48ddf8d202726288db7ffba6,
+       expected 244113f3b722072dfd8d9d7724800459``
+
+The ``seq`` line shows the stale ``fine_last`` of the first frame after reset (0). The mutant
+differs from the RTL only where the frame size changed since the last frame, or after a reset.
+The ``plain`` mask unit test passes on the ``bgs_mask.sv:186`` mutant, because only a lost read
+shows it.

@@ -103,10 +103,11 @@ module bgs_tb_report_check (
     end else begin
       if (frame_ready_valid || frame_cancel_valid) begin
         int slot;
+        string kind;
         slot = frame_ready_valid ? int'(frame_ready_slot) : int'(frame_cancel_slot);
+        kind = frame_ready_valid ? "ready" : "cancelled";
         if (!waiting[slot]) begin
-          $error("slot %0d reported %s with no frame of the slot waiting", slot,
-                 frame_ready_valid ? "ready" : "cancelled");
+          $error("slot %0d reported %s with no frame of the slot waiting", slot, kind);
         end
         waiting[slot] = 1'b0;
       end
@@ -207,8 +208,12 @@ module bgs_tb_refuse_check #(
       same_set = stage_valid && stage_line[5:0] == set;
       expect_take = !flush_active && (same_set ? usable == 2'b11 : usable != 2'b00) && free >= (stage_valid ? 2 : 1);
       if (taken != expect_take || refused == expect_take) begin
-        $error("lane %0d lookup of line %0d %s, with usable ways %b and %0d free entries%s", slot, owner_line,
-               taken ? "taken" : "refused", usable, free, same_set ? ", its set in the tag cycle" : "");
+        string outcome;
+        string tag_cycle;
+        outcome = taken ? "taken" : "refused";
+        tag_cycle = same_set ? "in its set" : "elsewhere";
+        $error("lane %0d lookup of line %0d %s, with usable ways %b, %0d free entries and the tag cycle %s", slot,
+               owner_line, outcome, usable, free, tag_cycle);
       end
     end
   end
