@@ -278,3 +278,65 @@ The ``seq`` line shows the stale ``fine_last`` of the first frame after reset (0
 differs from the RTL only where the frame size changed since the last frame, or after a reset.
 The ``plain`` mask unit test passes on the ``bgs_mask.sv:186`` mutant, because only a lost read
 shows it.
+
+Default draw with the new tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============= ========== ================== =================
+Run           Commit     All modules         Control logic
+============= ========== ================== =================
+mutants-s1-3  3b59d29    26 of 30            16 of 20
+mutants-s1-4  aeb41f6    27 of 30            17 of 20
+============= ========== ================== =================
+
+mutants-s1-4 catches ``bgs_mask.sv:189`` in ``model_base_high`` and ``bgs_sched.sv:292`` in
+``lookup_during_fill``, and the other six survive for the reason given above. The commits after
+aeb41f6 change no file of the sign-off bench, so the draw there would give the same result.
+
+Seed-3 draw
+-----------
+
+mutants-s3-1 ran ``--seed 3`` on bca9dc4 and caught 26 of 30 and 16 of 20. Three further mutants
+were proved to change no output and were redrawn. None of the eight survivors is one of the
+default draw's.
+
+- ``bgs_lane.sv:363``, bit 2 of ``cooldown`` inverted where it is decremented. The cooldown is
+  only ever loaded with 4, and it then counts 4, 7, 2, 5, 0 instead of 4, 3, 2, 1, 0. Only its
+  zero is read, so the lane behaves the same. The proof did not finish.
+- ``bgs_cache_wb.sv:126``, ``AW_ADDR`` instead of ``AW_DONE`` as the reset value of
+  ``aw_state``. The state then steps to ``AW_SEND`` and loads an unused address, but it reaches
+  the AXI port only while a write-back job is valid, and every job sets it first, so no output
+  changes.
+- ``bgs_gmm.sv:128``, bit 12 of lane 1's sum of the two largest weights held at 0. The sum reaches
+  4,096 with a third Gaussian of nonzero weight only when ``weight_init`` is well above its reset
+  value of 205 (with ``alpha_shift`` 3 and ``weight_init`` 1,000, two misses give 3,136 + 1,000 =
+  4,136), and no case has such a value. A case with it and a pixel that then matches the third
+  Gaussian would catch the mutant. It is not written yet.
+- ``bgs_clock_gate.sv:14``, lane 1's gate enable held at 1. The bound clock-gate check catches it:
+  with ``.enable (busy || LANE == 1)`` in a copy of ``bgs_lane.sv`` the bound bench's ``workload``
+  stops with ``[43.0 ns] %Error: bgs_bound_checks.sv:25: Assertion failed in
+  bgs_tb.dut.u_lane_1.u_gate_check: gated clock ran while its enable was low``. It still counts as
+  a survivor in the sign-off's score.
+- ``bgs_lane.sv:336``, lane 0 taking the refine flag of its slot 0 for every read's cooldown. With
+  two lanes every tile gives each lane 8 lines, first in slot 0, so the flags differ only where
+  slot 0 has already taken the next tile's first line while slot 1 still reads, at a boundary
+  between a refine tile and a plain one. The runs show no change at the ports, and no lane unit
+  bench checks the read spacing.
+- ``bgs_seq.sv:174``, the abort ending without waiting for slot 0 to leave BUILDING. The
+  ``abort`` run aborts while frame 2 builds in slot 0, but the other conditions of the abort's end
+  hold it longer. Hand runs of ``abort`` on a copy with the condition removed passed with B
+  responses delayed up to 40, 200, 400 and 1,000 cycles (``+bdelay``).
+- ``bgs_regs_bridge.sv:66``, the bridge's acknowledge branch taken for ``pready_q`` also while the
+  core is in reset. The access is then answered at once with PSLVERR by the branch that follows,
+  as in the RTL, unless PSEL has fallen in the middle of the access, which APB does not allow. No
+  test can separate them.
+- ``bgs_pyramid.sv:129``, the builder taking a beat in the cycle in which an abort cancels its
+  frame. The beat belongs to the cancelled frame, whose level buffer is abandoned, and the abort's
+  arrival in the core is known at the ports only to within the 2 to 3 ``pclk`` cycles of the APB
+  crossing, as for ``bgs_pyramid_writer.sv:137`` of the seed-2 draw.
+
+============= ========== ================== =================
+Run           Commit     All modules         Control logic
+============= ========== ================== =================
+mutants-s3-1  bca9dc4    26 of 30            16 of 20
+============= ========== ================== =================
