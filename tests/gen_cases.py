@@ -160,6 +160,10 @@ def case_adjacent():
 
     # mark neighbouring tiles of one bitmap word from consecutive coarse lines
     blocks = [tile_block(1, 1), tile_block(2, 1), tile_block(5, 1), tile_block(7, 1), tile_block(3, 2), tile_block(4, 2)]
+
+    # Start and end the blocks between the two level-0 rows of one level-1 row, so that the children of a pixel
+    # differ from row to row.
+    blocks = [(left, top + 1, size_x, size_y) for left, top, size_x, size_y in blocks]
     images = [frame_image(tiles_x, tiles_y, 0, []), frame_image(tiles_x, tiles_y, 1, blocks)]
     write_config(folder / "config.hex", tiles_x, tiles_y, param, len(images))
     run_sequence(folder, tiles_x, tiles_y, param, images, {1})
