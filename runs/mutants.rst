@@ -340,3 +340,78 @@ Run           Commit     All modules         Control logic
 ============= ========== ================== =================
 mutants-s3-1  bca9dc4    26 of 30            16 of 20
 ============= ========== ================== =================
+
+Seed-4 draw
+-----------
+
+mutants-s4-1 ran ``--seed 4`` on 3c5f822 and caught only 22 of 30, below the bar of 26, and 17
+of 20. The sign-off gave ``fail all: 73.333 % (at least 85), 22 of 30 caught``. The eleven
+survivors, with what each changes:
+
+- ``bgs_lane.sv:443``, lane 1 comparing the child of the other level-0 row
+  (``select_child[1]`` inverted). Every foreground block of the cases started and ended on an
+  even level-0 row, so the two rows of children always gave the same mask bits. Commit 47fa734
+  moves the blocks of the ``adjacent`` case down one row, and ``bitmap_marks`` then fails on a
+  copy of ``bgs_lane.sv`` with ``select_child ^ ((LANE == 1) ? 2'b10 : 2'b00)``::
+
+      BENCH ERROR 67251.9 ns scoreboard: frame 1 mask offset 0x990 at 0x0027000990 expected 03ffffc0000000000000000000000000 seen 0000000003ffffc00000000000000000 (bytes ffff)
+
+- ``bgs_clock_gate.sv:16``, lane 1's gate enable held at 1 at the cell's ENA pin. The bound
+  clock-gate check catches it as in the seed-3 draw, outside the sign-off's score.
+- ``bgs_cache_fill.sv:104``, the fill's check for a write-back still waiting for its B response
+  made on another entry's line. The case needs a line allocated again before the B response of
+  its own eviction, which no top-level run reaches (see the testbench notes). The cache unit
+  bench catches it, outside the sign-off's score: on a copy with ``request_entry ^ 2`` there,
+  ``refetch`` gives ``ERROR cycle 431: read of line 71 before the B of its write-back``.
+- ``bgs_cache_fill.sv:189``, the first fill phase never writing a buffered beat. The fill then
+  writes in the other phase only, which changes timing alone, and the workload stays above the
+  8K60 rate.
+- ``bgs_cache_fill.sv:155``, R taken while the beat's buffer entry is full whenever any bank is
+  filled. A buffered beat waits at most 4 cycles for a fill phase of its bank, and the next beat
+  of that bank comes 8 beats later, so the entry is always empty by then and nothing changes.
+- ``bgs_cache_wb.sv:186``, the write-back read pipeline without its reset. It shifts in the read
+  enable, which is 0 during a reset, so it is empty after two cycles of any reset.
+- ``bgs_gmm_match.sv:109``, bit 0 of the signed difference e2 - v inverted in lane 0's
+  Gaussian 1. The difference is shifted right by ``alpha_shift``, which is at least 1, so the bit
+  never reaches the variance.
+- ``bgs_prop.sv:158``, ``dilate_pending`` read inverted, so that the propagation unit starts a
+  dilation whenever it is idle. Every repetition reads the same coarse bitmap and writes the same
+  refine bitmap, and no run showed a change at the ports. Whether a repeated dilation can ever
+  meet a read of the refine bitmap with other data was not analyzed.
+- ``bgs_axi.sv:204``, the write order queue reported full at 6 entries instead of 4. The queue
+  overflows only if a client requests an address while four bursts wait for their W beats. A
+  watch of the queue in a copy of the bench (not part of the project) saw it hold 4 bursts in
+  ``lookup_during_fill``, with W stalled in 80% and in 95% of the cycles of its second phase, but
+  never with a request waiting. No run reaches the overflow, and whether any can was not
+  analyzed.
+- ``bgs_seq.sv:397``, ``frame_done`` raised on the mask writer's completion alone. The mask writer
+  completes only after the last fine result, so nothing changes.
+- ``bgs_sched.sv:309``, an abort that meets a tile fetch between two row requests leaving the
+  fetch active for the request logic, so that a row request would follow the abort. The
+  ``abort`` run's abort never lands inside a tile fetch. A run that aborts between two row reads
+  of a tile would catch it, and no such run has been written yet.
+
+mutants-s4-2 ran the same draw on 47fa734, with the ``adjacent`` case's blocks moved, and caught
+``bgs_lane.sv:443`` in ``bitmap_marks`` with the line shown above. The other ten survive.
+
+============= ========== ================== =================
+Run           Commit     All modules         Control logic
+============= ========== ================== =================
+mutants-s4-1  3c5f822    22 of 30            17 of 20
+mutants-s4-2  47fa734    23 of 30            17 of 20
+============= ========== ================== =================
+
+The seed-4 draw stays below the all-modules bar of 26. Of its seven survivors there, three
+change no output in any reachable state (``bgs_cache_wb.sv:186``, ``bgs_gmm_match.sv:109``, and
+``bgs_axi.sv:204`` as far as the runs show), two are caught only outside the sign-off bench (the
+clock gate by the bound check, ``bgs_cache_fill.sv:104`` by the cache unit bench), and two change
+timing or repeat work without a change at the ports (``bgs_cache_fill.sv:189``,
+``bgs_prop.sv:158``). The proofs that would replace the first three did not finish. A port-level
+test of the last two would need a figure for fill timing or refine-bitmap writes, which the
+interface specification does not give.
+
+The seed runs ran the mutant check alone. ``signoff run --only design,bench`` on 47fa734 passed
+14 of 14 design items and 16 of 16 bench items, with all twelve runs in 28 s and the workload at
+2,014 pixels per 1,000 cycles. The same check refused the bench while it listed the bound checks
+(``bench/inside``, shown above). Coverage, gate-level simulation and every physical check were
+not run for this record.
