@@ -9,7 +9,7 @@ include tools/tools.mk
 SIGNOFF ?= signoff
 
 .DEFAULT_GOAL := all
-.PHONY: all setup gds views test-model bench throughput-8k unit-cache model equivalence early ci signoff check-final check-correlation check-margins clean
+.PHONY: all setup gds views test-model bench throughput-8k unit-cache unit-mask unit-bound model equivalence early ci signoff check-final check-correlation check-margins clean
 
 all: route gds views
 
@@ -30,6 +30,14 @@ throughput-8k:
 # cache unit tests, with the protocol model counterexamples
 unit-cache:
 	tests/unit/cache/run.sh 2
+
+# mask writer unit tests
+unit-mask:
+	tests/unit/mask/run.sh
+
+# top-level runs with checkers bound into the design units
+unit-bound:
+	tests/unit/bound/run.sh
 
 # cache protocol model check, outside CI
 model:

@@ -60,6 +60,7 @@ Each frame uses one of two DRAM frame slots, slot s = f mod 2, where f is the 16
 
 1. The pyramid builder takes the stream, averages it 2 x 2 twice and writes level 1 and level 2 of frame f into slot s.
    The frame is ready when every one of these writes has its B response.
+   The builder reports each frame that it takes to the sequencer once, as ready or, if the frame is cancelled, as cancelled.
 2. The coarse pass classifies and updates every level-2 pixel in raster order.
    A foreground pixel marks its tile in the coarse tile bitmap.
 3. The propagation unit dilates the coarse bitmap by one tile in every direction into the refine tile bitmap.
@@ -385,8 +386,10 @@ Every mask byte holds eight pixels, bit j of the region at byte j / 8, bit j mod
 
 The mask writer packs the results of consecutive lines into full 128-bit beats (eight lines of level-2 or level-1 bits, or two lines of level-0 bits) and writes full beats only (every WSTRB bit is 1).
 Because T is even, each region starts on a 16-byte boundary.
-The writer ends a burst at every 256-byte boundary of the address, so that no burst crosses 4 KB from a 16-byte-aligned base.
+The writer ends a burst at every 256-byte boundary of the address, so that no burst crosses 4 KB from a 16-byte-aligned base (the interface specification, Mask bursts, gives the whole split).
 You find the valid level-0 tiles of a frame from its refine bitmap.
+The mask writer copies the refine bitmap through the read port that it shares with the tile scheduler.
+The scheduler wins a cycle in which both read, and the mask writer then repeats its read, so the copy in DRAM always equals the bitmap.
 
 
 Units
@@ -510,10 +513,12 @@ Nothing is padded or cut to meet either figure, and the ceiling of the locked li
 Layout adds clock-tree, hold and repair buffers and taps, about 20,000 cells.
 
 Lines of a pass are numbered q = 0, 1, 2 and so on, and line q goes to lane q mod ``N_LANES``.
+The sequencer runs both passes of a frame as one stream of 20 T lines, the 4 T coarse lines first, and it sets the stream's last coarse line (4 T - 1) and last fine line (20 T - 1) before the stream starts.
 A lane takes a line descriptor (model line, pass, refine flag, the 16 pixels and, for a refine line, their 64 children) and returns the line's mask bits.
 The mask writer takes the results in line order.
 A lane retires one operation a cycle on a hit.
 A plain line reads one mixture a cycle, and a refine line one mixture every five cycles (one update and four compares).
+A lane frees a line's slot at the edge that ends the cycle in which both the line's last mixture write and its result have been issued, so that the slot can take the next descriptor in the cycle after.
 
 
 State cache
@@ -581,6 +586,11 @@ A way is usable when it is neither pinned nor being filled.
 No allocation is made in a set while a lane's lookup of that set waits for its slot, because the victim could be the line that the lane asks for, which must still hit.
 A held lookup is retried only when its set has a usable way and the table a free entry, counting the lookup in its tag cycle, and a tag write may take the slot of a held lookup that is not retried.
 No prefetch is taken while a lookup is held, so that a prefetch cannot take the entry or the way that the lookup waits for.
+
+A lane's lookup is refused in its slot, whatever it would find, exactly when its set has no usable way or the miss table has no free entry.
+A way is usable when no pin holds it and no miss-table entry fills it, and an entry is free when it is neither filling nor waiting for its victim's B response.
+A lookup of the same set in the tag cycle may still take a way and an entry, so while it is there the lane's lookup needs both ways usable, and any lookup needs two free entries while the tag cycle holds a lookup.
+Every lookup is refused while a flush runs.
 
 A prefetch allocates on a miss like a lane's lookup, but it never pins and never sets dirty.
 A prefetch that hits or matches the miss table only updates the LRU bit.
@@ -830,6 +840,32 @@ The two clocks are asynchronous, and these are the only crossings:
 
 Every synchronizer is a two-flop ``bgs_sync``.
 The held address, write data and read data cross as qualified data, stable while the synchronized request or acknowledge passes.
+
+Clock gating
+------------
+
+Four clock gates stop wide data registers while their unit has no work.
+Each is an ICG cell behind ``bgs_clock_gate``, and its enable is forced on while the domain's reset is asserted and, through SE, while ``scan_en`` is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - gate
+     - registers
+     - enable
+   * - ``u_lane_0.u_clock_gate``, ``u_lane_1.u_clock_gate``
+     - the lane's pixel buffers and line fields
+     - a line descriptor is offered to the lane, or one of its line slots is busy
+   * - ``u_mask.u_clock_gate``
+     - the mask packing registers
+     - a lane result is taken
+   * - ``u_pyramid.u_clock_gate``
+     - the stream input register and the averaging pipeline
+     - a stream beat is in the input register or in the pipeline
+
+A gated clock rises only at a ``clk`` edge that ends a cycle in which its enable, the reset or ``scan_en`` was high.
+A lane's clock therefore stops while the lane holds no line and is offered none.
 
 Resets
 ------
@@ -1151,6 +1187,7 @@ A reference model of the function above is written before the RTL.
 The self-checking top-level testbench is written from this specification by someone other than the RTL's author.
 It checks the masks, the refine bitmaps and, after a flush, the models in DRAM against the reference model, and it checks every AXI, AXI4-Stream and APB rule of the interface specification on every run.
 The hit-latency assertion runs on every hit of every run.
+The timing rules that the ports do not show (clock gating, slot release, frame reports, line-stream counts and lookup refusals) are checked by checker modules bound into the design units, in a build of the same bench of its own and in the unit benches, because the sign-off bench may not reach inside the design.
 
 .. list-table::
    :header-rows: 1
