@@ -582,15 +582,13 @@ A lookup has one of four outcomes, decided in its tag cycle:
    * - no match, and no free entry, no usable way, or a waiting lane lookup of the same set
      - nothing changes. A lane's lookup is held in the cache and retried in the lane's later slots, and the lane waits for ``lookup_done`` as for any miss. A prefetch is dropped.
 
-A way is usable when it is neither pinned nor being filled.
-No allocation is made in a set while a lane's lookup of that set waits for its slot, because the victim could be the line that the lane asks for, which must still hit.
-A held lookup is retried only when its set has a usable way and the table a free entry, counting the lookup in its tag cycle, and a tag write may take the slot of a held lookup that is not retried.
-No prefetch is taken while a lookup is held, so that a prefetch cannot take the entry or the way that the lookup waits for.
-
-A lane's lookup is refused in its slot, whatever it would find, exactly when its set has no usable way or the miss table has no free entry.
 A way is usable when no pin holds it and no miss-table entry fills it, and an entry is free when it is neither filling nor waiting for its victim's B response.
-A lookup of the same set in the tag cycle may still take a way and an entry, so while it is there the lane's lookup needs both ways usable, and any lookup needs two free entries while the tag cycle holds a lookup.
-Every lookup is refused while a flush runs.
+No allocation is made in a set while a lane's lookup of that set waits for its slot, because the victim could be the line that the lane asks for, which must still hit.
+A held lookup is retried in its lane's slot only when its set has a usable way and the table a free entry.
+The lookup in the tag cycle may still take a way and an entry, so while it is there a held lookup of the same set needs both ways usable, and any held lookup needs two free entries.
+A tag write may take the slot of a held lookup that is not retried.
+No prefetch is taken while a lookup is held, so that a prefetch cannot take the entry or the way that the lookup waits for, and a prefetch needs the same room as a held lookup.
+While a flush runs no lookup is taken, which no lane meets, because a flush runs only while no frame is in a pass.
 
 A prefetch allocates on a miss like a lane's lookup, but it never pins and never sets dirty.
 A prefetch that hits or matches the miss table only updates the LRU bit.
@@ -1187,7 +1185,7 @@ A reference model of the function above is written before the RTL.
 The self-checking top-level testbench is written from this specification by someone other than the RTL's author.
 It checks the masks, the refine bitmaps and, after a flush, the models in DRAM against the reference model, and it checks every AXI, AXI4-Stream and APB rule of the interface specification on every run.
 The hit-latency assertion runs on every hit of every run.
-The timing rules that the ports do not show (clock gating, slot release, frame reports, line-stream counts and lookup refusals) are checked by checker modules bound into the design units, in a build of the same bench of its own and in the unit benches, because the sign-off bench may not reach inside the design.
+The timing rules that the ports do not show (clock gating, slot release, frame reports, line-stream counts, and the lookup, replay and allocation rules of the cache) are checked by checker modules bound into the design units, in a build of the same bench of its own and in the unit benches, because the sign-off bench may not reach inside the design.
 
 .. list-table::
    :header-rows: 1
