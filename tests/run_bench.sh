@@ -44,6 +44,8 @@ printf "built in %.1f s\n" "$(echo "$(date +%s.%N) - $start" | bc)"
 # run each one and judge it by its last bench line
 passed=0
 failed=0
+worst=0
+unchecked=0
 total_start=$(date +%s.%N)
 only=${1:-}
 for args in "${runs[@]}"; do
@@ -57,10 +59,20 @@ for args in "${runs[@]}"; do
   timeout "$limit" "$build/obj/Vbgs_tb" $args $period > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
-  last=$(grep -v -e '^- ' -e '^ *$' "$log" | tail -1)
+  last=$(grep -v -e '^- ' -e '^ *$' -e '^bound: ' "$log" | tail -1)
   figure=$(grep -h '^FIGURE px_per_kcycle' "$log" | head -1)
+  latency=$(sed -n 's/^hit latency: .* worst \([0-9]*\) cycles .*/\1/p' "$log" | head -1)
+  if [ -n "$latency" ]; then
+    figure="hit latency $latency $figure"
+    [ "$latency" -gt "$worst" ] && worst=$latency
+  else
+    figure="hit latency not reported $figure"
+    unchecked=$((unchecked + 1))
+  fi
   if [ $code -eq 124 ]; then
     verdict="FAIL (time-out after $limit s)"
+  elif [ -z "$latency" ]; then
+    verdict="FAIL (no hit-latency report)"
   elif [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' -e '\$error' "$log"; then
     verdict="PASS"
   else
@@ -74,5 +86,6 @@ for args in "${runs[@]}"; do
   fi
 done
 printf "all runs took %.1f s\n" "$(echo "$(date +%s.%N) - $total_start" | bc)"
+echo "worst hit latency $worst cycles, $unchecked runs without a hit-latency report"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -150,72 +150,166 @@ module bgs_tb_stream_check #(
 
 endmodule
 
-// A lane's lookup is refused in its slot exactly when its set has no usable way or the miss table no free
-// entry, where a lookup of the same set in the tag cycle takes a way and any lookup there an entry.
-module bgs_tb_refuse_check #(
-  parameter int PINS = 4,
+// Lookup, replay and allocation rules of the cache
+module bgs_tb_lookup_check
+  import bgs_cache_pkg::*;
+#(
+  parameter int N_LANES = 3,
+  parameter int PINS = 6,
   parameter int ENTRIES = 16,
   parameter int LINE_W = 27
 ) (
   input  logic clk,
   input  logic reset,
-  input  logic owner_valid,
-  input  logic [LINE_W-1:0] owner_line,
-  input  logic refused,
-  input  logic taken,
   input  int slot,
+  input  lane_to_cache_t [N_LANES-1:0] lane_req,
+  input  logic [N_LANES-1:0] lookup_taken,
+  input  logic [N_LANES-1:0] lookup_refused,
+  input  logic [N_LANES-1:0] replay_valid,
+  input  logic [N_LANES-1:0][LINE_W-1:0] replay_line,
+  input  logic take_lane,
+  input  logic pf_valid,
+  input  logic pf_ready,
+  input  logic [LINE_W-1:0] pf_line,
+  input  logic drain,
   input  logic flush_active,
   input  logic stage_valid,
+  input  logic stage_prefetch,
+  input  int stage_lane,
   input  logic [LINE_W-1:0] stage_line,
+  input  logic miss,
+  input  logic alloc_valid,
   input  logic [PINS-1:0] pin_valid,
   input  logic [PINS-1:0][5:0] pin_set,
   input  logic [PINS-1:0] pin_way,
   input  logic [ENTRIES-1:0] entry_active,
   input  logic [ENTRIES-1:0] entry_wb_pending,
+  input  logic [ENTRIES-1:0] entry_tag_written,
   input  logic [ENTRIES-1:0][LINE_W-1:0] entry_line,
   input  logic [ENTRIES-1:0] entry_way
 );
 
   bit armed = 1'b0;
+  bit replay_expected = 1'b0;
+  int replay_lane;
+  int checked_new = 0;
+  int checked_replays = 0;
+  int checked_prefetches = 0;
+  int checked_misses = 0;
+
+  // Find the ways of a set that no pin holds and no entry fills.
+  function automatic bit [1:0] usable_ways(logic [5:0] set);
+    bit [1:0] usable;
+    usable = 2'b11;
+    for (int p = 0; p < PINS; p++) begin
+      if (pin_valid[p] && pin_set[p] == set) begin
+        usable[pin_way[p]] = 1'b0;
+      end
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (entry_active[e] && entry_line[e][5:0] == set) begin
+        usable[entry_way[e]] = 1'b0;
+      end
+    end
+    return usable;
+  endfunction
+
+  // count the entries that neither fill nor wait for a B response
+  function automatic int free_entries();
+    int free;
+    free = 0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (!entry_active[e] && !entry_wb_pending[e]) begin
+        free++;
+      end
+    end
+    return free;
+  endfunction
+
+  // A held lookup or a prefetch needs room that the lookup in the tag cycle leaves.
+  function automatic bit room_for(logic [5:0] set);
+    bit [1:0] usable;
+    bit same_set;
+    usable = usable_ways(set);
+    same_set = stage_valid && stage_line[5:0] == set;
+    return (same_set ? usable == 2'b11 : usable != 2'b00) && free_entries() >= (stage_valid ? 2 : 1);
+  endfunction
+
+  function automatic bit lane_asks(logic [5:0] set);
+    for (int k = 0; k < N_LANES; k++) begin
+      if (lane_req[k].lookup_valid && lane_req[k].lookup_line[5:0] == set) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   always @(negedge clk) begin
     armed = armed || reset;
-    if (armed && !reset && owner_valid) begin
-      logic [5:0] set;
-      bit [1:0] usable;
-      bit same_set;
-      int free;
-      bit expect_take;
-
-      // find the usable ways of the set and the free entries
-      set = owner_line[5:0];
-      usable = 2'b11;
-      for (int p = 0; p < PINS; p++) begin
-        if (pin_valid[p] && pin_set[p] == set) begin
-          usable[pin_way[p]] = 1'b0;
-        end
-      end
-      free = 0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (entry_active[e] && entry_line[e][5:0] == set) begin
-          usable[entry_way[e]] = 1'b0;
-        end
-        if (!entry_active[e] && !entry_wb_pending[e]) begin
-          free++;
+    if (reset || !armed) begin
+      replay_expected = 1'b0;
+    end else begin
+      // take or refuse the owner's new lookup
+      if (lane_req[slot].lookup_valid) begin
+        checked_new++;
+        if (lookup_taken[slot] == flush_active || lookup_refused[slot] != flush_active) begin
+          $error("lane %0d lookup of line %0d %s while a flush %s", slot, lane_req[slot].lookup_line,
+                 lookup_taken[slot] ? "taken" : "refused", flush_active ? "runs" : "does not run");
         end
       end
 
-      same_set = stage_valid && stage_line[5:0] == set;
-      expect_take = !flush_active && (same_set ? usable == 2'b11 : usable != 2'b00) && free >= (stage_valid ? 2 : 1);
-      if (taken != expect_take || refused == expect_take) begin
-        string outcome;
-        string tag_cycle;
-        outcome = taken ? "taken" : "refused";
-        tag_cycle = same_set ? "in its set" : "elsewhere";
-        $error("lane %0d lookup of line %0d %s, with usable ways %b, %0d free entries and the tag cycle %s", slot,
-               owner_line, outcome, usable, free, tag_cycle);
+      // retry a held lookup only with room
+      if (!lane_req[slot].lookup_valid && replay_valid[slot]) begin
+        bit expect_retry;
+        checked_replays++;
+        expect_retry = !flush_active && room_for(replay_line[slot][5:0]);
+        if (take_lane != expect_retry) begin
+          $error("lane %0d replay of line %0d %s, with usable ways %b, %0d free entries and a lookup of set %0d in the tag cycle",
+                 slot, replay_line[slot], take_lane ? "retried" : "kept back", usable_ways(replay_line[slot][5:0]),
+                 free_entries(), stage_valid ? int'(stage_line[5:0]) : -1);
+        end
+      end
+
+      // take a prefetch only in a free slot with room, while no lookup is held and no lane asks for its set
+      if (pf_valid) begin
+        bit tag_write;
+        bit expect_take;
+        tag_write = (entry_active & ~entry_tag_written) != '0;
+        expect_take = !lane_req[slot].lookup_valid && !replay_valid[slot] && !tag_write && replay_valid == '0 && !drain
+                   && !flush_active && room_for(pf_line[5:0]) && !lane_asks(pf_line[5:0]);
+        checked_prefetches++;
+        if (pf_ready != expect_take) begin
+          $error("prefetch of line %0d %s, with %0d replays held, usable ways %b and %0d free entries", pf_line,
+                 pf_ready ? "taken" : "kept back", $countones(replay_valid), usable_ways(pf_line[5:0]),
+                 free_entries());
+        end
+      end
+
+      // allocate a miss with room unless a lane asks for its set, else hold a lane's lookup as a replay
+      if (replay_expected && !replay_valid[replay_lane]) begin
+        $error("lane %0d lookup found no room and is not held as a replay", replay_lane);
+      end
+      replay_expected = 1'b0;
+      if (stage_valid && miss) begin
+        bit expect_alloc;
+        checked_misses++;
+        expect_alloc = free_entries() > 0 && usable_ways(stage_line[5:0]) != 2'b00 && !lane_asks(stage_line[5:0]);
+        if (alloc_valid != expect_alloc) begin
+          $error("miss of line %0d %s, with usable ways %b, %0d free entries and a lane %s its set", stage_line,
+                 alloc_valid ? "allocated" : "not allocated", usable_ways(stage_line[5:0]), free_entries(),
+                 lane_asks(stage_line[5:0]) ? "asking for" : "not asking for");
+        end
+        if (!expect_alloc && !stage_prefetch) begin
+          replay_expected = 1'b1;
+          replay_lane = stage_lane;
+        end
       end
     end
+  end
+
+  final begin
+    $display("bound: lookup rules held for %0d new lookups, %0d replay slots, %0d prefetch offers and %0d misses", checked_new,
+             checked_replays, checked_prefetches, checked_misses);
   end
 
 endmodule
@@ -278,22 +372,33 @@ bind bgs_seq bgs_tb_stream_check #(.COUNT_W(COUNT_W)) u_stream_check (
   .fine_last   (fine_last)
 );
 
-bind bgs_cache_lookup bgs_tb_refuse_check #(.PINS(PINS), .ENTRIES(ENTRIES)) u_refuse_check (
-  .clk              (clk),
-  .reset            (reset),
-  .owner_valid      (owner_valid),
-  .owner_line       (owner_line),
-  .refused          (|lookup_refused),
-  .taken            (|lookup_taken),
-  .slot             (int'(slot)),
-  .flush_active     (flush_active),
-  .stage_valid      (stage_valid),
-  .stage_line       (stage_line),
-  .pin_valid        (pin_valid),
-  .pin_set          (pin_set),
-  .pin_way          (pin_way),
-  .entry_active     (entry_active),
-  .entry_wb_pending (entry_wb_pending),
-  .entry_line       (entry_line),
-  .entry_way        (entry_way)
+bind bgs_cache_lookup bgs_tb_lookup_check #(.N_LANES(N_LANES), .PINS(PINS), .ENTRIES(ENTRIES)) u_lookup_check (
+  .clk               (clk),
+  .reset             (reset),
+  .slot              (int'(slot)),
+  .lane_req          (lane_req),
+  .lookup_taken      (lookup_taken),
+  .lookup_refused    (lookup_refused),
+  .replay_valid      (replay_valid),
+  .replay_line       (replay_line),
+  .take_lane         (take_lane),
+  .pf_valid          (pf_valid),
+  .pf_ready          (pf_ready),
+  .pf_line           (pf_line),
+  .drain             (drain),
+  .flush_active      (flush_active),
+  .stage_valid       (stage_valid),
+  .stage_prefetch    (stage_prefetch),
+  .stage_lane        (int'(stage_lane)),
+  .stage_line        (stage_line),
+  .miss              (miss),
+  .alloc_valid       (alloc_valid),
+  .pin_valid         (pin_valid),
+  .pin_set           (pin_set),
+  .pin_way           (pin_way),
+  .entry_active      (entry_active),
+  .entry_wb_pending  (entry_wb_pending),
+  .entry_tag_written (entry_tag_written),
+  .entry_line        (entry_line),
+  .entry_way         (entry_way)
 );

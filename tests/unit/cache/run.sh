@@ -32,7 +32,8 @@ run() {
   shift
   local out
   out=$(timeout 300 "$obj/tb_cache" "$@" 2>&1)
-  if echo "$out" | grep -q "^PASS" && ! echo "$out" | grep -q -e "Assertion failed" -e "%Error"; then
+  if echo "$out" | grep -q "^PASS" && echo "$out" | grep -q "^bound: lookup rules held" \
+      && ! echo "$out" | grep -q -e "Assertion failed" -e "%Error"; then
     passed=$((passed + 1))
     echo "$name: PASS"
   else
@@ -40,7 +41,8 @@ run() {
     echo "$name: FAIL"
     echo "$out" | grep -E "FAIL|ERROR|Assertion|failed" | grep -v "^hit latency" | head -4 | sed 's/^/    /'
   fi
-  echo "$out" | grep -e "^hit latency" -e "worst hit latency without" -e "^  covered" | sed 's/^ */    /'
+  echo "$out" | grep -e "^hit latency" -e "worst hit latency without" -e "^  covered" -e "^  round" -e "^bound: lookup" \
+    | sed -e 's/^bound: //' -e 's/^ */    /'
 }
 for test in basic restart during_fill join_last_beat last_way busy_way pinned early_fill refetch join_dirty tag_write_starved other_way table_full flush drain; do
   run "$test" +TEST=$test
