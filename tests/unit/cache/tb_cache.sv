@@ -640,24 +640,69 @@ module tb_cache #(
         flush_and_check();
       end
 
-      // A lane's lookup in a set whose one way is filling is taken at once while the table has free entries.
-      // The twelfth allocation fills entry 11, so that every table entry up to it is checked.
+      // A replay whose set has one way pinned and the other filling in entry 11 waits for the pin's release
+      // and is retried at once after it. Entries 0 to 10 are kept open, so that the prefetch takes entry 11.
       "busy_way": begin
-        int start;
-        read_latency = 600;
-        for (int i = 0; i < 11; i++) begin
-          pf_queue.push_back(line_of(30 + i, 1));
+        for (int round = 0; round < 2; round++) begin
+          int set;
+          int present;
+          int held_start;
+          int release_cycle;
+          int early;
+          set = 50 + round;
+
+          // fill both ways, and point the LRU bit at way 0 in round 0 and at way 1 in round 1
+          give(1, line_of(set, 1));
+          wait_lanes(2000);
+          give(1, line_of(set, 2));
+          wait_lanes(2000);
+          present = line_of(set, 2);
+          if (round == 1) begin
+            give(1, line_of(set, 1));
+            wait_lanes(2000);
+            present = line_of(set, 1);
+          end
+          wait_idle(2000);
+
+          // open entries 0 to 10 elsewhere, then let a prefetch fill the LRU way in entry 11
+          read_latency = 600;
+          for (int i = 0; i < 11; i++) pf_queue.push_back(line_of(30 + i, 1 + round));
+          pf_queue.push_back(line_of(set, 3));
+          while (pf_queue.size() > 0) @(posedge clk);
+          wait_cycles(2);
+          if (!dut.u_lookup.entry_active[11] || dut.u_lookup.entry_line[11] != LINE_W'(line_of(set, 3))
+              || dut.u_lookup.entry_way[11] != 1'(round))
+            fail($sformatf("round %0d: entry 11 does not fill way %0d of set %0d", round, round, set));
+
+          // pin the present line in lane 0 and ask for a fourth line in lane 1
+          give(0, present);
+          wait_cycles(4);
+          give(1, line_of(set, 4));
+          held_start = cycle;
+          while (!dut.u_lookup.replay_valid[1] && cycle - held_start < 20) @(posedge clk);
+          if (!dut.u_lookup.replay_valid[1]) fail($sformatf("round %0d: lane 1 lookup not held", round));
+
+          // no retry while the pin holds, a retry within two slots of the release
+          early = 0;
+          release_cycle = -1;
+          while (dut.u_lookup.replay_valid[1] && cycle - held_start < 2000) begin
+            if (dut.u_lookup.take_lane && dut.u_lookup.owner_replay && dut.u_lookup.slot == 1) begin
+              if (release_cycle < 0) early++;
+            end
+            if (lane_req[0].release_en && release_cycle < 0) release_cycle = cycle;
+            @(posedge clk);
+          end
+          $display("  round %0d: entry 11 fills way %0d, replay retried %0d times while pinned, taken %0d cycles after the release",
+                   round, round, early, cycle - release_cycle);
+          if (early > 0) fail($sformatf("round %0d: replay retried while its set had no usable way", round));
+          if (release_cycle < 0 || cycle - release_cycle > 2 * N_LANES + 1)
+            fail($sformatf("round %0d: replay not retried within two slots of the release", round));
+          read_latency = 150;
+          wait_lanes(6000);
+          wait_idle(6000);
         end
-        pf_queue.push_back(line_of(50, 1));
-        while (pf_queue.size() > 0 || dut.u_lookup.entry_active[11] == 1'b0) @(posedge clk);
-        wait_cycles(4);
-        give(0, line_of(50, 2));
-        start = cycle;
-        while (!lane_rsp[0].lookup_taken && cycle - start < 100) @(posedge clk);
-        $display("  lookup taken %0d cycles after it was given", cycle - start);
-        if (cycle - start > N_LANES + 4) fail("lookup refused although way 1 of its set was usable and entries free");
-        read_latency = 150;
-        wait_lanes(4000);
+        require("replay_held", cover_replay_held);
+        require("replay_taken", cover_replay_taken);
         flush_and_check();
       end
 
