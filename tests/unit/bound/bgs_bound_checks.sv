@@ -235,6 +235,11 @@ module bgs_tb_lookup_check
     return (same_set ? usable == 2'b11 : usable != 2'b00) && free_entries() >= (stage_valid ? 2 : 1);
   endfunction
 
+  // Pick a word by a flag, as a string, so that the shorter word is not padded.
+  function automatic string choose(bit flag, string if_set, string if_clear);
+    return flag ? if_set : if_clear;
+  endfunction
+
   function automatic bit lane_asks(logic [5:0] set);
     for (int k = 0; k < N_LANES; k++) begin
       if (lane_req[k].lookup_valid && lane_req[k].lookup_line[5:0] == set) begin
@@ -254,7 +259,7 @@ module bgs_tb_lookup_check
         checked_new++;
         if (lookup_taken[slot] == flush_active || lookup_refused[slot] != flush_active) begin
           $error("lane %0d lookup of line %0d %s while a flush %s", slot, lane_req[slot].lookup_line,
-                 lookup_taken[slot] ? "taken" : "refused", flush_active ? "runs" : "does not run");
+                 choose(lookup_taken[slot], "taken", "refused"), choose(flush_active, "runs", "does not run"));
         end
       end
 
@@ -265,7 +270,7 @@ module bgs_tb_lookup_check
         expect_retry = !flush_active && room_for(replay_line[slot][5:0]);
         if (take_lane != expect_retry) begin
           $error("lane %0d replay of line %0d %s, with usable ways %b, %0d free entries and a lookup of set %0d in the tag cycle",
-                 slot, replay_line[slot], take_lane ? "retried" : "kept back", usable_ways(replay_line[slot][5:0]),
+                 slot, replay_line[slot], choose(take_lane, "retried", "kept back"), usable_ways(replay_line[slot][5:0]),
                  free_entries(), stage_valid ? int'(stage_line[5:0]) : -1);
         end
       end
@@ -280,7 +285,7 @@ module bgs_tb_lookup_check
         checked_prefetches++;
         if (pf_ready != expect_take) begin
           $error("prefetch of line %0d %s, with %0d replays held, usable ways %b and %0d free entries", pf_line,
-                 pf_ready ? "taken" : "kept back", $countones(replay_valid), usable_ways(pf_line[5:0]),
+                 choose(pf_ready, "taken", "kept back"), $countones(replay_valid), usable_ways(pf_line[5:0]),
                  free_entries());
         end
       end
@@ -296,8 +301,8 @@ module bgs_tb_lookup_check
         expect_alloc = free_entries() > 0 && usable_ways(stage_line[5:0]) != 2'b00 && !lane_asks(stage_line[5:0]);
         if (alloc_valid != expect_alloc) begin
           $error("miss of line %0d %s, with usable ways %b, %0d free entries and a lane %s its set", stage_line,
-                 alloc_valid ? "allocated" : "not allocated", usable_ways(stage_line[5:0]), free_entries(),
-                 lane_asks(stage_line[5:0]) ? "asking for" : "not asking for");
+                 choose(alloc_valid, "allocated", "not allocated"), usable_ways(stage_line[5:0]), free_entries(),
+                 choose(lane_asks(stage_line[5:0]), "asking for", "not asking for"));
         end
         if (!expect_alloc && !stage_prefetch) begin
           replay_expected = 1'b1;
