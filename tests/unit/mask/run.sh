@@ -8,7 +8,7 @@ mkdir -p "$obj"
 # build
 echo "mask writer unit tests: building in $obj"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert -j 1 -Mdir "$obj" --top-module tb_mask \
-    "$root"/rtl/bgs_pkg.sv "$root"/tb/models/*.sv "$root"/rtl/bgs_clock_gate.sv "$root"/rtl/bgs_mask_stage.sv \
+    "$root"/rtl/bgs_pkg.sv "$root"/rtl/bgs_cache_pkg.sv "$root"/tb/models/*.sv "$root"/rtl/bgs_clock_gate.sv "$root"/rtl/bgs_mask_stage.sv \
     "$root"/rtl/bgs_mask.sv "$root"/tests/unit/mask/tb_mask.sv "$root"/tests/unit/bound/bgs_bound_checks.sv -o tb_mask \
     > "$obj/build.log" 2>&1; then
   tail "$obj/build.log"
