@@ -207,9 +207,9 @@ count as survivors in its score.
        Units).
      - bound into ``bgs_seq``
    * - ``u_cache.u_lookup.owner_ok``
-     - A lane lookup is refused exactly when the specification (State cache, Lookup and pinning)
-       says, and the cache unit test ``busy_way`` looks up a set whose other way fills in entry 11
-       while entries are free.
+     - A lane lookup is refused exactly when the specification of the lookup before 2592912 said,
+       and the cache unit test ``busy_way`` looks up a set whose other way fills in entry 11 while
+       entries are free. Both were rewritten for the present lookup (see `Merged lookup`_).
      - bound into ``bgs_cache_lookup``, cache unit bench
    * - ``bgs_mask.sv:186``
      - The mask writer repeats a refine-bitmap read that lost the shared port, and the bitmap in
@@ -415,3 +415,135 @@ The seed runs ran the mutant check alone. ``signoff run --only design,bench`` on
 2,014 pixels per 1,000 cycles. The same check refused the bench while it listed the bound checks
 (``bench/inside``, shown above). Coverage, gate-level simulation and every physical check were
 not run for this record.
+
+Merged lookup
+-------------
+
+The tests above were written on the lookup before 2592912, which refused a lane's lookup in its
+slot whenever its set had no usable way or the table no free entry. The present lookup takes every
+new lane lookup in its slot and holds one that misses without room as a replay, which is retried
+only when its set and the table have room (specification, State cache, Lookup and pinning). The
+refusal paragraph of the specification was replaced by these rules in d88504d. The bound check
+and ``busy_way`` were rewritten to judge them:
+
+- The lookup checker (``bgs_tb_lookup_check``, 8021c6b) requires that a new lane lookup is taken
+  in its slot unless a flush runs, that a held lookup is retried exactly when its set keeps a
+  usable way and the table a free entry with the lookup in the tag cycle counted, that a prefetch
+  is taken exactly when its slot is free, no lookup is held, no lane asks for its set and it has
+  the same room, and that a miss allocates exactly when it has room and no lane asks for its set.
+- ``busy_way`` (b4bef77) holds lane 1's lookup as a replay in a set whose one way lane 0 pins and
+  whose other way fills in entry 11, once with each way filling. The replay must not be retried
+  before the pin's release and must be taken within two slots of it.
+
+The default draw gives the same mutant at ``owner_ok`` as before: bit 1 of the one-hot way of
+entry 11 inverted where the owner's set is checked for busy ways (in the netlist that the draw
+mutates, the inverted term is the decode of ``entry_way[11]`` == 1). In the present lookup
+``owner_ok`` gates only the retry of a held lookup. With entry 11 filling way 0, both ways look
+busy, and a replay waits for that fill although the other way was released. With entry 11
+filling way 1, neither looks busy, and a replay is retried while the set has no usable way and is
+held again in its tag cycle. The data and the hit latency stay right either way, and no top-level
+run holds a replay (0 replay slots in every run of ``make unit-bound`` on 8021c6b), so the
+sign-off bench cannot see it. ``busy_way`` and the lookup checker catch it in the cache unit
+bench, outside the sign-off's score.
+
+Each check was seen to fail on a changed copy of ``bgs_cache_lookup.sv``, built with the cache
+unit bench (``tests/unit/cache/run.sh 2``) and not committed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - change
+     - failing line
+   * - ``owner_ok`` mutant, ``owner_busy | ((e == 11) ? {!entry_way[e], !entry_way[e]} : (2'b01
+       << entry_way[e]))``, bench without the bound checks
+     - ``busy_way``: ``ERROR cycle 1212: round 0: replay not retried within two slots of the
+       release`` and ``ERROR cycle 1872: round 1: replay retried while its set had no usable
+       way`` (26 pass, 1 fail)
+   * - the same, with the bound checks
+     - ``busy_way``: ``lane 1 replay of line 306 kept back, with usable ways 10, 4 free entries and
+       a lookup of set -1 in the tag cycle`` (26 pass, 1 fail)
+   * - the lookup before 2592912, ``take_lane = owner_valid && owner_ok && !flush_active``
+     - ``table_full``: ``lane 0 lookup of line 105 refused while a flush does not run`` (9 pass,
+       18 fail)
+   * - no hold of allocations, ``room`` without ``!set_wanted``
+     - ``during_fill``: ``miss of line 131 allocated, with usable ways 11, 16 free entries and a
+       lane asking for its set``
+   * - prefetches taken while a replay is held, ``take_pf`` without ``replay_valid == '0``
+     - ``random`` seed 1: ``prefetch of line 70 taken, with 1 replays held, usable ways 10 and 11
+       free entries``
+
+Default draw on the merged lookup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+mutants-s1-5 ran the default draw on 79fa717 (``signoff run signoff/bgs_top.toml --only mutants
+-j 3``, 768 s). The commits after it change documents only.
+
+============= ========== ================== =================
+Run           Commit     All modules         Control logic
+============= ========== ================== =================
+mutants-s1-4  aeb41f6    27 of 30            17 of 20
+mutants-s1-5  79fa717    27 of 30            17 of 20
+============= ========== ================== =================
+
+The sign-off reported::
+
+    PASS  mutants      2 of 2 items passed, 768 s
+      all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+      control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+The survivors are the six of mutants-s1-4, with the same places and changes, and each is caught
+only outside the sign-off's score, as described above: ``bgs_pyramid_writer.sv:334``,
+``bgs_clock_gate.sv:16`` and ``owner_ok`` in the draw over all modules, and ``bgs_lane.sv:237``,
+``bgs_mask.sv:186`` and ``bgs_seq.sv:349`` in control logic. The mutant set aside by rule is
+``bgs_sram.sv:27``, an inverted address bit of tile buffer 0. The port-level tests
+still catch ``bgs_mask.sv:189`` (in ``model_base_high``) and ``bgs_sched.sv:292`` (in
+``lookup_during_fill``).
+Only the ``owner_ok`` failures were repeated on the merged RTL here. The other five rest on the
+hand runs of aeb41f6 above, and their checks pass unchanged on the merged bench.
+
+Checks on the merge
+~~~~~~~~~~~~~~~~~~~
+
+==================================================== =================================================
+check                                                result
+==================================================== =================================================
+``tests/run_bench.sh``                               12 pass in 21.4 s, worst hit latency 5
+``make unit-bound``                                  12 pass in 18.7 s, worst hit latency 5
+``make unit-mask``                                   2 pass
+``make unit-cache``                                  27 pass, worst hit latency 5
+``tests/unit/cache/run.sh 3``                        27 pass, worst hit latency 6
+``make bench-4state THREADS=3``                      12 pass
+``signoff run ... --only design,bench``              14 of 14 and 16 of 16 items, 34 s, workload
+                                                     2,064 pixels per 1,000 cycles
+==================================================== =================================================
+
+``tests/run_bench.sh`` and ``make unit-bound`` ran on 2ccbf11, and the other checks on 19817b7
+(the cache unit bench) or c26b5b6. The commits between them change only the mask bench's file
+list and documents. Coverage, gate-level simulation, the 8K throughput run, the protocol models
+and every physical check were not run for this record.
+
+Seed-4 draw on the merged lookup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+mutants-s4-3 ran ``--seed 4`` on 79fa717 (992 s) and drew the mutants of mutants-s4-2 again. It
+caught the same 23 of 30 and 17 of 20, with the same ten survivors, so the all-modules bar of 26 is
+still missed::
+
+    FAIL  mutants      1 of 2 items passed, 992 s
+      fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent, 1 set aside)
+
+============= ========== ================== =================
+Run           Commit     All modules         Control logic
+============= ========== ================== =================
+mutants-s4-2  47fa734    23 of 30            17 of 20
+mutants-s4-3  79fa717    23 of 30            17 of 20
+============= ========== ================== =================
+
+The survivors and their reasons are those of the seed-4 draw above: ``bgs_cache_fill.sv:189``,
+``bgs_axi.sv:204``, ``bgs_cache_wb.sv:186``, ``bgs_gmm_match.sv:109``, ``bgs_clock_gate.sv:16``
+(lane 1's enable at the ENA pin, caught by the bound clock-gate check), ``bgs_cache_fill.sv:104``
+(caught by the cache unit test ``refetch``) and ``bgs_prop.sv:158`` over all modules, and
+``bgs_cache_fill.sv:155``, ``bgs_seq.sv:397`` and ``bgs_sched.sv:309`` in control logic. None of
+them is in the lookup, so the merge neither adds nor removes one. No new test was written for
+them here, and the miss of the bar stays open.
