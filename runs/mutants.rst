@@ -158,3 +158,392 @@ The sign-off's gate-level simulation and every physical check were not run for t
 The design, bench and coverage checks ran on ab9253f (run func-1) and passed: twelve runs, the
 workload at 2,014 pixels per 1,000 cycles, and coverage at 99.8% of lines and branches. The
 limits lock was not compared, because the clone has no lock to compare with.
+
+Tests for the default-draw survivors
+------------------------------------
+
+Each of the eight survivors above now has a test that fails on it. mutants-s1-3 repeated the
+default draw on 3b59d29 first and left the same eight. Two of them change what the ports show,
+once the interface specification fixes it, and the sign-off bench now catches both. The other six
+change timing inside the block, or states that no top-level run reaches. Sign-off refuses a
+``bind`` in its bench::
+
+    fail bench/inside: 4 places where the bench reaches inside the design: tb/bgs_tb_bind.sv:109 bind bgs_lane, ...
+
+so their checks are bound into the design units in a bench run of their own (``make unit-bound``,
+all twelve runs with ``tests/unit/bound/bgs_bound_checks.sv``), or are unit tests. The sign-off's
+mutant check simulates a flattened netlist, where no unit is left to bind to, so these six still
+count as survivors in its score.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - survivor
+     - test
+     - where
+   * - ``bgs_mask.sv:189``
+     - Every mask burst has the length that the interface specification (AXI master, Mask bursts)
+       now gives. The level-2 and level-1 masks are one run, so a burst crosses from one to the
+       other.
+     - sign-off bench, ``bgs_tb_port_rules.sv``
+   * - ``bgs_sched.sv:292``
+     - Two row reads of one tile are at least 8 cycles apart (Tile-row reads) where the slave held
+       no read address.
+     - sign-off bench, ``bgs_tb_port_rules.sv``
+   * - ``bgs_clock_gate.sv:16``
+     - A gated clock rises only after a cycle with its enable, reset or ``scan_en`` high
+       (specification, Clock gating).
+     - bound into ``bgs_lane``, ``bgs_mask``, ``bgs_pyramid``
+   * - ``bgs_lane.sv:237``
+     - A line slot is free in the cycle after the line's last write and result (specification,
+       Units).
+     - bound into ``bgs_lane``
+   * - ``bgs_pyramid_writer.sv:334``
+     - Each frame taken is reported once (specification, Frame flow).
+     - bound into ``bgs_pyramid_writer``
+   * - ``bgs_seq.sv:349``
+     - The line stream starts with its last lines set to 4 T - 1 and 20 T - 1 (specification,
+       Units).
+     - bound into ``bgs_seq``
+   * - ``u_cache.u_lookup.owner_ok``
+     - A lane lookup is refused exactly when the specification of the lookup before 2592912 said,
+       and the cache unit test ``busy_way`` looks up a set whose other way fills in entry 11 while
+       entries are free. Both were rewritten for the present lookup (see `Merged lookup`_).
+     - bound into ``bgs_cache_lookup``, cache unit bench
+   * - ``bgs_mask.sv:186``
+     - The mask writer repeats a refine-bitmap read that lost the shared port, and the bitmap in
+       DRAM equals the one read (specification, Masks).
+     - mask writer unit bench, ``bitmap_conflict``
+
+The owner_ok survivor was described above by its effect on the victim, which is wrong. It inverts bit
+1 of the one-hot way of miss-table entry 11 where the lane's set is checked for busy ways, so a
+fill of way 0 in entry 11 makes both ways look busy and a fill of way 1 neither. It changes which
+lookups are refused, not the victim. Entry 11 is used only when entries 0 to 10 are busy, and no
+top-level run met it with an entry free: with entry 11 changed by hand, all twelve runs passed
+with the bound checks in. The victim way itself keeps the check of the seed-2 draw (a set with two
+lines is filled once), and no check at the ports models the LRU order of sets with more lines.
+
+Demonstrations
+~~~~~~~~~~~~~~
+
+The two port-level tests failed in the sign-off's own mutant runs of mutants-s1-4, and each
+failed again when its ``.log.cmd`` was run by hand from an export of aeb41f6::
+
+    $ sh build/so_mut1/mutants/runs/3.log.cmd          # bgs_mask.sv:189, model_base_high
+    BENCH ERROR 13491.5 ns rules: mask burst at 0xc0000010c0 in the level-2 and level-1 mask run has 2 beats, expected 4
+
+    $ sh build/so_mut1/mutants/runs/100.log.cmd        # bgs_sched.sv:292, lookup_during_fill
+    BENCH ERROR 10504.5 ns rules: tile-row read at 0x0025000200 6 cycles after the one before, less than 8
+
+The other six were applied by hand to a copy of ``rtl/``, as the sign-off describes them, and the
+bench with the bound checks (as ``tests/unit/bound/run.sh`` builds it) ran ``workload``, or the
+unit bench ran its test. The copy is not part of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - survivor and change
+     - failing line
+   * - ``bgs_clock_gate.sv:16``, lane 1's gate held on: ``.test_enable (scan_en || LANE == 1)`` in
+       ``bgs_lane.sv``
+     - ``[43.0 ns] %Error: bgs_bound_checks.sv:25: Assertion failed in
+       bgs_tb.dut.u_lane_1.u_gate_check: gated clock ran while its enable was low``
+   * - ``bgs_lane.sv:237``, lane 1's ``write_valid`` inverted: ``(LANE == 1 ? !write_valid :
+       write_valid) && write_last``
+     - ``[11294.0 ns] %Error: bgs_bound_checks.sv:63: Assertion failed in
+       bgs_tb.dut.u_lane_1.u_lane_check...: slot 0 still busy in the cycle after its last write
+       and result``
+   * - ``bgs_pyramid_writer.sv:334``, ``active[0]`` at 1: ``(slot == 0 ? 1'b1 : active[slot]) &&
+       mark_valid[slot]``
+     - ``[10445.0 ns] %Error: bgs_bound_checks.sv:110: Assertion failed in
+       bgs_tb.dut.u_pyramid.u_writer.u_report_check...: slot 0 reported ready with no frame of
+       the slot waiting``
+   * - ``bgs_seq.sv:349``, ``fine_last`` loaded in every state but ``SETUP_START``
+     - ``[10456.0 ns] %Error: bgs_bound_checks.sv:145: Assertion failed in
+       bgs_tb.dut.u_seq.u_stream_check...: line stream starts with last lines 127 and 0, expected
+       127 and 639``
+   * - ``owner_ok``, entry 11's way bit inverted: ``owner_busy = owner_busy | ((e == 11) ?
+       {!entry_way[e], !entry_way[e]} : (2'b01 << entry_way[e]))``, cache unit test ``busy_way``
+     - ``[72000] %Error: bgs_bound_checks.sv:215: Assertion failed in
+       tb_cache.dut.u_lookup.u_refuse_check...: lane 0 lookup of line 178 refused, with usable
+       ways 10, 4 free entries and the tag cycle elsewhere``
+   * - ``bgs_mask.sv:186``, ``1'b1 && (bitmap_wait == 2'd3)``, mask unit test
+       ``bitmap_conflict``
+     - ``ERROR   113.5 ns refine bitmap at 0x12340002a0 is dbbeec0c48ddf8d202726288db7ffba6,
+       expected 244113f3b722072dfd8d9d7724800459``
+
+The ``seq`` line shows the stale ``fine_last`` of the first frame after reset (0). The mutant
+differs from the RTL only where the frame size changed since the last frame, or after a reset.
+The ``plain`` mask unit test passes on the ``bgs_mask.sv:186`` mutant, because only a lost read
+shows it.
+
+Default draw with the new tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============= ========== ================== =================
+Run           Commit     All modules         Control logic
+============= ========== ================== =================
+mutants-s1-3  3b59d29    26 of 30            16 of 20
+mutants-s1-4  aeb41f6    27 of 30            17 of 20
+============= ========== ================== =================
+
+mutants-s1-4 catches ``bgs_mask.sv:189`` in ``model_base_high`` and ``bgs_sched.sv:292`` in
+``lookup_during_fill``, and the other six survive for the reason given above. The commits after
+aeb41f6 change no file of the sign-off bench, so the draw there would give the same result.
+
+Seed-3 draw
+-----------
+
+mutants-s3-1 ran ``--seed 3`` on bca9dc4 and caught 26 of 30 and 16 of 20. Three further mutants
+were proved to change no output and were redrawn. None of the eight survivors is one of the
+default draw's.
+
+- ``bgs_lane.sv:363``, bit 2 of ``cooldown`` inverted where it is decremented. The cooldown is
+  only ever loaded with 4, and it then counts 4, 7, 2, 5, 0 instead of 4, 3, 2, 1, 0. Only its
+  zero is read, so the lane behaves the same. The proof did not finish.
+- ``bgs_cache_wb.sv:126``, ``AW_ADDR`` instead of ``AW_DONE`` as the reset value of
+  ``aw_state``. The state then steps to ``AW_SEND`` and loads an unused address, but it reaches
+  the AXI port only while a write-back job is valid, and every job sets it first, so no output
+  changes.
+- ``bgs_gmm.sv:128``, bit 12 of lane 1's sum of the two largest weights held at 0. The sum reaches
+  4,096 with a third Gaussian of nonzero weight only when ``weight_init`` is well above its reset
+  value of 205 (with ``alpha_shift`` 3 and ``weight_init`` 1,000, two misses give 3,136 + 1,000 =
+  4,136), and no case has such a value. A case with it and a pixel that then matches the third
+  Gaussian would catch the mutant. It is not written yet.
+- ``bgs_clock_gate.sv:14``, lane 1's gate enable held at 1. The bound clock-gate check catches it:
+  with ``.enable (busy || LANE == 1)`` in a copy of ``bgs_lane.sv`` the bound bench's ``workload``
+  stops with ``[43.0 ns] %Error: bgs_bound_checks.sv:25: Assertion failed in
+  bgs_tb.dut.u_lane_1.u_gate_check: gated clock ran while its enable was low``. It still counts as
+  a survivor in the sign-off's score.
+- ``bgs_lane.sv:336``, lane 0 taking the refine flag of its slot 0 for every read's cooldown. With
+  two lanes every tile gives each lane 8 lines, first in slot 0, so the flags differ only where
+  slot 0 has already taken the next tile's first line while slot 1 still reads, at a boundary
+  between a refine tile and a plain one. The runs show no change at the ports, and no lane unit
+  bench checks the read spacing.
+- ``bgs_seq.sv:174``, the abort ending without waiting for slot 0 to leave BUILDING. The
+  ``abort`` run aborts while frame 2 builds in slot 0, but the other conditions of the abort's end
+  hold it longer. Hand runs of ``abort`` on a copy with the condition removed passed with B
+  responses delayed up to 40, 200, 400 and 1,000 cycles (``+bdelay``).
+- ``bgs_regs_bridge.sv:66``, the bridge's acknowledge branch taken for ``pready_q`` also while the
+  core is in reset. The access is then answered at once with PSLVERR by the branch that follows,
+  as in the RTL, unless PSEL has fallen in the middle of the access, which APB does not allow. No
+  test can separate them.
+- ``bgs_pyramid.sv:129``, the builder taking a beat in the cycle in which an abort cancels its
+  frame. The beat belongs to the cancelled frame, whose level buffer is abandoned, and the abort's
+  arrival in the core is known at the ports only to within the 2 to 3 ``pclk`` cycles of the APB
+  crossing, as for ``bgs_pyramid_writer.sv:137`` of the seed-2 draw.
+
+============= ========== ================== =================
+Run           Commit     All modules         Control logic
+============= ========== ================== =================
+mutants-s3-1  bca9dc4    26 of 30            16 of 20
+============= ========== ================== =================
+
+Seed-4 draw
+-----------
+
+mutants-s4-1 ran ``--seed 4`` on 3c5f822 and caught only 22 of 30, below the bar of 26, and 17
+of 20. The sign-off gave ``fail all: 73.333 % (at least 85), 22 of 30 caught``. The eleven
+survivors, with what each changes:
+
+- ``bgs_lane.sv:443``, lane 1 comparing the child of the other level-0 row
+  (``select_child[1]`` inverted). Every foreground block of the cases started and ended on an
+  even level-0 row, so the two rows of children always gave the same mask bits. Commit 47fa734
+  moves the blocks of the ``adjacent`` case down one row, and ``bitmap_marks`` then fails on a
+  copy of ``bgs_lane.sv`` with ``select_child ^ ((LANE == 1) ? 2'b10 : 2'b00)``::
+
+      BENCH ERROR 67251.9 ns scoreboard: frame 1 mask offset 0x990 at 0x0027000990 expected 03ffffc0000000000000000000000000 seen 0000000003ffffc00000000000000000 (bytes ffff)
+
+- ``bgs_clock_gate.sv:16``, lane 1's gate enable held at 1 at the cell's ENA pin. The bound
+  clock-gate check catches it as in the seed-3 draw, outside the sign-off's score.
+- ``bgs_cache_fill.sv:104``, the fill's check for a write-back still waiting for its B response
+  made on another entry's line. The case needs a line allocated again before the B response of
+  its own eviction, which no top-level run reaches (see the testbench notes). The cache unit
+  bench catches it, outside the sign-off's score: on a copy with ``request_entry ^ 2`` there,
+  ``refetch`` gives ``ERROR cycle 431: read of line 71 before the B of its write-back``.
+- ``bgs_cache_fill.sv:189``, the first fill phase never writing a buffered beat. The fill then
+  writes in the other phase only, which changes timing alone, and the workload stays above the
+  8K60 rate.
+- ``bgs_cache_fill.sv:155``, R taken while the beat's buffer entry is full whenever any bank is
+  filled. A buffered beat waits at most 4 cycles for a fill phase of its bank, and the next beat
+  of that bank comes 8 beats later, so the entry is always empty by then and nothing changes.
+- ``bgs_cache_wb.sv:186``, the write-back read pipeline without its reset. It shifts in the read
+  enable, which is 0 during a reset, so it is empty after two cycles of any reset.
+- ``bgs_gmm_match.sv:109``, bit 0 of the signed difference e2 - v inverted in lane 0's
+  Gaussian 1. The difference is shifted right by ``alpha_shift``, which is at least 1, so the bit
+  never reaches the variance.
+- ``bgs_prop.sv:158``, ``dilate_pending`` read inverted, so that the propagation unit starts a
+  dilation whenever it is idle. Every repetition reads the same coarse bitmap and writes the same
+  refine bitmap, and no run showed a change at the ports. Whether a repeated dilation can ever
+  meet a read of the refine bitmap with other data was not analyzed.
+- ``bgs_axi.sv:204``, the write order queue reported full at 6 entries instead of 4. The queue
+  overflows only if a client requests an address while four bursts wait for their W beats. A
+  watch of the queue in a copy of the bench (not part of the project) saw it hold 4 bursts in
+  ``lookup_during_fill``, with W stalled in 80% and in 95% of the cycles of its second phase, but
+  never with a request waiting. No run reaches the overflow, and whether any can was not
+  analyzed.
+- ``bgs_seq.sv:397``, ``frame_done`` raised on the mask writer's completion alone. The mask writer
+  completes only after the last fine result, so nothing changes.
+- ``bgs_sched.sv:309``, an abort that meets a tile fetch between two row requests leaving the
+  fetch active for the request logic, so that a row request would follow the abort. The
+  ``abort`` run's abort never lands inside a tile fetch. A run that aborts between two row reads
+  of a tile would catch it, and no such run has been written yet.
+
+mutants-s4-2 ran the same draw on 47fa734, with the ``adjacent`` case's blocks moved, and caught
+``bgs_lane.sv:443`` in ``bitmap_marks`` with the line shown above. The other ten survive.
+
+============= ========== ================== =================
+Run           Commit     All modules         Control logic
+============= ========== ================== =================
+mutants-s4-1  3c5f822    22 of 30            17 of 20
+mutants-s4-2  47fa734    23 of 30            17 of 20
+============= ========== ================== =================
+
+The seed-4 draw stays below the all-modules bar of 26. Of its seven survivors there, three
+change no output in any reachable state (``bgs_cache_wb.sv:186``, ``bgs_gmm_match.sv:109``, and
+``bgs_axi.sv:204`` as far as the runs show), two are caught only outside the sign-off bench (the
+clock gate by the bound check, ``bgs_cache_fill.sv:104`` by the cache unit bench), and two change
+timing or repeat work without a change at the ports (``bgs_cache_fill.sv:189``,
+``bgs_prop.sv:158``). The proofs that would replace the first three did not finish. A port-level
+test of the last two would need a figure for fill timing or refine-bitmap writes, which the
+interface specification does not give.
+
+The seed runs ran the mutant check alone. ``signoff run --only design,bench`` on 47fa734 passed
+14 of 14 design items and 16 of 16 bench items, with all twelve runs in 28 s and the workload at
+2,014 pixels per 1,000 cycles. The same check refused the bench while it listed the bound checks
+(``bench/inside``, shown above). Coverage, gate-level simulation and every physical check were
+not run for this record.
+
+Merged lookup
+-------------
+
+The tests above were written on the lookup before 2592912, which refused a lane's lookup in its
+slot whenever its set had no usable way or the table no free entry. The present lookup takes every
+new lane lookup in its slot and holds one that misses without room as a replay, which is retried
+only when its set and the table have room (specification, State cache, Lookup and pinning). The
+refusal paragraph of the specification was replaced by these rules in d88504d. The bound check
+and ``busy_way`` were rewritten to judge them:
+
+- The lookup checker (``bgs_tb_lookup_check``, 8021c6b) requires that a new lane lookup is taken
+  in its slot unless a flush runs, that a held lookup is retried exactly when its set keeps a
+  usable way and the table a free entry with the lookup in the tag cycle counted, that a prefetch
+  is taken exactly when its slot is free, no lookup is held, no lane asks for its set and it has
+  the same room, and that a miss allocates exactly when it has room and no lane asks for its set.
+- ``busy_way`` (b4bef77) holds lane 1's lookup as a replay in a set whose one way lane 0 pins and
+  whose other way fills in entry 11, once with each way filling. The replay must not be retried
+  before the pin's release and must be taken within two slots of it.
+
+The default draw gives the same mutant at ``owner_ok`` as before: bit 1 of the one-hot way of
+entry 11 inverted where the owner's set is checked for busy ways (in the netlist that the draw
+mutates, the inverted term is the decode of ``entry_way[11]`` == 1). In the present lookup
+``owner_ok`` gates only the retry of a held lookup. With entry 11 filling way 0, both ways look
+busy, and a replay waits for that fill although the other way was released. With entry 11
+filling way 1, neither looks busy, and a replay is retried while the set has no usable way and is
+held again in its tag cycle. The data and the hit latency stay right either way, and no top-level
+run holds a replay (0 replay slots in every run of ``make unit-bound`` on 8021c6b), so the
+sign-off bench cannot see it. ``busy_way`` and the lookup checker catch it in the cache unit
+bench, outside the sign-off's score.
+
+Each check was seen to fail on a changed copy of ``bgs_cache_lookup.sv``, built with the cache
+unit bench (``tests/unit/cache/run.sh 2``) and not committed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - change
+     - failing line
+   * - ``owner_ok`` mutant, ``owner_busy | ((e == 11) ? {!entry_way[e], !entry_way[e]} : (2'b01
+       << entry_way[e]))``, bench without the bound checks
+     - ``busy_way``: ``ERROR cycle 1212: round 0: replay not retried within two slots of the
+       release`` and ``ERROR cycle 1872: round 1: replay retried while its set had no usable
+       way`` (26 pass, 1 fail)
+   * - the same, with the bound checks
+     - ``busy_way``: ``lane 1 replay of line 306 kept back, with usable ways 10, 4 free entries and
+       a lookup of set -1 in the tag cycle`` (26 pass, 1 fail)
+   * - the lookup before 2592912, ``take_lane = owner_valid && owner_ok && !flush_active``
+     - ``table_full``: ``lane 0 lookup of line 105 refused while a flush does not run`` (9 pass,
+       18 fail)
+   * - no hold of allocations, ``room`` without ``!set_wanted``
+     - ``during_fill``: ``miss of line 131 allocated, with usable ways 11, 16 free entries and a
+       lane asking for its set``
+   * - prefetches taken while a replay is held, ``take_pf`` without ``replay_valid == '0``
+     - ``random`` seed 1: ``prefetch of line 70 taken, with 1 replays held, usable ways 10 and 11
+       free entries``
+
+Default draw on the merged lookup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+mutants-s1-5 ran the default draw on 79fa717 (``signoff run signoff/bgs_top.toml --only mutants
+-j 3``, 768 s). The commits after it change documents only.
+
+============= ========== ================== =================
+Run           Commit     All modules         Control logic
+============= ========== ================== =================
+mutants-s1-4  aeb41f6    27 of 30            17 of 20
+mutants-s1-5  79fa717    27 of 30            17 of 20
+============= ========== ================== =================
+
+The sign-off reported::
+
+    PASS  mutants      2 of 2 items passed, 768 s
+      all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+      control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+The survivors are the six of mutants-s1-4, with the same places and changes, and each is caught
+only outside the sign-off's score, as described above: ``bgs_pyramid_writer.sv:334``,
+``bgs_clock_gate.sv:16`` and ``owner_ok`` in the draw over all modules, and ``bgs_lane.sv:237``,
+``bgs_mask.sv:186`` and ``bgs_seq.sv:349`` in control logic. The mutant set aside by rule is
+``bgs_sram.sv:27``, an inverted address bit of tile buffer 0. The port-level tests
+still catch ``bgs_mask.sv:189`` (in ``model_base_high``) and ``bgs_sched.sv:292`` (in
+``lookup_during_fill``).
+Only the ``owner_ok`` failures were repeated on the merged RTL here. The other five rest on the
+hand runs of aeb41f6 above, and their checks pass unchanged on the merged bench.
+
+Checks on the merge
+~~~~~~~~~~~~~~~~~~~
+
+==================================================== =================================================
+check                                                result
+==================================================== =================================================
+``tests/run_bench.sh``                               12 pass in 21.4 s, worst hit latency 5
+``make unit-bound``                                  12 pass in 18.7 s, worst hit latency 5
+``make unit-mask``                                   2 pass
+``make unit-cache``                                  27 pass, worst hit latency 5
+``tests/unit/cache/run.sh 3``                        27 pass, worst hit latency 6
+``make bench-4state THREADS=3``                      12 pass
+``signoff run ... --only design,bench``              14 of 14 and 16 of 16 items, 34 s, workload
+                                                     2,064 pixels per 1,000 cycles
+==================================================== =================================================
+
+``tests/run_bench.sh`` and ``make unit-bound`` ran on 2ccbf11, and the other checks on 19817b7
+(the cache unit bench) or c26b5b6. The commits between them change only the mask bench's file
+list and documents. Coverage, gate-level simulation, the 8K throughput run, the protocol models
+and every physical check were not run for this record.
+
+Seed-4 draw on the merged lookup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+mutants-s4-3 ran ``--seed 4`` on 79fa717 (992 s) and drew the mutants of mutants-s4-2 again. It
+caught the same 23 of 30 and 17 of 20, with the same ten survivors, so the all-modules bar of 26 is
+still missed::
+
+    FAIL  mutants      1 of 2 items passed, 992 s
+      fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent, 1 set aside)
+
+============= ========== ================== =================
+Run           Commit     All modules         Control logic
+============= ========== ================== =================
+mutants-s4-2  47fa734    23 of 30            17 of 20
+mutants-s4-3  79fa717    23 of 30            17 of 20
+============= ========== ================== =================
+
+The survivors and their reasons are those of the seed-4 draw above: ``bgs_cache_fill.sv:189``,
+``bgs_axi.sv:204``, ``bgs_cache_wb.sv:186``, ``bgs_gmm_match.sv:109``, ``bgs_clock_gate.sv:16``
+(lane 1's enable at the ENA pin, caught by the bound clock-gate check), ``bgs_cache_fill.sv:104``
+(caught by the cache unit test ``refetch``) and ``bgs_prop.sv:158`` over all modules, and
+``bgs_cache_fill.sv:155``, ``bgs_seq.sv:397`` and ``bgs_sched.sv:309`` in control logic. None of
+them is in the lookup, so the merge neither adds nor removes one. No new test was written for
+them here, and the miss of the bar stays open.
