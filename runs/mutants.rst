@@ -547,3 +547,23 @@ The survivors and their reasons are those of the seed-4 draw above: ``bgs_cache_
 ``bgs_cache_fill.sv:155``, ``bgs_seq.sv:397`` and ``bgs_sched.sv:309`` in control logic. None of
 them is in the lookup, so the merge neither adds nor removes one. No new test was written for
 them here, and the miss of the bar stays open.
+
+Sign-off and CI on the closure commits
+--------------------------------------
+
+The whole sign-off signoff-7 ran on commit 43ec18e, whose bench had the hit-latency checks but not
+yet the port rules of the survivor tests, and drew the default mutants on the merged lookup. CI
+then ran the same draw on commit bdc6da2, which holds every test above.
+
+============= ========== ================== =================
+Run           Commit     All modules         Control logic
+============= ========== ================== =================
+signoff-7     43ec18e    26 of 30            16 of 20
+CI            bdc6da2    27 of 30            17 of 20
+============= ========== ================== =================
+
+signoff-7 left eight survivors at the same places as signoff-6 (Default draw above), so the
+port-level tests of ``bgs_mask.sv:189`` and ``bgs_sched.sv:292`` are what raise the CI row. The CI
+row left the six survivors of mutants-s1-5, each caught only by the bound checks or a unit bench.
+The seed-4 draw stays below the all-modules bar (23 of 30 on 79fa717), and its ten survivors have
+no new test yet.

@@ -1,16 +1,16 @@
 name,figure,value
-bgs_top,bench_cycles,81335
-bgs_top,bench_px_per_kcycle,2014
-bgs_top,cell_area_um2,16926.7
+bgs_top,bench_cycles,79374
+bgs_top,bench_px_per_kcycle,2064
+bgs_top,cell_area_um2,16910.1
 bgs_top,core_area_um2,82791.5
 bgs_top,die_area_um2,84074.2
 bgs_top,excepted_endpoints,2024
 bgs_top,exceptions,16
-bgs_top,hold_slack_ns,0.006314
+bgs_top,hold_slack_ns,0.010643
 bgs_top,max_delays_ns,11
 bgs_top,period_ns,1
-bgs_top,power_mw,164.804
-bgs_top,setup_slack_ns,0.062979
-bgs_top,synth_cells,89319
-bgs_top,timed_endpoints,98446
-bgs_top,wire_length_um,986720
+bgs_top,power_mw,163.891
+bgs_top,setup_slack_ns,0.056933
+bgs_top,synth_cells,89210
+bgs_top,timed_endpoints,98682
+bgs_top,wire_length_um,1.01099e+06
