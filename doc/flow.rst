@@ -142,7 +142,8 @@ File                            Contents
                                 ``SHIFT_SDC``), the sign-off configuration (``CONFIG``), the memory
                                 macros as the kit names them (``MACROS``), and the clocks, held
                                 test controls and removed scan outputs of equivalence
-                                (``EQUIV_CLOCKS``, ``EQUIV_HELD``, ``EQUIV_REMOVED``)
+                                (``EQUIV_CLOCKS``, ``EQUIV_HELD``, ``EQUIV_REMOVED``), and the
+                                window of ``make congestion`` in um (``CONGESTION_WINDOW``)
 ``blocks/NAME/settings.tcl``    the block's figures by stage, in the variables of the table below
 ``blocks/NAME/floorplan.tcl``   the floorplan stage: read the netlist, make the die and rows, place
                                 macros, taps and pins, check them and ``write_stage floorplan``
@@ -159,34 +160,36 @@ A build folder holds one block at a time. A change of ``BLOCK`` redoes every sta
 technology set-up on, so use a build folder of its own for each block that you switch to often
 (``build`` may be a link).
 
-======================= ========================================================================
-Stage or check          Settings it reads
-======================= ========================================================================
-scan_swap               ``scan_enable_port``
-pdn                     ``rail_width``, ``m5_width`` to ``m9_width``, ``m5_pitch`` to
-                        ``m9_pitch``, ``macro_grids``, ``macro_halo_x``, ``macro_halo_y``
-gpl                     ``place_density``
-scan_stitch             ``scan_chains``, ``scan_in_port``, ``scan_out_port``,
-                        ``scan_enable_port``, ``sync_first_stages``
-place                   ``place_density``, ``slew_margin``, ``cap_margin``,
-                        ``setup_margin_place``, ``reset_bypass_cells``, ``unit_pattern``
-cts                     ``cts_root_buffer``, ``cts_max_skew``, ``cts_max_sink_slew``,
-                        ``cts_cluster_size``, ``slew_margin``, ``cap_margin``,
-                        ``setup_margin_cts``, ``hold_margin_cts``, ``scan_enable_port``
-grt                     ``grt_layer_adjustment``, ``slew_margin``, ``cap_margin``,
-                        ``setup_margin_grt``, ``hold_margin_grt``, ``scan_enable_port``
-route                   ``route_threads``, ``scan_enable_port``
-eco                     ``route_threads``, ``setup_margin_eco``, ``hold_margin_eco``,
-                        ``scan_enable_port``
-final                   ``route_threads``, ``hold_margin_shift``
-extract                 ``grt_layer_adjustment``, for the estimate that is correlated
-``check_placed.py``     ``utilization``, ``aspect_ratio``, ``core_margin``,
-                        ``macro_channel``, ``pin_sides``, ``scan_chains``,
-                        ``sync_first_stages``, and for an L ``notch_width_share``,
-                        ``notch_height_share``, ``row_end_halo``, ``corner_keepout`` and
-                        ``notch_pin_distance``
-``stage_drops.py``      every ``setup_margin_*`` and ``hold_margin_*``, ``margin_runs``
-======================= ========================================================================
+=========================== ========================================================================
+Stage or check              Settings it reads
+=========================== ========================================================================
+scan_swap                   ``scan_enable_port``
+pdn                         ``rail_width``, ``m5_width`` to ``m9_width``, ``m5_pitch`` to
+                            ``m9_pitch``, ``macro_grids``, ``macro_halo_x``, ``macro_halo_y``
+gpl                         ``place_density``
+scan_stitch                 ``scan_chains``, ``scan_in_port``, ``scan_out_port``,
+                            ``scan_enable_port``, ``sync_first_stages``
+place                       ``place_density``, ``slew_margin``, ``cap_margin``,
+                            ``setup_margin_place``, ``reset_bypass_cells``, ``unit_pattern``
+cts                         ``cts_root_buffer``, ``cts_max_skew``, ``cts_max_sink_slew``,
+                            ``cts_cluster_size``, ``slew_margin``, ``cap_margin``,
+                            ``setup_margin_cts``, ``hold_margin_cts``, ``scan_enable_port``
+grt                         ``grt_layer_adjustment``, ``slew_margin``, ``cap_margin``,
+                            ``setup_margin_grt``, ``hold_margin_grt``, ``scan_enable_port``
+route                       ``route_threads``, ``scan_enable_port``
+eco                         ``route_threads``, ``setup_margin_eco``, ``hold_margin_eco``,
+                            ``hold_margin_port``, ``scan_enable_port``
+final                       ``route_threads``, ``hold_margin_shift``, ``hold_margin_port``
+extract                     ``grt_layer_adjustment``, for the estimate that is correlated
+``check_placed.py``         ``utilization``, ``utilization_tolerance``, ``aspect_ratio``,
+                            ``core_margin``, ``macro_channel``, ``pin_sides``, ``scan_chains``,
+                            ``sync_first_stages``, for an L ``notch_width_share``,
+                            ``notch_height_share``, ``row_end_halo``, ``corner_keepout`` and
+                            ``notch_pin_distance``, and for a frozen outline ``die_size`` and
+                            ``inside_corner``
+``check_stage_margins.py``  every ``setup_margin_*`` and ``hold_margin_*``
+``stage_drops.py``          every ``setup_margin_*`` and ``hold_margin_*``, ``margin_runs``
+=========================== ========================================================================
 
 ``scan_chains`` lists each scan clock port with its number of chains, in the order in which the
 chains are numbered. ``macro_grids`` gives each group of macros its own M5 straps (width, optional
