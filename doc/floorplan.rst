@@ -14,19 +14,23 @@ floorplan. The die height is then solved so that cells and macros fill 53% of th
 the height and width are snapped to whole rows (0.27 um) and sites (0.054 um).
 
 ================================ ======================= =======================
-Figure                           Plan                    Run place-3 (a5b095a)
+Figure                           Plan                    Run final-11
 ================================ ======================= =======================
-Cell area after the scan swap    about 9,500 um2         15,018 um2
+Cell area after the scan swap    about 9,500 um2         15,061 um2
 Macro area (19 macros)           22,600 um2              22,595 um2
 Die                              333 x 208 um            366.768 x 229.230 um
 Inside corner                    (200, 135)              (220.050, 149.040)
 L core area                      about 60,600 um2        71,026 um2
-Utilization on the L             53%                     53.0%
+Utilization on the L             53%                     53.02%
 ================================ ======================= =======================
 
+The run column is what ``build/flow/floorplan.log`` prints for final-11, the layout that this
+checkout builds. The earlier run place-3 (commit a5b095a) had 15,018 um2 of cells after the scan
+swap on the same outline.
+
 The real netlist has about 58% more cell area than the plan's estimate, so the outline grew by
-about 10% in each direction. The macro rows still fit: the bank row runs from x = 1.08 to 183.17 um
-at the top of the left column, and the lower row from x = 183.60 to 365.69 um, 22 um over the
+about 10% in each direction. The macro rows still fit: the bank row runs from x = 1.08 to 183.09 um
+at the top of the left column, and the lower row from x = 183.65 to 365.66 um, 22 um over the
 bottom edge.
 
 Macros
@@ -54,8 +58,8 @@ sliver that rounding to whole sites left between them broke the M4 spacing rule 
      - ``u_cache.u_tag_0`` and ``u_tag_1`` stacked
      - 6 um under the middle of the bank row
 
-The bank row reaches 84 um down from the top edge, deeper than the 72 um arm, so it stands in
-the left column where arm and band meet. Its channels open downward into the band, where the
+The bank row reaches 84 um down from the core's top edge, deeper than the 80 um arm, so it stands
+in the left column where arm and band meet. Its channels open downward into the band, where the
 lanes and the crossbar are placed. The lower row lies under the notch, with the line buffers
 nearest the ISP pins. The 22 um under it is for the AXI master. Only the row ends facing the
 inside corner and the lanes carry a 2 um halo, cut out of the rows. One row is also cut above
