@@ -9,9 +9,8 @@ stream and a level-0 writer that follows the handover below.
 The ports and registers are specified in the interface specification.
 
 Every layout figure here was read from the routed layout of run final-11 (commit 43ec18e).
-Sign-off figures come from signoff-7, the sign-off of final-11, which was still running when these
-notes were written. The figures that it had not yet reported come from the earlier run named
-beside them.
+Sign-off figures come from signoff-7, the sign-off of final-11, unless a row names an earlier
+run.
 
 Outline
 =======
@@ -611,8 +610,8 @@ Take the limit, not the measured figure, as the block's share.
      - 164 mW, estimate
      - signoff-7
    * - Power on the workload run
-     - 164.8 mW, 121.1 mW of it in the memories, estimate
-     - signoff-6 on final-8
+     - 163.9 mW, 121.1 mW of it in the memories, estimate
+     - signoff-7
    * - Memory power for the drop analysis in the specification
      - 66.6 mW for the 19 macros, 32 mW of it in the bank row at the top of the left column
      - the specification's figures
@@ -620,8 +619,7 @@ Take the limit, not the measured figure, as the block's share.
 Layout final-11 keeps the grid of final-8, and sign-off's grid check found every shape of VDD and
 of VSS connected on it (signoff-7).
 The drop check of signoff-7 passed on both rails, with each net fed at its 36 M9 pin shapes as ideal
-supplies. signoff-7 had not yet reported the split of its power between logic and memories when
-these notes were written.
+supplies.
 
 Scan
 ====
@@ -677,7 +675,7 @@ No chain ends on the first stage of a synchronizer.
 
 The chains hold 23,459 flops in all.
 A full load takes 1,559 shift cycles, 15.6 us at 100 MHz.
-The project's shift simulation passed through all 16 chains of final-8.
+The project's shift simulation passed through all 16 chains of final-11 in the run of signoff-7.
 Sign-off times ``func`` and ``shift`` only, so capture with ``scan_mode`` at 1 is not timed as a
 mode of its own.
 
@@ -692,7 +690,7 @@ These figures are therefore estimates:
 - setup at SS and hold at FF on every path that starts or ends at a memory, including the
   memories' clock-to-output time (0.22 ns in the typical view) and the hold that they ask of
   their inputs
-- the memories' share of the workload power (121.1 mW of 164.8 mW in signoff-6)
+- the memories' share of the workload power (121.1 mW of 163.9 mW in signoff-7)
 - the static drop, which takes the memories' power from the specification's figures
 
 The kit has no layout for the memories either, so the GDS holds each as an empty structure and
