@@ -67,11 +67,11 @@ workload figure and the 8K run), ``mutants.rst`` (the mutant runs), ``equivalenc
 netlist), ``coverage.rst`` (coverage and the two RTL faults it found), ``cts.rst`` (where the
 memories hang in the clock tree), ``route.rst`` (the first routes), ``own_checks.rst`` (the
 project's own layout checks), ``views.rst`` (the GDS merge and hand-off views),
-``signoff_1.rst`` to ``signoff_4.rst`` and ``signoff_6.rst`` (the full sign-off runs, with the
-stopped signoff-5 at the end of ``signoff_4.rst``), ``clock_gating.rst`` (the
+``signoff_1.rst`` to ``signoff_4.rst``, ``signoff_6.rst`` and ``signoff_7.rst`` (the full sign-off
+runs, with the stopped signoff-5 at the end of ``signoff_4.rst``), ``worst_paths.rst`` (the worst
+paths of signoff-7 and the congestion of final-11), ``clock_gating.rst`` (the
 cell-count trial), ``flow_split.rst`` (the split into shared stages, which kept the layout),
 ``hit_latency.rst`` (the lookup change after the hit-latency check failed) and
 ``route_markers.rst`` (the router's markers at the ISP pins). ``routed.png`` is the routed block of
-final-8, drawn by ``flow/picture.tcl``.
-``signoff.csv`` holds the figures of the last recorded sign-off run, signoff-6, which equal those
-of signoff-3 and signoff-4.
+final-11, drawn by ``flow/picture.tcl``.
+``signoff.csv`` holds the figures of the last recorded sign-off run, signoff-7.
