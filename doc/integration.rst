@@ -741,5 +741,10 @@ Note these points when you use the views:
 - The written SDC names the memories' timing libraries under a name of each corner
   (``fakeram_256x128_slow``, ``fakeram_256x128_fast`` and so on), which the technology set-up
   generates, so a flow that reads it must load the memories under those names.
+- The set-up in ``flow/tech`` names its files by absolute path, the kit's in ``$FLOW_HOME`` and
+  the memories' corner copies in the ``build/tech/macros_slow`` and ``macros_fast`` folders of
+  the build that wrote it. Those copies are not in the hand-off, so you must regenerate them with
+  ``scripts/tech_setup.py --out DIR --macros fakeram_256x128 fakeram_256x64 fakeram7_64x21`` from
+  a checkout, or take them from that build folder.
 - The abstract's size is the bounding box of the L, because the kit's technology LEF has no
   overlap layer. Its obstructions follow the L, and the notch is free for the ISP statistics block.
