@@ -11,11 +11,11 @@ View                     File                             Check after writing
 ======================== ================================ ==============================================
 Layout                   ``build/flow/final.gds``         every placed cell and via of the DEF is in the
                                                           layout as often as the DEF places it
-Abstract                 ``build/views/bgs_top.lef``      the die's size, one pin with a port for every
+Abstract                 ``bgs_top.lef``                  the die's size, one pin with a port for every
                                                           port, obstructions only inside the L
-Netlist                  ``build/views/bgs_top.v``        port bits, instances of each cell, without
+Netlist                  ``bgs_top.v``                    port bits, instances of each cell, without
                                                           the cells that have no timing view
-Netlist with supplies    ``build/views/bgs_top_power.v``  port bits with VDD and VSS, every instance
+Netlist with supplies    ``bgs_top_power.v``              port bits with VDD and VSS, every instance
 Constraints              ``bgs_top_func.sdc``,            both clocks at their periods, a delay on every
                          ``bgs_top_shift.sdc``            port but the clocks and the case-analysis pins
 Timing models            ``bgs_top_slow.lib``,            library and cell name, one pin for each signal
@@ -23,6 +23,9 @@ Timing models            ``bgs_top_slow.lib``,            library and cell name,
 Parasitics               ``bgs_top_slow.spef``,           written by extraction into ``build/flow/spef``
                          ``bgs_top_fast.spef``            and read by the timing model sessions
 ======================== ================================ ==============================================
+
+The views are written into ``build/handoff``, and the GDS is copied there from
+``build/flow/final.gds``. At the time of the runs below that folder was ``build/views``.
 
 Layout
 ------
