@@ -72,6 +72,7 @@ runs, with the stopped signoff-5 at the end of ``signoff_4.rst``), ``worst_paths
 paths of signoff-7 and the congestion of final-11), ``clock_gating.rst`` (the
 cell-count trial), ``flow_split.rst`` (the split into shared stages, which kept the layout),
 ``hit_latency.rst`` (the lookup change after the hit-latency check failed) and
-``route_markers.rst`` (the router's markers at the ISP pins). ``routed.png`` is the routed block of
+``route_markers.rst`` (the router's markers at the ISP pins), and ``new_user.rst`` (a build of the
+hand-off from a fresh clone by the documents alone). ``routed.png`` is the routed block of
 final-11, drawn by ``flow/picture.tcl``.
 ``signoff.csv`` holds the figures of the last recorded sign-off run, signoff-7.
