@@ -567,3 +567,145 @@ port-level tests of ``bgs_mask.sv:189`` and ``bgs_sched.sv:292`` are what raise 
 row left the six survivors of mutants-s1-5, each caught only by the bound checks or a unit bench.
 The seed-4 draw stays below the all-modules bar (23 of 30 on 79fa717), and its ten survivors have
 no new test yet.
+
+Tests for the seed-4 survivors
+------------------------------
+
+mutants-s4-4 ran ``--seed 4`` on 5cee424 (1,048 s) and left the ten survivors of mutants-s4-3, with
+23 of 30 and 17 of 20. The sign-off now names each change exactly, and those names replace the
+descriptions above where they differ. None of the ten gained a port-level test. Each changes
+nothing that the ports show, or nothing in any state that a port sequence reaches, for the
+reasons below.
+
+``bgs_sched.sv:309`` (control) holds the condition ``abort && !rd_req_valid`` at 0 in the logic of
+``rd_req_valid`` only, not in that of ``fetch_active``. In the cycle in which the abort reaches
+the scheduler, a fetch that is due for its next row then raises one more row request, and the
+fetch still ends. The request is taken during the drain and its beats arrive before
+``abort_done``, as in the unchanged design when the abort arrives one cycle later. The
+abort's arrival in the core is known at the ports only to within the APB crossing, so no
+port-level test separates the two.
+
+The record above read this mutant as a fetch left active past the abort. Commit 643e185 makes the
+first abort of the ``abort`` run land inside a tile fetch, written as soon as a tile's second row
+is read (ID 2, one row pitch after the first), and keeps it because it meets that case. On a copy
+of ``bgs_sched.sv`` with ``fetch_active <= 1'b1`` in that branch (not committed), the run fails::
+
+    BENCH ERROR 38508.9 ns 15 AXI transactions open after abort_done
+    BENCH ERROR 46859.5 ns AXI request after abort_done
+
+The draw's own mutant passes it, by hand from mutants-s4-5::
+
+    $ build/so_s4_final/mutants/bench0/test=abort,stall=10,seed=7.sh +verilator+seed+1 \
+        +verilator+rand+reset+1 +test=abort +stall=10 +seed=7 +period_ns=1 +signoff_mutant=109
+    tile rows at 0x00250000c0 and 0x00250002c0 read, cycle 38034
+    abort at cycle 38034 with 56 transactions open
+    abort done within 475 cycles
+    BENCH PASS
+
+The guard of the new wait was seen to fail once, on a copy of the bench that allowed it 10
+cycles: ``BENCH ERROR 37317.5 ns no two row reads of one tile within 10 cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - survivor
+     - change
+     - why no port-level test
+   * - ``bgs_axi.sv:204``
+     - bit 1 of the constant in ``order_count == 3'(ORDER_DEPTH)`` inverted, so the write order
+       queue is full at 6 bursts instead of 4
+     - The three write clients never hold more than 4 bursts between address grant and last W
+       beat. The level writer and the mask writer each send all W beats of a burst before they ask
+       for the next address. The write-back unit asks for the next address only once its line is
+       read out into the 4-beat W buffer, so at most two of its bursts wait. A copy of the bench
+       that logged every write address of ``lookup_during_fill`` (754 bursts) saw at most 4 bursts
+       waiting for W beats at the slave.
+   * - ``bgs_gmm_match.sv:109``
+     - bit 0 of ``{1'b0, error} - {1'b0, gauss_s3.variance}`` inverted in lane 0, Gaussian 1
+     - The step is shifted right arithmetically by ``alpha_shift`` before it reaches the variance,
+       and the interface specification (Registers, ``GMM_CTRL``) allows 1 to 15, so bit 0 is always
+       shifted out.
+   * - ``bgs_cache_fill.sv:189``
+     - ``buffer_valid[phase - 3'(q)]`` stuck at 0 in the fill-bank select, so that a fill beat is
+       never written in the first fill phase (phase 2 with two lanes)
+     - Each buffered beat is written in phase 6 within 8 cycles, no later than the next beat of
+       its bank arrives, so R is taken at the same rate and a line completes at most 4 cycles
+       later. The interface specification gives no fill timing at the ports, and the workload
+       stays above the 8K60 rate.
+   * - ``bgs_cache_fill.sv:155`` (control)
+     - ``fill_bank == beat[2:0]`` stuck at 1 in ``rd_ready``, so a beat is taken while its buffer
+       entry is full whenever any bank is written
+     - For the same reason, the entry of an arriving beat is always empty or written in that
+       cycle, so the term never decides.
+   * - ``bgs_cache_wb.sv:186``
+     - the reset of the write-back read pipeline lost
+     - The pipeline shifts in the read enable, which is low from the first reset edge because the
+       job is reset, so it is empty two cycles into every reset, and a reset lasts at least 40.
+   * - ``bgs_seq.sv:397`` (control)
+     - ``fine_results_seen`` stuck at 1 where ``frame_done`` is raised
+     - The mask writer signals its last fine result in its fine phase and its completion only
+       after the bitmap copy and the last B response. Both flags are cleared at a frame's start, so
+       the completion always comes second.
+   * - ``bgs_clock_gate.sv:16``
+     - lane 1's ``enable_or_reset`` stuck at 1 at the ENA pin
+     - The lane's registers on the gated clock are loaded on an accepted line, a cache read
+       response or a GMM result, which come only while the lane is busy. ``luma`` is loaded at
+       every edge, and the GMM pipeline takes it only with an operation issued in the cycle
+       before. A clock that keeps running therefore changes no value that is used. The bound
+       clock-gate check catches it, outside the score.
+   * - ``bgs_cache_fill.sv:104``
+     - bit 1 of ``request_entry`` inverted where the fill looks for a pending write-back of its
+       line
+     - Only a line allocated again before the B response of its own eviction shows it, which no
+       port sequence reaches (Testbench, Not checked). The cache unit test ``refetch`` catches
+       it, outside the score.
+   * - ``bgs_prop.sv:158``
+     - the output of ``dilate_pending`` inverted where it is read
+     - Not worked out. In the mutated netlist the inverted output also feeds the flag's own next
+       value, so the flag toggles while the unit is busy, and the unit starts a dilation within
+       two cycles of every return to idle. A copy of ``bgs_prop.sv`` with only the idle state's
+       condition written as ``dilate_start || !dilate_pending`` stops every run but
+       ``reset_transfer`` with a frame that is never done, while the draw's mutant passes all
+       twelve (``workload`` was run again by hand with ``+signoff_mutant=29``). The two differ in
+       how a dilation request that meets a running dilation is held, and which outputs the draw's
+       change can reach was not traced.
+
+Each reason above was reached by reading the RTL, and none was proved. The sign-off's proofs of
+these mutants did not finish, as before.
+
+The draws were run again on 643e185, the last commit that changes the bench. The commits after it
+change documents only.
+
+============= ========== ================== =================
+Run           Commit     All modules         Control logic
+============= ========== ================== =================
+mutants-s4-4  5cee424    23 of 30            17 of 20
+mutants-s4-5  643e185    23 of 30            17 of 20
+mutants-s1-6  643e185    27 of 30            17 of 20
+============= ========== ================== =================
+
+mutants-s4-5 (965 s) left the same ten survivors and still misses the all-modules bar::
+
+    FAIL  mutants      1 of 2 items passed, 965 s
+      fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent, 1 set aside)
+
+mutants-s1-6 (793 s) passed with the six survivors of mutants-s1-5, so the new abort timing
+loses nothing in the default draw.
+
+Checks on 643e185
+~~~~~~~~~~~~~~~~~
+
+==================================================== =================================================
+check                                                result
+==================================================== =================================================
+``tests/run_bench.sh``                               12 pass in 19.2 s, worst hit latency 5
+``make bench-4state THREADS=3``                      12 pass
+``make unit-bound``                                  12 pass in 24.5 s
+``signoff run ... --only design,bench,coverage``     14 of 14, 16 of 16 and 9 of 9 items, workload
+                                                     2,064 pixels per 1,000 cycles
+==================================================== =================================================
+
+Gate-level simulation, the cache and mask unit benches, the 8K throughput run and every physical
+check were not run for this record. The seven all-modules survivors of the seed-4 draw keep the
+draw 3 mutants short of its bar, and none of them has a port-level test.
