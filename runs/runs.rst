@@ -71,7 +71,8 @@ project's own layout checks), ``views.rst`` (the GDS merge and hand-off views),
 runs, with the stopped signoff-5 at the end of ``signoff_4.rst``), ``worst_paths.rst`` (the worst
 paths of signoff-7 and the congestion of final-11), ``clock_gating.rst`` (the
 cell-count trial), ``flow_split.rst`` (the split into shared stages, which kept the layout),
-``hit_latency.rst`` (the lookup change after the hit-latency check failed) and
+``signoff_7.rst`` and ``signoff_8.rst`` (the sign-off of final-11, in place and from a fresh
+clone), ``hit_latency.rst`` (the lookup change after the hit-latency check failed) and
 ``route_markers.rst`` (the router's markers at the ISP pins), and ``new_user.rst`` (a build of the
 hand-off from a fresh clone by the documents alone). ``routed.png`` is the routed block of
 final-11, drawn by ``flow/picture.tcl``.
