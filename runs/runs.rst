@@ -67,12 +67,11 @@ workload figure and the 8K run), ``mutants.rst`` (the mutant runs), ``equivalenc
 netlist), ``coverage.rst`` (coverage and the two RTL faults it found), ``cts.rst`` (where the
 memories hang in the clock tree), ``route.rst`` (the first routes), ``own_checks.rst`` (the
 project's own layout checks), ``views.rst`` (the GDS merge and hand-off views),
-``signoff_1.rst`` to ``signoff_4.rst``, ``signoff_6.rst`` and ``signoff_7.rst`` (the full sign-off
-runs, with the stopped signoff-5 at the end of ``signoff_4.rst``), ``worst_paths.rst`` (the worst
+``signoff_1.rst`` to ``signoff_4.rst``, ``signoff_6.rst`` to ``signoff_8.rst`` (the full sign-off
+runs, signoff-8 from a fresh clone, with the stopped signoff-5 at the end of ``signoff_4.rst``), ``worst_paths.rst`` (the worst
 paths of signoff-7 and the congestion of final-11), ``clock_gating.rst`` (the
 cell-count trial), ``flow_split.rst`` (the split into shared stages, which kept the layout),
-``signoff_7.rst`` and ``signoff_8.rst`` (the sign-off of final-11, in place and from a fresh
-clone), ``hit_latency.rst`` (the lookup change after the hit-latency check failed) and
+``hit_latency.rst`` (the lookup change after the hit-latency check failed),
 ``route_markers.rst`` (the router's markers at the ISP pins), and ``new_user.rst`` (a build of the
 hand-off from a fresh clone by the documents alone). ``routed.png`` is the routed block of
 final-11, drawn by ``flow/picture.tcl``.
