@@ -118,9 +118,17 @@ Routing and fill
 ----------------
 
 Signals route on M2 to M7, and M8 and M9 carry only the grid. The global router keeps 25% of each
-layer's tracks for the detailed router. The detailed router closes with no marker of its own
-apart from 136 at the ISP pins on the notch's edge, which it counts as an obstruction and which
-sign-off's routing check passes. The routed ECO (``repair_routed_timing``) extracts, repairs setup
+layer's tracks for the detailed router. The router models the part of
+the bounding box outside a polygon die as wide metal flush with the inner edges, so a pin that ends
+on such an edge touches it and gets a short and an end-of-line marker that no wire mends (136 at
+the ISP pins up to final-11, ``runs/route_markers.rst``). The routed stages (route, both ECOs and
+the final check) therefore route on the bounding box: ``flow/notch.tcl`` turns each cut-out of the
+polygon into an obstruction on every routing layer, which on a pin's own layer stands
+``notch_pin_clearance`` (0.096 um) clear of each pin on a cut-out's edge, and before the database is
+saved it restores the polygon, removes the obstructions and stops if any routed shape reaches into
+a cut-out. The same stages keep wires half a spacing or more off the die's edges as routing rules,
+where the router otherwise only warned of five wires on final-11. The detailed router then closes
+with no marker of its own. The routed ECO (``repair_routed_timing``) extracts, repairs setup
 and hold, reroutes the changed nets and undoes a round that makes timing worse. It runs once in
 the functional mode and once more, for hold alone, in the shift mode, whose constraints time the
 reset pins against the tree where the functional ones leave them to their synchronizers. The rows
@@ -265,6 +273,10 @@ loaded keeps slow values, and the input      functional SDC without its ``set_dr
 driver counts twice in a parent
 The abstract writer obstructs the whole      ``flow/views.tcl`` cuts the notch out of every obstruction.
 bounding box of an L
+The router models a polygon die's cut-out    The routed stages route on the bounding box with the cut-out as
+as wide metal against pins on its edges      obstructions clear of the pins (``flow/notch.tcl``).
+The router only warns of wires within half   The routed stages make that distance a routing rule.
+a spacing of the die's edge
 The GDS reader finds LEFs from the DEF's     ``scripts/merge_gds.py`` gives every LEF by its absolute path,
 folder and drops unknown vias with only a    reads none from beside the DEF and counts each via.
 warning

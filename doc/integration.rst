@@ -53,6 +53,12 @@ Left edge (APB, scan, clocks)   M4       0.024 um tall, 0.084 um deep the die's 
 Offsets are those of the pin centres.
 An ISP pin's upper end lies on the notch edge at y = 149.040 um.
 
+The block was routed with the notch held as routing blockages on every layer, which on M5 stand
+0.096 um clear of each ISP pin's sides and end (``flow/notch.tcl``). That is what the block assumes
+of the ISP statistics block: a wire that continues each pin straight into the notch, and no other
+M5 metal within 0.096 um of a pin. Elsewhere the block keeps its own metal at least half a spacing
+off its outline.
+
 ISP stream, notch edge
 ----------------------
 

@@ -29,6 +29,11 @@ set report_dir $build_dir/reports
 file mkdir $build_dir $report_dir
 source $tech_dir/setup.tcl
 
+# Clearance around a pin on a polygon die's inner edge while routing (flow/notch.tcl): the
+# technology LEF's spacing of wide metal on M5 (0.072 um beside metal over 0.025 um wide) and its
+# end-of-line keep-out (0.048 um), rounded up to two M5 tracks of 0.048 um.
+set notch_pin_clearance 0.096
+
 # Runs must repeat, so the thread count is fixed.
 set_thread_count 4
 

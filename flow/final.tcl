@@ -15,9 +15,14 @@ set_dont_use $dont_use
 set rules [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7/rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 source $flow_dir/port_hold.tcl
+source $flow_dir/notch.tcl
 add_port_hold_margin [expr {$hold_margin_port - $hold_margin_shift}] fast
 
 # Repair hold only. Setup has 10 ns in this mode, and no cell may be resized for it.
+notch_open $notch_pin_clearance
+# Keep wires half a spacing or more off the die's edges, as abutment needs, and count any nearer
+# as a violation that the router mends; by default it only warns of them (five wires on final-11).
+set_edge_spacing -count
 repair_routed_timing -skip_design -setup_margin -1000 -hold_margin $hold_margin_shift \
   -extract_args [list -ext_model_file $rules]
 
@@ -31,6 +36,8 @@ check_placement -verbose
 detailed_route -check_only -output_drc $report_dir/final_drc.rpt
 check_wiring
 check_antennas
+
+notch_close
 
 # Save the database. Extracted timing of the final layout is reported by flow/extract.tcl.
 write_stage final

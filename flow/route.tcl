@@ -14,7 +14,13 @@ set_dont_use $dont_use
 
 # route on the global route's guides, and report what is left
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+source $flow_dir/notch.tcl
+notch_open $notch_pin_clearance
+# Keep wires half a spacing or more off the die's edges, as abutment needs, and count any nearer
+# as a violation that the router mends; by default it only warns of them (five wires on final-11).
+set_edge_spacing -count
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 check_wiring
 
+notch_close
 write_stage route
