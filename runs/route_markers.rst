@@ -1,8 +1,10 @@
 Router markers at the ISP pins
 ==============================
 
-Detailed routing of every layout so far ends with 136 markers of the router's own check, two at
-each of the 68 ISP pins on the notch's horizontal edge. Sign-off's routing check, which runs the
+Detailed routing of every layout up to final-11 ended with 136 markers of the router's own check,
+two at each of the 68 ISP pins on the notch's horizontal edge. final-12 (commit f591476) routes
+the L on its bounding box with the notch as obstructions that stand clear of the pins, and ends
+with none (Fix, below). Sign-off's routing check, which runs the
 open router's checker on the same DEF, reports none, and the checks of the records below were read
 on layouts of commit 7cc4e44 (final-10, the frozen outline with the port hold margin) and on a
 scratch variant of it.
@@ -66,5 +68,50 @@ router's check after routing    68 spacing, M5      scratch, pins 0.048 um insid
 sign-off routing check          0                   final-10 (run so-final-10)
 =============================== =================== ====================================
 
-The markers stay open as ``router_notch_markers`` in ``signoff/pending``, with their count. The
-sign-off's routing, DRC and placement checks pass on the layouts that carry them.
+Up to final-11 the markers stood open as ``router_notch_markers`` in ``signoff/pending``. The
+sign-off's routing, DRC and placement checks passed on the layouts that carried them.
+
+Fix
+---
+
+The floorplan plan (Floorplan, in the architecture) lets a stage that cannot take the L as a
+polygon die use the bounding box, with the notch carrying routing blockages on every layer. The
+router's model of the notch is the part that cannot serve: it stands flush with the pins. From
+commit f591476 the routed stages (detailed route, the functional and the shift ECO with their
+reroutes, and the final check) load ``flow/notch.tcl`` and:
+
+- set the die to its bounding box and put the notch on every routing layer as obstructions,
+  which on M5 leave a hole 0.096 um wide around each ISP pin's sides and end, so that the pin
+  touches no modelled metal. 0.096 um is two M5 tracks, above the technology LEF's spacing beside
+  wide M5 (0.072 um) and its end-of-line keep-out (0.048 um). A run logs ``1 cut-out rectangles
+  as 79 obstructions, 68 pin boxes kept 0.096 um clear``;
+- before the database is saved, remove those obstructions, set the polygon die again, compare its
+  points with the saved ones, and stop if any routed shape of any net, signal or supply, reaches
+  into the cut-out;
+- make half a spacing off the die's edges a routing rule. By default the router only warned of
+  wires nearer the edge, five of them on final-11 (the first on M3 at y = 229.229 um, 1 nm from
+  the top edge), which a neighbour's abutting metal could then break.
+
+The final database, the DEF, the GDS and the abstract keep the L as before. The integration notes
+state the clearance that the routing assumed of the ISP statistics block.
+
+The check on routed shapes was seen to fail once on a bad input: a scratch session on the routed
+database of the fix drew a supply stub on M5 from 0.5 um inside the L to 0.5 um into the notch,
+and the check stopped with ``a shape of VDD at (300000 148540) (300024 149540) reaches into the
+cut-out`` and exit 1. A scratch count over the same database walked 2,281,749 signal wire shapes of
+113,019 nets, of which the highest right of the inside corner ends at y = 149.040 um, on the edge.
+
+=============================== ========================= ==========================================
+Check                           final-11                  final-12 (f591476)
+=============================== ========================= ==========================================
+router's check after routing    136 (68 + 68, M5)         0
+router's check at the final     136                       0
+stage
+wires nearer the edge than half 5 (a warning)             0
+a spacing
+worst setup and hold, router's  +54.59 ps, +9.49 ps       +54.59 ps, +9.49 ps
+extraction
+=============================== ========================= ==========================================
+
+The global route is unchanged (the same ``grt`` database), and so are the router's worst
+extracted slacks. ``signoff/pending`` is empty from this commit on.
