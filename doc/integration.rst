@@ -730,7 +730,7 @@ Hand-off views
    * - ``bgs_top_slow.lib``, ``bgs_top_fast.lib``
      - a timing model for each corner, written with that corner alone
    * - ``flow/``
-     - the flow's own hand-off: the technology set-up and cell lists, the correlation report with its endpoints, and the stage margin table
+     - the flow's own hand-off: the technology set-up with the memories' corner libraries and the cell lists, the correlation report with its endpoints, and the stage margin table
    * - ``manifest.txt``
      - every file with its size, checksum and writer
 
@@ -747,10 +747,10 @@ Note these points when you use the views:
 - The written SDC names the memories' timing libraries under a name of each corner
   (``fakeram_256x128_slow``, ``fakeram_256x128_fast`` and so on), which the technology set-up
   generates, so a flow that reads it must load the memories under those names.
-- The set-up in ``flow/tech`` names its files by absolute path, the kit's in ``$FLOW_HOME`` and
-  the memories' corner copies in the ``build/tech/macros_slow`` and ``macros_fast`` folders of
-  the build that wrote it. Those copies are not in the hand-off, so you must regenerate them with
-  ``scripts/tech_setup.py --out DIR --macros fakeram_256x128 fakeram_256x64 fakeram7_64x21`` from
-  a checkout, or take them from that build folder.
+- The set-up in ``flow/tech`` names the kit's files by absolute path in ``$FLOW_HOME``, and the
+  memories' corner libraries, which it carries in ``flow/tech/macros_slow`` and ``macros_fast``,
+  by paths relative to its own folder (``tech_setup_dir`` in ``setup.tcl``, ``TECH_SETUP_DIR`` in
+  ``setup.mk``), so the folder can be moved. ``make handoff`` fails if a copied file names a path
+  in the build folder that wrote it.
 - The abstract's size is the bounding box of the L, because the kit's technology LEF has no
   overlap layer. Its obstructions follow the L, and the notch is free for the ISP statistics block.

@@ -39,6 +39,29 @@ def say(message):
     print("handoff: " + message, flush=True)
 
 
+def relocate(name, text, tech_abs):
+    """Make a set-up file name the files of its own folder relative to where it lies."""
+    lines = text.split("\n")
+    first = "# Written by scripts/handoff.py as the set-up below, with the paths into its own folder made relative"
+    if name.endswith(".tcl"):
+        out = [first, lines[0],
+               "set tech_setup_dir [file dirname [file normalize [info script]]]"]
+        for line in lines[1:]:
+            match = re.match(r"^(\s*set\s+\S+\s+)\{(.*)\}\s*$", line)
+            if tech_abs + "/" in line and match:
+                line = "%s[subst -nocommands -nobackslashes {%s}]" % (
+                    match.group(1), match.group(2).replace(tech_abs + "/", "${tech_setup_dir}/"))
+            elif tech_abs + "/" in line:
+                line = line.replace(tech_abs + "/", "${tech_setup_dir}/")
+            out.append(line)
+    else:
+        out = [first, lines[0],
+               "TECH_SETUP_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))"]
+        for line in lines[1:]:
+            out.append(line.replace(tech_abs + "/", "$(TECH_SETUP_DIR)/"))
+    return "\n".join(out)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True, help="the hand-off folder")
@@ -54,15 +77,44 @@ def main():
     shutil.rmtree(tech_out, ignore_errors=True)
     os.makedirs(tech_out)
     copied = 0
+    tech_abs = os.path.abspath(args.tech)
     for name in sorted(os.listdir(args.tech)):
         path = os.path.join(args.tech, name)
         if os.path.isfile(path):
-            shutil.copy2(path, tech_out)
-            expected["flow/tech/" + name] = "scripts/tech_setup.py"
+            with open(path) as handle:
+                text = handle.read()
+            writer = "scripts/tech_setup.py"
+            if tech_abs + "/" in text:
+                text = relocate(name, text, tech_abs)
+                writer = "scripts/handoff.py"
+            with open(os.path.join(tech_out, name), "w") as handle:
+                handle.write(text)
+            expected["flow/tech/" + name] = writer
             copied += 1
+        elif os.path.isdir(path):
+            # the memories' corner libraries, which the set-up names
+            os.makedirs(os.path.join(tech_out, name))
+            for lib in sorted(os.listdir(path)):
+                with open(os.path.join(path, lib)) as handle:
+                    text = handle.read()
+                relative = "%s/%s" % (name, lib)
+                with open(os.path.join(tech_out, name, lib), "w") as handle:
+                    handle.write("/* Written by scripts/handoff.py as a copy of %s, which scripts/tech_setup.py "
+                                 "writes */\n%s" % (relative, text))
+                expected["flow/tech/" + relative] = "scripts/handoff.py"
+                copied += 1
     if copied == 0:
         problems.append("no technology set-up in %s" % args.tech)
     say("copied %d files of the technology set-up from %s" % (copied, args.tech))
+
+    # the copied set-up must name nothing in the build folder that wrote it
+    build_abs = os.path.dirname(tech_abs)
+    for folder, _, files in os.walk(tech_out):
+        for file in files:
+            with open(os.path.join(folder, file), errors="replace") as handle:
+                if build_abs + "/" in handle.read():
+                    problems.append("flow/tech/%s names a path in the build folder %s"
+                                    % (os.path.relpath(os.path.join(folder, file), tech_out), build_abs))
 
     # check every file against its writer
     rows = []
