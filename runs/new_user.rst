@@ -57,9 +57,11 @@ Integration, Hand-off views     not stated                                   the
                                                                              that wrote it, and they are not copied
 =============================== ============================================ ===========================================
 
-The last item is written down in the integration notes, with the command that regenerates the
-libraries, but the hand-off itself is unchanged. Copying the libraries would change what
-``make handoff`` writes, and their paths in ``setup.tcl`` would still point at the build folder.
+The last item was at first only written down in the integration notes. From commit 0c8fb70
+``make handoff`` carries the memories' corner libraries in ``flow/tech``, names them in
+``setup.tcl`` and ``setup.mk`` relative to that folder, and fails if a copied file names a path in
+the build folder. A copy of the hand-off moved to ``/tmp`` was sourced by the router and included
+by make, and every library it names was found and read.
 
 The margin table that ``make handoff`` wrote from this build gives drops that differ from the
 final-8 figures of the Implementation flow (for placement setup 463 near-critical ends, a
