@@ -28,11 +28,12 @@ final-8        c9bbadf    shift ECO       0 (+55)   0         +13.8            4
 final-9        trial      shift ECO       0 (+24)   0         +12.0            451        136   39,424
 final-10       7cc4e44    shift ECO       0 (+55)   0         +13.7            447        136   39,533
 final-11       43ec18e    shift ECO       0 (+55)   0         +9.5             869        136   39,659
+final-12       f591476    shift ECO       0 (+55)   0         +9.5             869        0     39,659
 ============== ========== =============== ========= ========= ================ ========== ===== ============
 
 The figure in brackets is the worst setup slack where WNS is 0. DRC counts the detailed router's
-own markers; the 136 of route-2 on are at the ISP pins on the notch's edge, which sign-off's
-routing check passes (``runs/route.rst``). final-2 is the layout of the first full sign-off
+own markers; the 136 of route-2 to final-11 are at the ISP pins on the notch's edge, which
+sign-off's routing check passes (``runs/route.rst``), and final-12 has none. final-2 is the layout of the first full sign-off
 (signoff-1), whose setup and hold figures are sign-off's own. route-1 and final-1 ran on the RTL
 of 5e98dad, final-2 and final-3 on that of 924fd5e, and final-4 to final-9 on that of 401ccb8 (the
 kept reset bypass). final-4 is the layout of signoff-2, and its sign-off figures are in the table;
@@ -59,7 +60,10 @@ rose from +6.3 ps (signoff-6, at ``presetn`` in shift) to +25.0 ps in both modes
 hold buffers. final-11 is the same flow on the RTL with the lookup that never holds back a hit
 (``hit_latency.rst``), split into shared stages and block settings (``flow_split.rst``), and is
 the layout of signoff-7. Its overflow over the adjusted capacity doubled (869 edges, against 447),
-with no edge over the real capacity (``worst_paths.rst`` has the congestion by layer).
+with no edge over the real capacity (``worst_paths.rst`` has the congestion by layer). final-12
+is final-11 up to global route, with the routed stages on the L's bounding box and the notch as
+obstructions clear of the ISP pins, and wires kept half a spacing off the die's edges: the router
+ends with no marker of its own (``route_markers.rst``). It is the layout of signoff-9.
 
 The records of the runs that decided something are in this folder: ``synth_lanes.rst`` (the first
 synthesis and the lane count), ``place.rst`` (the three placements), ``throughput.rst`` (the
@@ -67,7 +71,7 @@ workload figure and the 8K run), ``mutants.rst`` (the mutant runs), ``equivalenc
 netlist), ``coverage.rst`` (coverage and the two RTL faults it found), ``cts.rst`` (where the
 memories hang in the clock tree), ``route.rst`` (the first routes), ``own_checks.rst`` (the
 project's own layout checks), ``views.rst`` (the GDS merge and hand-off views),
-``signoff_1.rst`` to ``signoff_4.rst``, ``signoff_6.rst`` to ``signoff_8.rst`` (the full sign-off
+``signoff_1.rst`` to ``signoff_4.rst``, ``signoff_6.rst`` to ``signoff_9.rst`` (the full sign-off
 runs, signoff-8 from a fresh clone, with the stopped signoff-5 at the end of ``signoff_4.rst``), ``worst_paths.rst`` (the worst
 paths of signoff-7 and the congestion of final-11), ``clock_gating.rst`` (the
 cell-count trial), ``flow_split.rst`` (the split into shared stages, which kept the layout),
@@ -75,4 +79,4 @@ cell-count trial), ``flow_split.rst`` (the split into shared stages, which kept 
 ``route_markers.rst`` (the router's markers at the ISP pins), and ``new_user.rst`` (a build of the
 hand-off from a fresh clone by the documents alone). ``routed.png`` is the routed block of
 final-11, drawn by ``flow/picture.tcl``.
-``signoff.csv`` holds the figures of the last recorded sign-off run, signoff-7.
+``signoff.csv`` holds the figures of the last recorded sign-off run, signoff-9.

@@ -6,11 +6,11 @@ bgs_top,core_area_um2,82791.5
 bgs_top,die_area_um2,84074.2
 bgs_top,excepted_endpoints,2024
 bgs_top,exceptions,16
-bgs_top,hold_slack_ns,0.010643
+bgs_top,hold_slack_ns,0.010384
 bgs_top,max_delays_ns,11
 bgs_top,period_ns,1
 bgs_top,power_mw,163.891
-bgs_top,setup_slack_ns,0.056933
+bgs_top,setup_slack_ns,0.054356
 bgs_top,synth_cells,89210
 bgs_top,timed_endpoints,98682
-bgs_top,wire_length_um,1.01099e+06
+bgs_top,wire_length_um,1.01096e+06
