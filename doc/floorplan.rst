@@ -14,7 +14,7 @@ floorplan. The die height is then solved so that cells and macros fill 53% of th
 the height and width are snapped to whole rows (0.27 um) and sites (0.054 um).
 
 ================================ ======================= =======================
-Figure                           Plan                    Run final-11
+Figure                           Plan                    Run final-12
 ================================ ======================= =======================
 Cell area after the scan swap    about 9,500 um2         15,061 um2
 Macro area (19 macros)           22,600 um2              22,595 um2
@@ -24,8 +24,8 @@ L core area                      about 60,600 um2        71,026 um2
 Utilization on the L             53%                     53.02%
 ================================ ======================= =======================
 
-The run column is what ``build/flow/floorplan.log`` prints for final-11, the layout that this
-checkout builds. The earlier run place-3 (commit a5b095a) had 15,018 um2 of cells after the scan
+The run column is what ``build/flow/floorplan.log`` prints for final-12, the layout that this
+checkout builds (final-11 printed the same). The earlier run place-3 (commit a5b095a) had 15,018 um2 of cells after the scan
 swap on the same outline.
 
 The real netlist has about 58% more cell area than the plan's estimate, so the outline grew by
@@ -79,7 +79,7 @@ Ports                   Side                                         Layer
 ======================= ============================================ =======
 ``isp_*``               notch's horizontal edge, centred on it and   M5
                         at least 15 um from the inside corner (the
-                        first at 32.5 um in final-11), 1.2 um apart
+                        first at 32.5 um in final-11 and final-12), 1.2 um apart
 ``m_axi_*``             bottom                                       M5
 ``apb_*``, ``irq``,     left                                         M4
 ``scan_*``, clocks and

@@ -8,9 +8,10 @@ It needs a 1.0 GHz core clock, a 100 MHz APB clock, one AXI4 port on the NoC rou
 stream and a level-0 writer that follows the handover below.
 The ports and registers are specified in the interface specification.
 
-Every layout figure here was read from the routed layout of run final-11 (commit 43ec18e).
-Sign-off figures come from signoff-7, the sign-off of final-11, unless a row names an earlier
-run.
+Every layout figure here was read from the routed layout of run final-12 (commit f591476), which
+has the outline, pins, placement and clock tree of final-11 and differs from it only in its
+routing. Sign-off figures come from signoff-9, the sign-off of final-12, unless a row names an
+earlier run.
 
 Outline
 =======
@@ -19,7 +20,7 @@ The die is the L polygon itself, and the abstract's size is its bounding box.
 Coordinates are in um from the die's lower-left corner.
 
 =================== ===============================================================
-Item                Value (final-11)
+Item                Value (final-12)
 =================== ===============================================================
 Bounding box        366.768 x 229.230 um (1.600:1), 84,074 um2
 L polygon           (0, 0), (0, 229.230), (220.050, 229.230), (220.050, 149.040),
@@ -233,7 +234,7 @@ Each row gives eight bits of a bus, lowest bit first, in um from the die's corne
    scan_out 0..7            111.180  111.084  112.716  118.668  119.532  119.628  109.356  119.244
    scan_out 8..15           118.476  118.188  118.380  118.860  119.436  111.468  109.932  118.956
 
-The abstract of final-11 (``bgs_top.lef`` in the hand-off) carries the same layer and rectangle
+The abstract of final-12 (``bgs_top.lef`` in the hand-off) carries the same layer and rectangle
 for every one of the 612 pins.
 
 Clocks
@@ -261,10 +262,10 @@ They grow by about 10 ps at 40 ps of input slew.
 Clock        Corner  Insertion delay, earliest to      Run
                      latest register
 ============ ======= ================================= ========================================
-``core_clk`` SS      296.2 to 359.8 ps                 final-11, timing model after extraction
-``core_clk`` FF      187.5 to 230.0 ps                 final-11, timing model after extraction
-``apb_clk``  SS      107.3 to 113.9 ps                 final-11, timing model after extraction
-``apb_clk``  FF      67.1 to 70.7 ps                   final-11, timing model after extraction
+``core_clk`` SS      296.2 to 359.5 ps                 final-12, timing model after extraction
+``core_clk`` FF      187.5 to 229.7 ps                 final-12, timing model after extraction
+``apb_clk``  SS      107.3 to 113.9 ps                 final-12, timing model after extraction
+``apb_clk``  FF      67.1 to 70.7 ps                   final-12, timing model after extraction
 ============ ======= ================================= ========================================
 
 The earliest and latest figures include the block's early and late derates of 5%, so they lie
@@ -284,28 +285,28 @@ it was the same in both modes.
      - Run
    * - ``core_clk``
      - SS
-     - 321.3 to 369.5 ps
-     - 48.3 ps
+     - 321.3 to 369.1 ps
+     - 47.9 ps
      - 343.1 ps
-     - signoff-7
+     - signoff-9
    * - ``core_clk``
      - FF
-     - 199.4 to 234.7 ps
-     - 35.3 ps
+     - 199.4 to 234.4 ps
+     - 35.0 ps
      - 210.3 ps
-     - signoff-7
+     - signoff-9
    * - ``apb_clk``
      - SS
      - 127.3 to 130.3 ps
      - 3.0 ps
      - 128.4 ps
-     - signoff-7
+     - signoff-9
    * - ``apb_clk``
      - FF
      - 77.5 to 80.0 ps
      - 2.5 ps
      - 78.2 ps
-     - signoff-7
+     - signoff-9
 
 The reference register is the one at the mean clock arrival, from which the port budgets count
 (see `Port timing`_).
@@ -313,9 +314,9 @@ The reference register is the one at the mean clock arrival, from which the port
 registers.
 The earliest ``core_clk`` registers are in the propagation unit (``u_prop``) and the latest in the
 cache crossbar (``u_cache.u_xbar``).
-The clock tree stage of final-11 built ``core_clk`` with 20.8 ps of skew and ``apb_clk`` with
-1.7 ps on estimated wires. signoff-6 measured a clock skew of 42 ps and a port skew of 21 ps on
-final-8, and signoff-7 had not yet reported these two figures.
+The clock tree stage of final-11, which final-12 keeps, built ``core_clk`` with 20.8 ps of skew
+and ``apb_clk`` with 1.7 ps on estimated wires. After extraction signoff-9 measured a clock skew
+of 47.9 ps and a port skew of 19.9 ps (``core_clk`` at SS, against the 50 ps limit).
 
 The 8K throughput run at commit 43ec18e (``throughput_8k``) took at most 15,993,865 cycles for a
 steady-state frame, 96.0% of the 60 Hz period. A longer frame is absorbed only because the ISP
@@ -449,20 +450,20 @@ flat timing in a parent keeps room.
      - Slack
      - Run
    * - Worst port-to-register path, ``func`` and ``shift`` (``m_axi_rdata[72]`` into ``u_axi.u_r_slice.main_data[75]``)
-     - +21.3 ps
-     - signoff-7
+     - +22.6 ps
+     - signoff-9
    * - Worst register-to-port path, ``func`` and ``shift`` (``u_axi.u_w_slice.main_data[38]`` to ``m_axi_wdata[38]``)
-     - +55.0 ps
-     - signoff-7
+     - +53.7 ps
+     - signoff-9
    * - ``presetn`` into the APB reset synchronizer (``u_rst_sync_apb``), ``shift``
      - +23.4 ps
-     - signoff-7
+     - signoff-9
    * - ``rst_n`` into the core reset synchronizer (``u_rst_sync_core``), ``shift``
-     - +28.7 ps
-     - signoff-7
+     - +29.9 ps
+     - signoff-9
    * - Worst endpoint of the block, ``func`` and ``shift`` (a write-data input of ``u_cache.u_bank_7``, an estimate)
-     - +10.6 ps
-     - signoff-7
+     - +10.4 ps
+     - signoff-9
    * - Worst port path on final-10, ``func`` and ``shift`` (``m_axi_rdata[26]`` into ``u_axi.u_r_slice.skid_data[29]``)
      - +25.0 ps
      - so-final-10, the sign-off of final-10
@@ -471,7 +472,7 @@ flat timing in a parent keeps room.
      - so-final-10, the sign-off of final-10
 
 A parent that times the block flat sees hold 4 to 6 ps worse than the block alone.
-At the worst port of final-11 that leaves at least +15.3 ps, and at ``presetn`` in ``shift``
+At the worst port of final-12 that leaves at least +16.6 ps, and at ``presetn`` in ``shift``
 +17.4 ps, so your paths to and from the block's ports may be that much faster than the 0 ps
 minimum of the budget.
 
@@ -509,7 +510,7 @@ In ``shift`` the reset pins are timed as ports, hold included.
      - 10,000 ps
 
 Each bound is a ``set_max_delay`` that ignores clock latency.
-Sign-off's crossing check passed all 8 of its items on final-11 (signoff-7). It checks the
+Sign-off's crossing check passed all 8 of its items on final-12 (signoff-9). It checks the
 structure of each crossing only and leaves pulse widths and the stability of the held data to
 the testbench.
 The timing models leave out exceptions that name ``-to``, so they do not hold the two bounds
@@ -608,23 +609,23 @@ Take the limit, not the measured figure, as the block's share.
      - Run
    * - Worst static drop on VDD
      - 1.67% (11.7 mV at the 0.70 V of the analysis), estimate
-     - signoff-7
+     - signoff-9
    * - Worst static drop on VSS
      - 1.50% (10.5 mV), estimate
-     - signoff-7
+     - signoff-9
    * - Total power in the drop analysis
      - 164 mW, estimate
-     - signoff-7
+     - signoff-9
    * - Power on the workload run
      - 163.9 mW, 121.1 mW of it in the memories, estimate
-     - signoff-7
+     - signoff-9
    * - Memory power for the drop analysis in the specification
      - 66.6 mW for the 19 macros, 32 mW of it in the bank row at the top of the left column
      - the specification's figures
 
-Layout final-11 keeps the grid of final-8, and sign-off's grid check found every shape of VDD and
-of VSS connected on it (signoff-7).
-The drop check of signoff-7 passed on both rails, with each net fed at its 36 M9 pin shapes as ideal
+Layout final-12 keeps the grid of final-8, and sign-off's grid check found every shape of VDD and
+of VSS connected on it (signoff-9).
+The drop check of signoff-9 passed on both rails, with each net fed at its 36 M9 pin shapes as ideal
 supplies.
 
 Scan
@@ -662,7 +663,7 @@ No chain ends on the first stage of a synchronizer.
      - Ports
      - Shift clock
      - Domain
-     - Flops in each chain (final-11)
+     - Flops in each chain (final-12)
    * - 0 to 13
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``clk``
@@ -681,7 +682,7 @@ No chain ends on the first stage of a synchronizer.
 
 The chains hold 23,459 flops in all.
 A full load takes 1,559 shift cycles, 15.6 us at 100 MHz.
-The project's shift simulation passed through all 16 chains of final-11 in the run of signoff-7.
+The project's shift simulation passed through all 16 chains of final-12 in the run of signoff-9.
 Sign-off times ``func`` and ``shift`` only, so capture with ``scan_mode`` at 1 is not timed as a
 mode of its own.
 
@@ -696,7 +697,7 @@ These figures are therefore estimates:
 - setup at SS and hold at FF on every path that starts or ends at a memory, including the
   memories' clock-to-output time (0.22 ns in the typical view) and the hold that they ask of
   their inputs
-- the memories' share of the workload power (121.1 mW of 163.9 mW in signoff-7)
+- the memories' share of the workload power (121.1 mW of 163.9 mW in signoff-9)
 - the static drop, which takes the memories' power from the specification's figures
 
 The kit has no layout for the memories either, so the GDS holds each as an empty structure and
