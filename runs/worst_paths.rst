@@ -7,6 +7,25 @@ maximum RC) and the fast corner (FF, minimum RC) with extracted parasitics and 5
 path that touches a memory rests on the memories' typical-only timing views, so those slacks are
 estimates.
 
+The same paths lead on final-12 (signoff-9), the layout of the release, with the slacks below.
+Its global route is final-11's, so the congestion section holds for it too.
+
+============================================ ==================== ====================
+Path                                         signoff-7 (final-11) signoff-9 (final-12)
+============================================ ==================== ====================
+Setup, ``m_axi_rvalid`` into                 +56.9 ps             +54.4 ps
+``u_axi.u_r_slice.main_data[28]``
+Setup, worst register to register (lane 1's  +79.3 ps             +79.3 ps
+match stage)
+Hold, ``u_cache.u_xbar.bank_wdata[979]`` to  +10.8 ps             +10.4 ps
+bank 7 ``wd_in[83]``
+Hold, worst of the block (bank 7 write data) +10.6 ps             +10.4 ps
+Hold, ``m_axi_rdata[72]`` into               +21.3 ps             +22.6 ps
+``u_axi.u_r_slice.main_data[75]``
+Hold, ``presetn`` in shift                   +23.4 ps             +23.4 ps
+Hold, worst register to port                 +55.0 ps             +53.7 ps
+============================================ ==================== ====================
+
 Setup, functional mode, SS
 --------------------------
 
