@@ -79,7 +79,7 @@ Ports                   Side                                         Layer
 ======================= ============================================ =======
 ``isp_*``               notch's horizontal edge, centred on it and   M5
                         at least 15 um from the inside corner (the
-                        first at 32.5 um in final-11 and final-12), 1.2 um apart
+                        first at 32.5 um in final-12), 1.2 um apart
 ``m_axi_*``             bottom                                       M5
 ``apb_*``, ``irq``,     left                                         M4
 ``scan_*``, clocks and
