@@ -137,7 +137,7 @@ The testbench runs named in the last column are in the testbench's run list. A c
      - Detailed routing ends with two markers at each of the 68 ISP pins, because the router models the notch as wide metal on every layer and each pin ends on the notch's edge.
      - minor
      - The pins stay on the notch's inner edge, where abutment needs them. From final-12 the routed stages route on the L's bounding box with the notch as obstructions that stand 0.096 um clear of each ISP pin, restore the L before saving and stop if a routed shape reaches into the notch (``flow/notch.tcl``); the router ends with no marker, and ``router_notch_markers`` left ``signoff/pending``.
-     - the router's own check after routing and at the final stage, the notch check in each routed stage, sign-off's routing and DRC checks (signoff-9), ``runs/route_markers.rst``
+     - the router's own check after routing and at the final stage, the notch check in each routed stage, sign-off's routing and DRC checks (signoff-9, and the release run signoff-10), ``runs/route_markers.rst``
    * - C2
      - A lookup of a present line is refused while its set has a way in fill or the miss table has fewer than two free entries, and lane 1 waits 618 cycles for its data in the workload.
      - serious

@@ -100,7 +100,7 @@ anywhere else (``runs/signoff_1.rst``); the wide M5 straps brought it to 3.15% (
 the current of each array still reached M7 through the two M6 straps of each net that crossed it.
 At an M6 pitch of 5.12 um four straps of each net cross every tag array, and the worst drop was
 1.67% (run final-8, ``signoff run --only ir``; ``runs/signoff_2.rst``), as it is on final-12
-(signoff-9: 1.67% on VDD, 1.50% on VSS).
+(signoff-9 and the release run signoff-10: 1.67% on VDD, 1.50% on VSS).
 
 ================ ============ ============ =======================
 Layer            Width (um)   Pitch (um)   Cut pitch to next (um)

@@ -97,7 +97,7 @@ slack is the routed sign-off's own, so they have no drop to a later stage. The p
 hold margin that both ECOs give port-to-register and register-to-port paths (``flow/port_hold.tcl``),
 so that a parent that times the block flat, and sees hold 4 to 6 ps worse than the block alone,
 keeps at least 10 ps. On final-10 it raised the worst port hold at sign-off from +6.3 ps to
-+25.0 ps, on final-11 sign-off read +21.3 ps (signoff-7), and on final-12 +22.6 ps (signoff-9).
++25.0 ps, on final-11 sign-off read +21.3 ps (signoff-7), and on final-12 +22.6 ps (signoff-9 and the release run signoff-10).
 
 A drop larger than the margin does not fail by itself, because each later stage repairs again to
 its own margin. The drops include that repair's work as well as wire and tree changes, and the

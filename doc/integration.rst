@@ -10,8 +10,9 @@ The ports and registers are specified in the interface specification.
 
 Every layout figure here was read from the routed layout of run final-12 (commit f591476), which
 has the outline, pins, placement and clock tree of final-11 and differs from it only in its
-routing. Sign-off figures come from signoff-9, the sign-off of final-12, unless a row names an
-earlier run.
+routing. The release run signoff-10 rebuilt the same layout byte for byte from a fresh clone of the
+release commit ea41112. Sign-off figures come from signoff-10, unless a row names an earlier run;
+signoff-9, the recording run on f591476, gave every one of them the same.
 
 Outline
 =======
@@ -288,25 +289,25 @@ it was the same in both modes.
      - 321.3 to 369.1 ps
      - 47.9 ps
      - 343.1 ps
-     - signoff-9
+     - signoff-10
    * - ``core_clk``
      - FF
      - 199.4 to 234.4 ps
      - 35.0 ps
      - 210.3 ps
-     - signoff-9
+     - signoff-10
    * - ``apb_clk``
      - SS
      - 127.3 to 130.3 ps
      - 3.0 ps
      - 128.4 ps
-     - signoff-9
+     - signoff-10
    * - ``apb_clk``
      - FF
      - 77.5 to 80.0 ps
      - 2.5 ps
      - 78.2 ps
-     - signoff-9
+     - signoff-10
 
 The reference register is the one at the mean clock arrival, from which the port budgets count
 (see `Port timing`_).
@@ -315,7 +316,7 @@ registers.
 The earliest ``core_clk`` registers are in the propagation unit (``u_prop``) and the latest in the
 cache crossbar (``u_cache.u_xbar``).
 The clock tree stage of final-11, which final-12 keeps, built ``core_clk`` with 20.8 ps of skew
-and ``apb_clk`` with 1.7 ps on estimated wires. After extraction signoff-9 measured a clock skew
+and ``apb_clk`` with 1.7 ps on estimated wires. After extraction signoff-10 measured a clock skew
 of 47.9 ps and a port skew of 19.9 ps (``core_clk`` at SS, against the 50 ps limit).
 
 The 8K throughput run at commit 43ec18e (``throughput_8k``) took at most 15,993,865 cycles for a
@@ -451,19 +452,19 @@ flat timing in a parent keeps room.
      - Run
    * - Worst port-to-register path, ``func`` and ``shift`` (``m_axi_rdata[72]`` into ``u_axi.u_r_slice.main_data[75]``)
      - +22.6 ps
-     - signoff-9
+     - signoff-10
    * - Worst register-to-port path, ``func`` and ``shift`` (``u_axi.u_w_slice.main_data[38]`` to ``m_axi_wdata[38]``)
      - +53.7 ps
-     - signoff-9
+     - signoff-10
    * - ``presetn`` into the APB reset synchronizer (``u_rst_sync_apb``), ``shift``
      - +23.4 ps
-     - signoff-9
+     - signoff-10
    * - ``rst_n`` into the core reset synchronizer (``u_rst_sync_core``), ``shift``
      - +29.9 ps
-     - signoff-9
+     - signoff-10
    * - Worst endpoint of the block, ``func`` and ``shift`` (a write-data input of ``u_cache.u_bank_7``, an estimate)
      - +10.4 ps
-     - signoff-9
+     - signoff-10
    * - Worst port path on final-10, ``func`` and ``shift`` (``m_axi_rdata[26]`` into ``u_axi.u_r_slice.skid_data[29]``)
      - +25.0 ps
      - so-final-10, the sign-off of final-10
@@ -510,7 +511,7 @@ In ``shift`` the reset pins are timed as ports, hold included.
      - 10,000 ps
 
 Each bound is a ``set_max_delay`` that ignores clock latency.
-Sign-off's crossing check passed all 8 of its items on final-12 (signoff-9). It checks the
+Sign-off's crossing check passed all 8 of its items on final-12 (signoff-10). It checks the
 structure of each crossing only and leaves pulse widths and the stability of the held data to
 the testbench.
 The timing models leave out exceptions that name ``-to``, so they do not hold the two bounds
@@ -609,23 +610,23 @@ Take the limit, not the measured figure, as the block's share.
      - Run
    * - Worst static drop on VDD
      - 1.67% (11.7 mV at the 0.70 V of the analysis), estimate
-     - signoff-9
+     - signoff-10
    * - Worst static drop on VSS
      - 1.50% (10.5 mV), estimate
-     - signoff-9
+     - signoff-10
    * - Total power in the drop analysis
      - 164 mW, estimate
-     - signoff-9
+     - signoff-10
    * - Power on the workload run
      - 163.9 mW, 121.1 mW of it in the memories, estimate
-     - signoff-9
+     - signoff-10
    * - Memory power for the drop analysis in the specification
      - 66.6 mW for the 19 macros, 32 mW of it in the bank row at the top of the left column
      - the specification's figures
 
 Layout final-12 keeps the grid of final-8, and sign-off's grid check found every shape of VDD and
-of VSS connected on it (signoff-9).
-The drop check of signoff-9 passed on both rails, with each net fed at its 36 M9 pin shapes as ideal
+of VSS connected on it (signoff-10).
+The drop check of signoff-10 passed on both rails, with each net fed at its 36 M9 pin shapes as ideal
 supplies.
 
 Scan
@@ -682,7 +683,7 @@ No chain ends on the first stage of a synchronizer.
 
 The chains hold 23,459 flops in all.
 A full load takes 1,559 shift cycles, 15.6 us at 100 MHz.
-The project's shift simulation passed through all 16 chains of final-12 in the run of signoff-9.
+The project's shift simulation passed through all 16 chains of final-12 in the run of signoff-10.
 Sign-off times ``func`` and ``shift`` only, so capture with ``scan_mode`` at 1 is not timed as a
 mode of its own.
 
@@ -697,7 +698,7 @@ These figures are therefore estimates:
 - setup at SS and hold at FF on every path that starts or ends at a memory, including the
   memories' clock-to-output time (0.22 ns in the typical view) and the hold that they ask of
   their inputs
-- the memories' share of the workload power (121.1 mW of 163.9 mW in signoff-9)
+- the memories' share of the workload power (121.1 mW of 163.9 mW in signoff-10)
 - the static drop, which takes the memories' power from the specification's figures
 
 The kit has no layout for the memories either, so the GDS holds each as an empty structure and

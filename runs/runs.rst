@@ -63,7 +63,8 @@ the layout of signoff-7. Its overflow over the adjusted capacity doubled (869 ed
 with no edge over the real capacity (``worst_paths.rst`` has the congestion by layer). final-12
 is final-11 up to global route, with the routed stages on the L's bounding box and the notch as
 obstructions clear of the ISP pins, and wires kept half a spacing off the die's edges: the router
-ends with no marker of its own (``route_markers.rst``). It is the layout of signoff-9.
+ends with no marker of its own (``route_markers.rst``). It is the layout of signoff-9 and of
+the release run signoff-10, which rebuilt it byte for byte from a fresh clone of ea41112.
 
 The records of the runs that decided something are in this folder: ``synth_lanes.rst`` (the first
 synthesis and the lane count), ``place.rst`` (the three placements), ``throughput.rst`` (the
@@ -71,8 +72,8 @@ workload figure and the 8K run), ``mutants.rst`` (the mutant runs), ``equivalenc
 netlist), ``coverage.rst`` (coverage and the two RTL faults it found), ``cts.rst`` (where the
 memories hang in the clock tree), ``route.rst`` (the first routes), ``own_checks.rst`` (the
 project's own layout checks), ``views.rst`` (the GDS merge and hand-off views),
-``signoff_1.rst`` to ``signoff_4.rst``, ``signoff_6.rst`` to ``signoff_9.rst`` (the full sign-off
-runs, signoff-8 from a fresh clone, with the stopped signoff-5 at the end of ``signoff_4.rst``), ``worst_paths.rst`` (the worst
+``signoff_1.rst`` to ``signoff_4.rst``, ``signoff_6.rst`` to ``signoff_10.rst`` (the full sign-off
+runs, signoff-8 from a fresh clone, signoff-10 the release run, with the stopped signoff-5 at the end of ``signoff_4.rst``), ``worst_paths.rst`` (the worst
 paths of signoff-7 and the congestion of final-11), ``clock_gating.rst`` (the
 cell-count trial), ``flow_split.rst`` (the split into shared stages, which kept the layout),
 ``hit_latency.rst`` (the lookup change after the hit-latency check failed),
