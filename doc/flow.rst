@@ -184,10 +184,11 @@ cts                         ``cts_root_buffer``, ``cts_max_skew``, ``cts_max_sin
                             ``setup_margin_cts``, ``hold_margin_cts``, ``scan_enable_port``
 grt                         ``grt_layer_adjustment``, ``slew_margin``, ``cap_margin``,
                             ``setup_margin_grt``, ``hold_margin_grt``, ``scan_enable_port``
-route                       ``route_threads``, ``scan_enable_port``
+route                       ``route_threads``, ``scan_enable_port``, ``notch_pin_clearance``
 eco                         ``route_threads``, ``setup_margin_eco``, ``hold_margin_eco``,
-                            ``hold_margin_port``, ``scan_enable_port``
-final                       ``route_threads``, ``hold_margin_shift``, ``hold_margin_port``
+                            ``hold_margin_port``, ``scan_enable_port``, ``notch_pin_clearance``
+final                       ``route_threads``, ``hold_margin_shift``, ``hold_margin_port``,
+                            ``notch_pin_clearance``
 extract                     ``grt_layer_adjustment``, for the estimate that is correlated
 ``check_placed.py``         ``utilization``, ``utilization_tolerance``, ``aspect_ratio``,
                             ``core_margin``, ``macro_channel``, ``pin_sides``, ``scan_chains``,
@@ -199,7 +200,9 @@ extract                     ``grt_layer_adjustment``, for the estimate that is c
 ``stage_drops.py``          every ``setup_margin_*`` and ``hold_margin_*``, ``margin_runs``
 =========================== ========================================================================
 
-``scan_chains`` lists each scan clock port with its number of chains, in the order in which the
+``notch_pin_clearance`` (0.096 um) is set in ``flow/common.tcl`` from the kit's M5 rules, before
+the block's settings are read, so a block may set its own; it matters only for a polygon die with
+pins on its inner edges. ``scan_chains`` lists each scan clock port with its number of chains, in the order in which the
 chains are numbered. ``macro_grids`` gives each group of macros its own M5 straps (width, optional
 spacing, pitch and offset). ``pin_sides`` pairs port patterns with a side (``left``, ``bottom``,
 ``right``, ``top`` or ``notch``), and the first pattern that matches decides. The floorplan script
