@@ -74,8 +74,17 @@ remove_port "$work/netlist_full.v" "$work/in/netlist.v"
 # under its name in the netlist.
 remove_port "$(dirname "$stages")/${top}_words.v" "$work/in/reference.v"
 
-# take synthesis's inner stages as hints
-cp -r "$stages" "$work/in/stages"
+# Take synthesis's inner stages as hints. A netlist with inserted clock gates comes with the hints of
+# write_hints beside the stages, whose first lines name the keys that the job needs.
+hints_dir=$(dirname "$stages")/hints
+extra_keys=""
+if [ -f "$hints_dir/hints.lec" ]; then
+  cp -r "$hints_dir" "$work/in/stages"
+  extra_keys=$(sed -n 's/^# the job needs //p' "$hints_dir/hints.lec")
+  echo "eqcheck: hints of the gated netlist, with ${extra_keys:-no extra keys}"
+else
+  cp -r "$stages" "$work/in/stages"
+fi
 
 # job
 # Registers pair one to one by name, since synthesis keeps every register of the source.
@@ -105,6 +114,7 @@ hints: ['in/stages']
 threads: $threads
 budget_wall_s: $budget
 report_json: 'report.json'
+$extra_keys
 log_file: 'eqcheck.log'
 YAML
 

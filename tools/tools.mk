@@ -20,6 +20,7 @@ export FLOW_BUILD_DIR = $(abspath $(FLOW_DIR))
 export FLOW_NETLIST = $(abspath $(NETLIST))
 export FLOW_SDC = $(abspath $(FUNC_SDC))
 export FLOW_SHIFT_SDC = $(abspath $(SHIFT_SDC))
+export FLOW_CLOCK_GATE_BITS = $(CLOCK_GATE_BITS)
 
 RTL_FILES = $(shell cat $(RTL_LIST) 2>/dev/null)
 
@@ -44,10 +45,28 @@ $(BLOCK_STAMP): FORCE
 $(TECH_DIR)/setup.tcl: $(call content,scripts/tech_setup.py $(BLOCK_STAMP))
 	$(PYTHON) scripts/tech_setup.py --out $(TECH_DIR) --macros $(MACROS)
 
-# synthesis
-$(FLOW_DIR)/synth/$(TOP).v: $(call content,tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(TECH_DIR)/setup.tcl $(BLOCK_STAMP))
+# The clock-gating setting of the block, kept in a stamp that changes only with its value
+GATING_STAMP = $(FLOW_DIR)/synth/gating.txt
+$(GATING_STAMP): FORCE
+	@mkdir -p $(dir $@)
+	@echo "CLOCK_GATE_BITS=$(CLOCK_GATE_BITS)" > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis. gatesyn writes no word-level reference for a netlist with inserted clock gates, so a
+# second run without gates, on the same sources and with the same registers, writes it.
+SYNTH_INPUTS = $(call content,tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(TECH_DIR)/setup.tcl $(BLOCK_STAMP))
+$(FLOW_DIR)/synth/$(TOP).v: $(SYNTH_INPUTS) $(GATING_STAMP)
 	mkdir -p $(FLOW_DIR)/synth
-	$(SYNTH) tools/synth.tcl $(TECH_DIR) $(RTL_LIST) $(FUNC_SDC) $(FLOW_DIR)/synth $(THREADS) $(TOP) > $(FLOW_DIR)/synth.log 2>&1
+	rm -rf $(FLOW_DIR)/synth/hints $(FLOW_DIR)/synth/reference
+	if [ "$(CLOCK_GATE_BITS)" -gt 0 ]; then \
+	  mkdir -p $(FLOW_DIR)/synth/reference && \
+	  { $(SYNTH) tools/synth.tcl $(TECH_DIR) $(RTL_LIST) $(FUNC_SDC) $(FLOW_DIR)/synth/reference $(THREADS) $(TOP) 0 \
+	      > $(FLOW_DIR)/synth_reference.log 2>&1 & } ; \
+	  $(SYNTH) tools/synth.tcl $(TECH_DIR) $(RTL_LIST) $(FUNC_SDC) $(FLOW_DIR)/synth $(THREADS) $(TOP) $(CLOCK_GATE_BITS) \
+	    > $(FLOW_DIR)/synth.log 2>&1 ; status=$$? ; wait $$! || status=1 ; \
+	  [ $$status -eq 0 ] && mv $(FLOW_DIR)/synth/reference/$(TOP)_words.v $(FLOW_DIR)/synth/$(TOP)_words.v ; \
+	else \
+	  $(SYNTH) tools/synth.tcl $(TECH_DIR) $(RTL_LIST) $(FUNC_SDC) $(FLOW_DIR)/synth $(THREADS) $(TOP) 0 > $(FLOW_DIR)/synth.log 2>&1 ; \
+	fi
 
 # layout stages, each from the database before it
 PNR_COMMON = $(call content,flow/common.tcl $(BLOCK_DIR)/settings.tcl $(TECH_DIR)/setup.tcl)
@@ -137,10 +156,12 @@ reset-x: $(FLOW_DIR)/synth/$(TOP).v
 .PHONY: scan-shift reset-x
 
 # floorplan and scan check of a stitched placement
+# With inserted clock gates the utilization band holds the netlist of the reference run, which has none.
+FROZEN_NETLIST_ARG = $(if $(filter-out 0,$(CLOCK_GATE_BITS)),--frozen-netlist $(FLOW_DIR)/synth/reference/$(TOP).v)
 $(FLOW_DIR)/check_%.ok: $(FLOW_DIR)/%.odb scripts/check_placed.py $(FLOW_DIR)/scan_swap.odb
 	$(PYTHON) scripts/check_placed.py --placed $(FLOW_DIR)/$*.def --sized $(FLOW_DIR)/scan_swap.def \
 	  --settings $(BLOCK_DIR)/settings.tcl --sdc $(FUNC_SDC) $(SHIFT_SDC) \
-	  --chains $(FLOW_DIR)/scan_chains.txt --tech $(TECH_DIR) > $(FLOW_DIR)/check_$*.log 2>&1 \
+	  --chains $(FLOW_DIR)/scan_chains.txt --tech $(TECH_DIR) $(FROZEN_NETLIST_ARG) > $(FLOW_DIR)/check_$*.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/check_$*.log; exit 1; }
 	touch $@
 
