@@ -74,7 +74,7 @@ views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_
 check-final: $(FLOW_DIR)/final.odb
 	$(PYTHON) scripts/check_placed.py --final --placed $(FLOW_DIR)/final.def --sized $(FLOW_DIR)/scan_swap.def \
 	  --settings $(BLOCK_DIR)/settings.tcl --sdc $(FUNC_SDC) $(SHIFT_SDC) \
-	  --chains $(FLOW_DIR)/scan_chains.txt --tech $(TECH_DIR)
+	  --chains $(FLOW_DIR)/scan_chains.txt --tech $(TECH_DIR) $(FROZEN_NETLIST_ARG)
 
 check-correlation: $(FLOW_DIR)/spef/$(TOP)_slow.spef
 	$(PYTHON) scripts/check_correlation.py --routed-def $(FLOW_DIR)/final.def --spef $(FLOW_DIR)/spef/$(TOP)_slow.spef \

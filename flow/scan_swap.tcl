@@ -38,6 +38,34 @@ foreach inst [$block getInsts] {
 }
 puts "scan_swap: $swapped flops swapped to SDFH"
 
+# Drive the test enable of each clock gate that synthesis inserted from the scan enable, so that
+# every gated clock runs in shift. Synthesis ties those pins low. The instantiated gates take the
+# scan enable from the RTL already.
+set tied_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq "NULL"} {
+    puts "scan_swap: error: [$inst getName] has no net on SE"
+    exit 1
+  }
+  set tied 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {$tied} {
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    incr tied_gates
+  }
+}
+puts "scan_swap: $tied_gates clock gates take SE from $scan_enable_port"
+
 # Report any flop that has no scan twin
 set plain 0
 foreach inst [$block getInsts] {

@@ -79,6 +79,32 @@ def read_def(path):
     return die, components, pins, wire_layers
 
 
+def netlist_area(path, sizes, fail):
+    """Cell and macro area of a Verilog netlist, with each flop sized as its scan twin."""
+    if not os.path.exists(path):
+        fail("missing netlist %s" % path)
+        return 0.0
+    area = 0.0
+    instances = 0
+    for line in open(path):
+        match = re.match(r"\s*(\w+)\s+(\S+)\s*\($", line)
+        if not match or match.group(1) == "module":
+            continue
+        master = match.group(1)
+        flop = re.match(r"DFFHQNx([123])_ASAP7_75t_(R|L)$", master)
+        if flop:
+            master = "SDFHx%s_ASAP7_75t_%s" % flop.groups()
+        if master not in sizes:
+            fail("master %s of %s has no LEF in the set-up" % (master, path))
+            continue
+        area += sizes[master][0] * sizes[master][1]
+        instances += 1
+    if instances == 0:
+        fail("no instance in %s" % path)
+    print("check_placed: %d instances in %s" % (instances, path))
+    return area
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sized", default=os.path.join(ROOT, "build/flow/scan_swap.def"))
@@ -88,6 +114,8 @@ def main():
     parser.add_argument("--settings", required=True, help="the block's settings.tcl")
     parser.add_argument("--sdc", nargs="+", required=True, help="the block's constraints, one file a mode")
     parser.add_argument("--final", action="store_true", help="the DEF of --placed is the routed layout")
+    parser.add_argument("--frozen-netlist", help="the netlist without inserted clock gates, which the band holds "
+                        "when the layout's netlist has them")
     args = parser.parse_args()
     failures = []
     figures = []
@@ -167,7 +195,19 @@ def main():
     target = 100.0 * float(settings["utilization"])
     tolerance = float(settings["utilization_tolerance"])
     print("check_placed: utilization of the scan netlist %.2f%% (target %.0f%%)" % (utilization, target))
-    if abs(utilization / target - 1.0) > tolerance:
+    if args.frozen_netlist:
+        # The gated netlist need only fit under the band, which holds the netlist that froze the outline.
+        if utilization / target - 1.0 > tolerance:
+            fail("utilization %.2f%% of the gated netlist is over the %.0f%% band" % (utilization, target))
+        frozen_area = netlist_area(args.frozen_netlist, sizes, fail)
+        frozen_utilization = 100.0 * frozen_area / core_area
+        print("check_placed: utilization of the netlist without inserted gates %.2f%%, sized for scan, from %s"
+              % (frozen_utilization, args.frozen_netlist))
+        if abs(frozen_utilization / target - 1.0) > tolerance:
+            fail("utilization %.2f%% of the netlist without inserted gates is more than %.1f%% off %.0f%%"
+                 % (frozen_utilization, 100.0 * tolerance, target))
+        figures.append("utilization %.2f%% of the netlist without inserted gates" % frozen_utilization)
+    elif abs(utilization / target - 1.0) > tolerance:
         fail("utilization %.2f%% is more than %.1f%% off %.0f%%" % (utilization, 100.0 * tolerance, target))
 
     # cells, SLVT share and utilization of this layout

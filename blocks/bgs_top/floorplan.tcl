@@ -90,8 +90,19 @@ set placed_utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "floorplan: die %.3f x %.3f um, inside corner (%.3f, %.3f), L core %.1f um2, utilization %.2f%%" \
   $die_width $die_height $corner_x $corner_y $core_area [expr {100.0 * $placed_utilization}]]
 
-# Stop if the netlist no longer fits the frozen outline at the starting utilization
-if {abs($placed_utilization / $utilization - 1.0) > $utilization_tolerance} {
+# Stop if the netlist no longer fits the frozen outline at the starting utilization. A netlist
+# with inserted clock gates is smaller than the one that froze the outline, so it must only stay
+# under the band, and the placement check holds the frozen netlist to the band itself.
+set gate_bits [env_or FLOW_CLOCK_GATE_BITS 0]
+if {$gate_bits > 0} {
+  if {$placed_utilization / $utilization - 1.0 > $utilization_tolerance} {
+    puts [format "floorplan: error: utilization %.2f%% of the gated netlist is over the %.0f%% band" \
+      [expr {100.0 * $placed_utilization}] [expr {100.0 * $utilization}]]
+    exit 1
+  }
+  puts [format "floorplan: gated netlist (groups of %d bits and more) at %.2f%% in the outline frozen at %.0f%%" \
+    $gate_bits [expr {100.0 * $placed_utilization}] [expr {100.0 * $utilization}]]
+} elseif {abs($placed_utilization / $utilization - 1.0) > $utilization_tolerance} {
   puts [format "floorplan: error: utilization %.2f%% is more than %.1f%% off the %.0f%% that froze the outline" \
     [expr {100.0 * $placed_utilization}] [expr {100.0 * $utilization_tolerance}] [expr {100.0 * $utilization}]]
   exit 1

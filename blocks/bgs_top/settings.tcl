@@ -80,6 +80,11 @@ set margin_runs {
   hold_margin_port final-10
 }
 
+# clock gates
+# A gate whose flops spread wider or taller than this after the first placement is cloned by
+# region (um).
+set gate_region_span 40.0
+
 # placement
 set place_density 0.55
 set slew_margin 10
