@@ -9,7 +9,7 @@ include tools/tools.mk
 SIGNOFF ?= signoff
 
 .DEFAULT_GOAL := all
-.PHONY: all setup gds views test-model bench throughput-8k unit-cache unit-mask unit-bound model equivalence early ci signoff check-final check-correlation check-margins clean
+.PHONY: all setup gds views test-model bench throughput-8k unit-cache unit-mask unit-bound model equivalence early ci signoff check-final check-correlation check-margins hold-buffers clean
 
 all: route gds views
 
@@ -75,6 +75,11 @@ check-final: $(FLOW_DIR)/final.odb
 	$(PYTHON) scripts/check_placed.py --final --placed $(FLOW_DIR)/final.def --sized $(FLOW_DIR)/scan_swap.def \
 	  --settings $(BLOCK_DIR)/settings.tcl --sdc $(FUNC_SDC) $(SHIFT_SDC) \
 	  --chains $(FLOW_DIR)/scan_chains.txt --tech $(TECH_DIR)
+
+# hold buffers of the final layout by cause, with the other inserted cells
+hold-buffers: $(FLOW_DIR)/final.odb
+	mkdir -p $(FLOW_DIR)/reports
+	$(PYTHON) scripts/count_buffers.py $(FLOW_DIR)/final.def --csv $(FLOW_DIR)/reports/hold_buffers.csv
 
 check-correlation: $(FLOW_DIR)/spef/$(TOP)_slow.spef
 	$(PYTHON) scripts/check_correlation.py --routed-def $(FLOW_DIR)/final.def --spef $(FLOW_DIR)/spef/$(TOP)_slow.spef \
