@@ -75,7 +75,8 @@ project's own layout checks), ``views.rst`` (the GDS merge and hand-off views),
 ``signoff_1.rst`` to ``signoff_4.rst``, ``signoff_6.rst`` to ``signoff_10.rst`` (the full sign-off
 runs, signoff-8 from a fresh clone, signoff-10 the release run, with the stopped signoff-5 at the end of ``signoff_4.rst``), ``worst_paths.rst`` (the worst
 paths of signoff-7 and the congestion of final-11), ``clock_gating.rst`` (the
-cell-count trial), ``flow_split.rst`` (the split into shared stages, which kept the layout),
+cell-count trial), ``gating_baseline.rst`` (the release 1.0 figures that clock gating moves:
+power by class and unit, registers by enable group, hold buffers by cause), ``flow_split.rst`` (the split into shared stages, which kept the layout),
 ``hit_latency.rst`` (the lookup change after the hit-latency check failed),
 ``route_markers.rst`` (the router's markers at the ISP pins), and ``new_user.rst`` (a build of the
 hand-off from a fresh clone by the documents alone). ``routed.png`` is the routed block of
