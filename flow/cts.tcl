@@ -49,5 +49,6 @@ report_design_area >> $report_dir/cts_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/cts_summary.rpt
 puts [exec cat $report_dir/cts_summary.rpt]
 write_endpoint_slacks cts
+write_gating_paths cts
 
 write_stage cts

@@ -66,6 +66,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef_dir/${design}_$corner.spef
 }
 write_endpoint_slacks ${stage}_extracted
+write_gating_paths ${stage}_extracted
 
 # report the worst endpoints
 report_checks -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 -sort_by_slack -format end \

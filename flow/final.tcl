@@ -1,6 +1,7 @@
 # Hold ECO of the shift mode, fill and final checks
 
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/endpoints.tcl
 read_stage_corners eco
 set_thread_count $route_threads
 
@@ -41,3 +42,15 @@ notch_close
 
 # Save the database. Extracted timing of the final layout is reported by flow/extract.tcl.
 write_stage final
+
+# Report the clock-gating checks of the shift mode on the saved layout. The repair leaves its own
+# working parasitics in the session, so the layout is extracted again and read back from SPEF,
+# which the timer then uses.
+extract_parasitics -ext_model_file $rules
+set shift_spef $build_dir/final_shift.spef
+write_spef $shift_spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $shift_spef
+}
+file delete $shift_spef
+write_gating_paths final_shift

@@ -44,5 +44,6 @@ report_design_area >> $report_dir/grt_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/grt_summary.rpt
 puts [exec cat $report_dir/grt_summary.rpt]
 write_endpoint_slacks grt
+write_gating_paths grt
 
 write_stage grt

@@ -44,6 +44,7 @@ report_design_area >> $report_dir/place_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/place_summary.rpt
 puts [exec cat $report_dir/place_summary.rpt]
 write_endpoint_slacks place
+write_gating_paths place
 
 # count cells and area by unit
 set block [ord::get_db_block]
