@@ -66,7 +66,10 @@ set macro_grids [list \
     width $tag_m5_width spacing $tag_m5_spacing pitch $tag_m5_pitch offset [expr {$tag_m5_pitch / 4}]]]
 
 # Stage margins in ps. An endpoint with at least this slack at a stage must still meet timing at
-# routed sign-off. Hold is judged from the clock tree on.
+# routed sign-off. Hold is judged from the clock tree on. These are the register margins. The
+# classes gating, memory, port and internal take them too unless a margin of their own is set, such
+# as setup_margin_place_gating, which then needs its run in margin_runs. The stages repair every
+# endpoint to the register margin.
 set setup_margin_place 40
 set setup_margin_cts 30
 set setup_margin_grt 20
