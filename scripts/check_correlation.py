@@ -18,6 +18,12 @@ SLACK_LIMIT_PS = 25.0
 SLACK_SHARE_PCT = 95.0
 WORST_COUNT = 500
 
+# The same share must hold within every endpoint class on the class's own 500 worst endpoints, or
+# on all of them where it has fewer. A class with fewer than 50 such endpoints is reported and not
+# judged, since a few endpoints give no share to judge by.
+CLASSES = ["register", "gating", "memory", "port", "internal"]
+CLASS_MIN_COUNT = 50
+
 # A layer is judged only on enough wire: this share of all routed signal wire, on this many nets.
 MIN_LAYER_SHARE_PCT = 1.0
 MIN_LAYER_NETS = 100
@@ -270,15 +276,20 @@ def read_slacks(path):
     if not os.path.exists(path):
         raise CheckError("missing file %s" % path)
     slacks = {"setup": {}, "hold": {}}
+    classes = {}
     with open(path, newline="") as handle:
         reader = csv.reader(handle)
         header = next(reader, None)
-        if header != ["endpoint", "setup_ps_slow", "hold_ps_fast"]:
+        if header == ["endpoint", "setup_ps_slow", "hold_ps_fast"]:
+            raise CheckError("%s has no class column, so it was written before endpoint classes; "
+                             "run flow/extract.tcl again" % path)
+        if header != ["endpoint", "class", "setup_ps_slow", "hold_ps_fast"]:
             raise CheckError("%s has the header %s" % (path, header))
         for number, row in enumerate(reader, 2):
-            if len(row) != 3 or not row[0]:
+            if len(row) != 4 or not row[0] or row[1] not in CLASSES:
                 raise CheckError("unparsed line %d of %s: %s" % (number, path, row))
-            for side, value in zip(("setup", "hold"), row[1:]):
+            classes[row[0]] = row[1]
+            for side, value in zip(("setup", "hold"), row[2:]):
                 if value == "":
                     continue
                 try:
@@ -287,18 +298,15 @@ def read_slacks(path):
                     raise CheckError("unparsed line %d of %s: %s" % (number, path, row))
     if not slacks["setup"]:
         raise CheckError("%s has no setup slack" % path)
-    return slacks
+    return slacks, classes
 
 
-def compare_slacks(side, estimated, extracted):
-    worst = sorted(extracted[side], key=lambda name: extracted[side][name])[:WORST_COUNT]
-    WORST_ENDPOINTS[side] = [(name, estimated[side].get(name), extracted[side][name]) for name in worst]
-    if len(worst) < WORST_COUNT:
-        raise CheckError("only %d endpoints have %s slack" % (len(worst), side))
+def agreement(names, side, estimated, extracted):
+    """Endpoints within the limit, those not estimated, and estimate minus extracted of the rest."""
     close = 0
     missing = 0
     gaps = []
-    for name in worst:
+    for name in names:
         if name not in estimated[side]:
             missing += 1
             continue
@@ -306,6 +314,28 @@ def compare_slacks(side, estimated, extracted):
         gaps.append(gap)
         if abs(gap) <= SLACK_LIMIT_PS:
             close += 1
+    return close, missing, gaps
+
+
+def describe(names, close, gaps):
+    """Share within the limit, mean and worst difference, and the side that the estimate errs to."""
+    if not names:
+        return "%5d %8s %8s %8s" % (0, "-", "-", "-"), "-"
+    share = "%.1f%%" % (100.0 * close / len(names))
+    if not gaps:
+        return "%5d %8s %8s %8s" % (len(names), share, "-", "-"), "-"
+    mean = statistics.mean(gaps)
+    worst = max(gaps, key=abs)
+    side = "optimistic" if mean > 0 else "pessimistic" if mean < 0 else "even"
+    return "%5d %8s %+8.1f %+8.1f" % (len(names), share, mean, worst), side
+
+
+def compare_slacks(side, estimated, extracted, classes, judged):
+    worst = sorted(extracted[side], key=lambda name: extracted[side][name])[:WORST_COUNT]
+    WORST_ENDPOINTS[side] = [(name, classes[name], estimated[side].get(name), extracted[side][name]) for name in worst]
+    if len(worst) < WORST_COUNT:
+        raise CheckError("only %d endpoints have %s slack" % (len(worst), side))
+    close, missing, gaps = agreement(worst, side, estimated, extracted)
     share = 100.0 * close / WORST_COUNT
     if not gaps:
         raise CheckError("none of the %d worst %s endpoints is estimated" % (WORST_COUNT, side))
@@ -313,22 +343,56 @@ def compare_slacks(side, estimated, extracted):
         "mean %+.1f, median %+.1f, range %+.1f to %+.1f ps, %d not estimated"
         % (side, close, WORST_COUNT, SLACK_LIMIT_PS, share, extracted[side][worst[0]], extracted[side][worst[-1]],
            statistics.mean(gaps), statistics.median(gaps), min(gaps), max(gaps), missing))
-    return share
+
+    # Split by class: the class's part of the overall worst, then its own worst. Differences are
+    # estimate minus extracted in ps, so a positive mean is an optimistic estimate.
+    say("%s by class: %-8s %5s %8s %8s %8s | %5s %8s %8s %8s  %-11s %s"
+        % (side, "class", "worst", "within", "mean", "worst", "own", "within", "mean", "worst", "estimate",
+           "verdict"))
+    misses = []
+    for group in CLASSES:
+        members = [name for name in extracted[side] if classes[name] == group]
+        if not members:
+            continue
+        part = [name for name in worst if classes[name] == group]
+        part_close, _, part_gaps = agreement(part, side, estimated, extracted)
+        own = sorted(members, key=lambda name: extracted[side][name])[:WORST_COUNT]
+        own_close, own_missing, own_gaps = agreement(own, side, estimated, extracted)
+        own_share = 100.0 * own_close / len(own)
+        part_text, _ = describe(part, part_close, part_gaps)
+        own_text, leaning = describe(own, own_close, own_gaps)
+        if not judged:
+            verdict = "reported"
+        elif len(own) < CLASS_MIN_COUNT:
+            verdict = "too few"
+        elif own_share < SLACK_SHARE_PCT:
+            verdict = "missed"
+            misses.append("%s %s slack within %.0f ps on %.1f%% of its %d worst endpoints"
+                          % (group, side, SLACK_LIMIT_PS, own_share, len(own)))
+        else:
+            verdict = "met"
+        say("%s by class: %-8s %s | %s  %-11s %s%s"
+            % (side, group, part_text, own_text, leaning, verdict,
+               ", %d not estimated" % own_missing if own_missing else ""))
+    return share, misses
 
 
 def check_slack(args):
     say("reading %s and %s" % (args.estimated, args.extracted))
-    estimated = read_slacks(args.estimated)
-    extracted = read_slacks(args.extracted)
-    share = compare_slacks("setup", estimated, extracted)
+    estimated, estimated_classes = read_slacks(args.estimated)
+    extracted, classes = read_slacks(args.extracted)
+    changed = sorted(name for name in classes if name in estimated_classes and estimated_classes[name] != classes[name])
+    if changed:
+        raise CheckError("%d endpoints have another class in %s, such as %s" % (len(changed), args.estimated, changed[0]))
+    share, misses = compare_slacks("setup", estimated, extracted, classes, True)
     hold_share = None
     if extracted["hold"]:
-        hold_share = compare_slacks("hold", estimated, extracted)
+        hold_share, _ = compare_slacks("hold", estimated, extracted, classes, False)
     else:
         say("hold: no hold slack in %s" % args.extracted)
-    misses = []
     if share < SLACK_SHARE_PCT:
-        misses.append("setup slack within %.0f ps on %.1f%% of the %d worst endpoints" % (SLACK_LIMIT_PS, share, WORST_COUNT))
+        misses.insert(0, "setup slack within %.0f ps on %.1f%% of the %d worst endpoints"
+                      % (SLACK_LIMIT_PS, share, WORST_COUNT))
     return misses, share, hold_share
 
 
@@ -359,8 +423,8 @@ def main():
         if args.only != "capacitance":
             found, share, hold_share = check_slack(args)
             misses += found
-            figures.append("setup slack within %.0f ps on %.1f%% of %d (limit %.0f%%)"
-                           % (SLACK_LIMIT_PS, share, WORST_COUNT, SLACK_SHARE_PCT))
+            figures.append("setup slack within %.0f ps on %.1f%% of %d (limit %.0f%%, also in each class of %d or more)"
+                           % (SLACK_LIMIT_PS, share, WORST_COUNT, SLACK_SHARE_PCT, CLASS_MIN_COUNT))
             if hold_share is not None:
                 figures.append("hold %.1f%% (reported, not judged)" % hold_share)
     except CheckError as problem:
@@ -385,12 +449,13 @@ def write_report(args):
     if args.endpoints:
         with open(args.endpoints, "w") as handle:
             handle.write("# Written by scripts/check_correlation.py %s\n" % source)
-            handle.write("check,rank,endpoint,estimated_ps,extracted_ps,estimate_minus_extracted_ps\n")
+            handle.write("check,rank,endpoint,class,estimated_ps,extracted_ps,estimate_minus_extracted_ps\n")
             for side, rows in WORST_ENDPOINTS.items():
-                for rank, (name, estimate, extracted) in enumerate(rows, 1):
+                for rank, (name, group, estimate, extracted) in enumerate(rows, 1):
                     gap = "" if estimate is None else "%.2f" % (estimate - extracted)
                     shown = "" if estimate is None else "%.2f" % estimate
-                    handle.write('%s,%d,"%s",%s,%.2f,%s\n' % (side, rank, name.replace('"', '""'), shown, extracted, gap))
+                    handle.write('%s,%d,"%s",%s,%s,%.2f,%s\n'
+                                 % (side, rank, name.replace('"', '""'), group, shown, extracted, gap))
         print("check_correlation: wrote " + args.endpoints)
 
 
