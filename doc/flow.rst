@@ -65,6 +65,32 @@ Clock           Sinks              Latency (ps)   Skew (ps)         Run
 ``apb_clk``     88                 147 to 149     1.7               final-11 and final-12, slow
 =============== ================== ============== ================= ===========================
 
+Endpoint classes
+----------------
+
+Every endpoint of the timing reports has a class, which the timer finds from the Liberty view of
+the endpoint's cell, never from instance names:
+
+============ ==================================================================================
+Class        Endpoints
+============ ==================================================================================
+register     pins of flip-flops and other sequential cells
+gating       enable (ENA) and test (SE) pins of clock gates, the cells whose Liberty view has
+             ``clock_gating_integrated_cell``
+memory       pins of the memory macros (``is_memory`` or ``is_macro`` in the timer)
+port         output ports
+internal     a pin of a combinational cell at which a path-delay bound ends because case
+             analysis stops the path there (``rst_n`` and ``presetn`` at the scan reset bypass)
+============ ==================================================================================
+
+On final-12 there are 46,825 register, 4 gating, 2,233 memory, 278 port and 2 internal endpoints.
+``write_endpoint_slacks`` in ``flow/endpoints.tcl`` writes the class beside the slacks in
+``build/flow/reports/STAGE_endpoints.csv``. The placement, clock tree and global route stages and
+extraction also write ``STAGE_gating_paths.rpt`` with the five worst setup paths at the slow corner
+and the five worst hold paths at the fast corner that end at a clock gate's ENA or SE pin, in the
+functional mode. The final stage writes ``final_shift_gating_paths.rpt`` for the shift mode on the
+saved layout. A design without a clock gate gets a report that says so.
+
 Stage margins
 -------------
 
@@ -99,6 +125,17 @@ so that a parent that times the block flat, and sees hold 4 to 6 ps worse than t
 keeps at least 10 ps. On final-10 it raised the worst port hold at sign-off from +6.3 ps to
 +25.0 ps, on final-11 sign-off read +21.3 ps (signoff-7), and on final-12 +22.6 ps (signoff-9 and the release run signoff-10).
 
+The margins in the table are those of the register class, and every other class takes them
+unless it has a margin of its own, named after the stage's margin with the class appended
+(``setup_margin_place_gating``, for example). A class margin must be set only on the evidence of a
+run, and ``margin_runs`` must name that run, or ``check_stage_margins.py`` and ``make handoff``
+stop. Note that the stages repair every endpoint to the register margin, because the repair takes
+one margin for the whole design, so a larger class margin is held by the check but not aimed at by
+the repair. ``bgs_top`` sets no class margin yet. ``check_stage_margins.py`` judges each class
+against its margin and prints, for every class, stage and check, the endpoints that met the margin,
+how many of them fail after extraction and the worst drop among them. On final-12 no endpoint of
+any class that met its margin fails (``runs/own_checks.rst``).
+
 A drop larger than the margin does not fail by itself, because each later stage repairs again to
 its own margin. The drops include that repair's work as well as wire and tree changes, and the
 large setup drops from placement are on endpoints whose slack the later stages spent on area. The
@@ -113,6 +150,31 @@ routed margins were raised to 10 and 5 ps rather than the global-route margin. R
 same grid with these margins, lost no endpoint (``runs/runs.rst``). A later run in which an
 endpoint fails after meeting its margin raises the margin of the stage after which the slack was
 lost.
+
+Correlation with extraction
+---------------------------
+
+``flow/extract.tcl`` times the final layout twice with the same constraints, once on the extracted
+SPEF and once on the router's own global routes with the RC table of the set-up.
+``scripts/check_correlation.py`` (``make check-correlation``) compares the two. The wire
+capacitance of each routing layer must be within 10% of extraction. Slack is judged on setup at
+the slow corner, and hold at the fast corner is reported only. The slack check passes when both of
+these hold:
+
+- at least 95% of the 500 endpoints with the worst extracted setup slack have an estimate within
+  25 ps of it, and
+- in every endpoint class with at least 50 endpoints, at least 95% of the class's own 500 worst
+  endpoints (all of them, where the class has fewer) are within 25 ps.
+
+A class with fewer than 50 endpoints is reported and not judged. For each class the report gives
+its part of the 500 worst overall and its own worst, each with the share within 25 ps, the mean
+and the worst difference, taken as estimate minus extracted slack. A positive mean is an optimistic
+estimate, which promises more slack than extraction finds.
+
+On final-12 the overall share is 99.0%, but the memory class has 92.0% of its 500 worst and the
+port class 87.8% of its 278 within 25 ps, so the check fails there. Every endpoint outside the
+25 ps is estimated pessimistically and has 101 ps or more of extracted slack
+(``runs/own_checks.rst``). The miss is listed in ``signoff/pending``.
 
 Routing and fill
 ----------------
@@ -196,7 +258,7 @@ extract                     ``grt_layer_adjustment``, for the estimate that is c
                             ``notch_height_share``, ``row_end_halo``, ``corner_keepout`` and
                             ``notch_pin_distance``, and for a frozen outline ``die_size`` and
                             ``inside_corner``
-``check_stage_margins.py``  every ``setup_margin_*`` and ``hold_margin_*``
+``check_stage_margins.py``  every ``setup_margin_*`` and ``hold_margin_*``, ``margin_runs``
 ``stage_drops.py``          every ``setup_margin_*`` and ``hold_margin_*``, ``margin_runs``
 =========================== ========================================================================
 
@@ -221,6 +283,9 @@ final-4 and final-8 measured the drops of the table above, and final-7 lost two 
 endpoints after the functional ECO, which raised the routed hold margins to 10 and 5 ps
 (``runs/runs.rst``, ``runs/signoff_2.rst``). A margin much larger than its drops costs area and
 run time in repair, so lower it only on the evidence of a run.
+
+A class margin is derived in the same way from the drops of that class, which ``stage_drops.py``
+prints beside the drops over all endpoints.
 
 Record each run that sets a margin in ``runs/`` and name it in ``margin_runs`` of the block's
 settings. ``make handoff`` writes the margin table from the settings and the drops of the run in
