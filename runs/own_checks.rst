@@ -35,9 +35,10 @@ Running the checks
 
 The layout stages place, cts and grt each call ``write_endpoint_slacks STAGE`` from
 ``flow/endpoints.tcl`` once their timing and parasitics are set. It writes
-``build/flow/reports/STAGE_endpoints.csv`` with every endpoint's worst setup slack at the slow
-corner and worst hold slack at the fast corner, in ps. An endpoint without a hold path has an empty
-field.
+``build/flow/reports/STAGE_endpoints.csv`` with every endpoint's class, worst setup slack at the
+slow corner and worst hold slack at the fast corner, in ps. An endpoint without a hold path has an
+empty field. Files written before the class column fail both checks with a message to run the stage
+again.
 
 ``flow/extract.tcl`` then runs on ``build/flow/final.odb`` (``FLOW_EXTRACT_STAGE`` names another
 stage). It extracts with the kit's ``rcx_patterns.rules`` and writes
@@ -207,6 +208,101 @@ The stage margin copy::
     check_stage_margins:   u_axi.ev_axi_error$_DFF_P_/D 295.60 ps at place, -5.00 ps routed
     check_stage_margins: FAIL, endpoints that met their stage margin fail routed: setup at place: 3 endpoints, worst -5.00 ps; ...
 
+Checks by endpoint class
+------------------------
+
+The class column, the class margins and the class rule of the slack correlation
+(``doc/flow.rst``, Endpoint classes) were first run on the release 1.0 layout final-12, in a build
+folder of their own. ``make extract`` ran again on a copy of ``final.odb``, with a new technology
+set-up and without redoing the stages before it. It gave the same SPEF, byte for byte, and the same
+slack on every one of the 49,342 endpoints as the files of final-12, now with the class column. The stages
+were not run again. Sessions that loaded copies of ``place.odb`` and ``cts.odb``, timed them as
+the stages do and called ``write_endpoint_slacks`` gave the stages' own slacks (cts within the
+0.01 ps of rounding on 9 endpoints) with classes. The timing of the grt stage rests on its own
+incremental global route, which a new session does not repeat, so the grt file of the check is the
+stage's own file with the class of each endpoint taken from such a session on ``grt.odb``.
+
+Slack correlation by class on final-12, setup at the slow corner, differences as estimate minus
+extracted slack in ps::
+
+    check_correlation: setup: 495 of the 500 worst within 25 ps (99.0%), extracted from 54.6 to 102.3 ps, ...
+    check_correlation: setup by class: class    worst   within     mean    worst |   own   within     mean    worst  estimate    verdict
+    check_correlation: setup by class: register   493    99.2%     -9.4    -30.7 |   500    99.2%     -9.4    -30.7  pessimistic met
+    check_correlation: setup by class: gating       0        -        -        - |     4   100.0%    -12.7    -20.5  pessimistic too few
+    check_correlation: setup by class: memory       4   100.0%    -20.7    -21.6 |   500    92.0%     -7.8   -142.1  pessimistic missed
+    check_correlation: setup by class: port         3    66.7%    -20.4    -25.3 |   278    87.8%    -11.2    -64.8  pessimistic missed
+    check_correlation: setup by class: internal     0        -        -        - |     2   100.0%     -9.7    -18.9  pessimistic too few
+    check_correlation: miss: memory setup slack within 25 ps on 92.0% of its 500 worst endpoints
+    check_correlation: miss: port setup slack within 25 ps on 87.8% of its 278 worst endpoints
+
+Hold by class is 100% within 25 ps for register, gating and memory and 98.2% for port, with an
+optimistic mean of +1.3 to +5.5 ps. The overall target holds, but the class rule fails on memory and
+port. All 40 memory and 34 port endpoints outside 25 ps are estimated pessimistically, with 101 to
+5,464 ps of extracted slack. The memory misses are write data and address pins of the banks and
+tag arrays (the worst, ``u_cache.u_bank_3.g_256x128.u_macro/wd_in[123]``, 589.3 ps extracted and
+142.1 ps less estimated), and the port misses are ``m_axi_wdata``, ``apb_prdata`` and
+``scan_out`` bits. Their cause was not looked into. The miss stands in ``signoff/pending``.
+
+Stage margins by class on final-12, where every class takes the register margin::
+
+    class     stage  check     margin       met    fail_routed     lost     worst_drop
+    register  place  setup      40 ps     46825              0        0       215.0 ps
+    register  cts    setup      30 ps     46813              0        0       119.6 ps
+    register  cts    hold       15 ps     46819              0        0        45.9 ps
+    register  grt    setup      20 ps     46825              0        0        56.1 ps
+    register  grt    hold       10 ps     46819              0        0        50.8 ps
+    gating    place  setup      40 ps         4              0        0       209.4 ps
+    gating    cts    setup      30 ps         4              0        0         2.9 ps
+    gating    cts    hold       15 ps         4              0        0        10.6 ps
+    gating    grt    setup      20 ps         4              0        0         2.0 ps
+    gating    grt    hold       10 ps         4              0        0         5.8 ps
+    memory    place  setup      40 ps      2233              0        0       220.1 ps
+    memory    cts    setup      30 ps      2233              0        0       110.1 ps
+    memory    cts    hold       15 ps      2233              0        0        40.2 ps
+    memory    grt    setup      20 ps      2233              0        0        36.4 ps
+    memory    grt    hold       10 ps      2233              0        0        63.8 ps
+    port      place  setup      40 ps       278              0        0        70.5 ps
+    port      cts    setup      30 ps       278              0        0        27.0 ps
+    port      cts    hold       15 ps       278              0        0        51.9 ps
+    port      grt    setup      20 ps       278              0        0        33.6 ps
+    port      grt    hold       10 ps       278              0        0        38.2 ps
+    internal  place  setup      40 ps         2              0        0        -1.2 ps
+    internal  cts    setup      30 ps         2              0        0        -1.2 ps
+    internal  grt    setup      20 ps         2              0        0        -0.6 ps
+    check_stage_margins: PASS, 246682 endpoint checks that met their stage margin all meet routed timing, in every class
+
+The worst drop is over every endpoint that met the margin, so the large ones are on endpoints
+with hundreds of ps to spare. The four gates of final-12 are the instantiated ones. Their worst
+functional setup slack was 350.3 ps placed and 197.9 ps extracted, and their worst hold 137.6 ps
+extracted (``place_gating_paths.rpt``, ``final_extracted_gating_paths.rpt``). In the shift mode
+the worst setup path to a gate starts at ``rst_n`` with 5,215.4 ps, and the worst hold is 137.6 ps
+(``final_shift_gating_paths.rpt``).
+
+Each check was run on edited copies in its own folder, and each failed as it should:
+
+=============================== ===================================================== ==========================================
+Script                          Edited input                                          Verdict
+=============================== ===================================================== ==========================================
+``check_stage_margins.py``      routed setup of the gating class 250 ps lower          ``FAIL ... gating setup at place: 2
+                                                                                       endpoints, worst -52.13 ps`` (also cts, grt)
+``check_stage_margins.py``      the same, with gating margins of 400 ps at place,      ``FAIL ... gating setup at place: 1
+                                cts and grt                                            endpoint``; cts and grt meet 400 ps at 1
+                                                                                       of 4 and lose none
+``check_stage_margins.py``      ``setup_margin_place_gating`` set without a run        ``FAIL, cannot check: margins without a
+                                                                                       run in margin_runs``
+``stage_drops.py``              the same settings, with ``--out``                      exit 1, ``margins without a run``
+both checks                     endpoint files of final-12 written before the class    ``FAIL, cannot check: ... has no class
+                                column                                                 column``
+``check_correlation.py``        estimate of memory and port set to extraction          ``PASS``, 99.2% overall, memory and port
+                                                                                       100%
+``check_correlation.py``        that copy with memory estimated 40 ps high             ``FAIL``, 98.4% overall, memory 0.0% of
+                                                                                       its 500 worst, optimistic +40.0 ps
+=============================== ===================================================== ==========================================
+
+The last two rows show the class rule failing where the overall share passes. A session that
+removed the four gates from a copy of ``place.odb`` wrote a gating report that says there is no
+clock gate, and went on.
+
 Not checked
 -----------
 
@@ -219,3 +315,9 @@ Not checked
   fails on ``build/flow/reports`` until the stage writes its file.
 - The cause of the M2 miss (via landing metal) is an inference from the via counts, not a measured
   split.
+- The class checks have run on final-12 only, with its four instantiated gates. No layout with
+  inserted gates has been checked, and the gating class is too small there for the correlation
+  rule to judge.
+- The place, cts and grt stages and the final stage were not run with the new reports. The gating
+  reports came from sessions on copies of their databases that time them as the stages do, and the
+  shift report from such a session on ``final.odb``.
