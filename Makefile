@@ -9,7 +9,7 @@ include tools/tools.mk
 SIGNOFF ?= signoff
 
 .DEFAULT_GOAL := all
-.PHONY: all setup gds views test-model bench throughput-8k unit-cache unit-mask unit-bound model equivalence early ci signoff check-final check-correlation check-margins hold-buffers clean
+.PHONY: all setup gds views test-model bench throughput-8k unit-cache unit-mask unit-bound model equivalence early ci signoff check-final check-correlation check-correlation-classes check-margins hold-buffers clean
 
 all: route gds views
 
@@ -84,6 +84,12 @@ hold-buffers: $(FLOW_DIR)/final.odb
 check-correlation: $(FLOW_DIR)/spef/$(TOP)_slow.spef
 	$(PYTHON) scripts/check_correlation.py --routed-def $(FLOW_DIR)/final.def --spef $(FLOW_DIR)/spef/$(TOP)_slow.spef \
 	  --layer-caps $(FLOW_DIR)/reports/final_layer_caps.csv --estimated $(FLOW_DIR)/reports/final_estimated_endpoints.csv \
+	  --extracted $(FLOW_DIR)/reports/final_extracted_endpoints.csv --tech $(TECH_DIR)
+
+# the slack correlation held in each endpoint class, release 1.1's goal
+check-correlation-classes: $(FLOW_DIR)/spef/$(TOP)_slow.spef
+	$(PYTHON) scripts/check_correlation.py --by-class --only slack --routed-def $(FLOW_DIR)/final.def \
+	  --spef $(FLOW_DIR)/spef/$(TOP)_slow.spef --estimated $(FLOW_DIR)/reports/final_estimated_endpoints.csv \
 	  --extracted $(FLOW_DIR)/reports/final_extracted_endpoints.csv --tech $(TECH_DIR)
 
 check-margins: $(FLOW_DIR)/spef/$(TOP)_slow.spef

@@ -384,7 +384,7 @@ def check_slack(args):
     changed = sorted(name for name in classes if name in estimated_classes and estimated_classes[name] != classes[name])
     if changed:
         raise CheckError("%d endpoints have another class in %s, such as %s" % (len(changed), args.estimated, changed[0]))
-    share, misses = compare_slacks("setup", estimated, extracted, classes, True)
+    share, misses = compare_slacks("setup", estimated, extracted, classes, args.by_class)
     hold_share = None
     if extracted["hold"]:
         hold_share, _ = compare_slacks("hold", estimated, extracted, classes, False)
@@ -407,6 +407,9 @@ def main():
     parser.add_argument("--estimated", default=os.path.join(reports, "final_estimated_endpoints.csv"))
     parser.add_argument("--extracted", default=os.path.join(reports, "final_extracted_endpoints.csv"))
     parser.add_argument("--only", choices=["capacitance", "slack"])
+    parser.add_argument("--by-class", action="store_true",
+                        help="also hold each endpoint class of %d or more to the slack target on its own worst "
+                        "endpoints, release 1.1's goal; without it the classes are only reported" % CLASS_MIN_COUNT)
     parser.add_argument("--report", help="also write the report to this file")
     parser.add_argument("--endpoints", help="write the worst endpoints' slacks to this CSV file")
     args = parser.parse_args()
@@ -423,8 +426,10 @@ def main():
         if args.only != "capacitance":
             found, share, hold_share = check_slack(args)
             misses += found
-            figures.append("setup slack within %.0f ps on %.1f%% of %d (limit %.0f%%, also in each class of %d or more)"
-                           % (SLACK_LIMIT_PS, share, WORST_COUNT, SLACK_SHARE_PCT, CLASS_MIN_COUNT))
+            figures.append("setup slack within %.0f ps on %.1f%% of %d (limit %.0f%%%s)"
+                           % (SLACK_LIMIT_PS, share, WORST_COUNT, SLACK_SHARE_PCT,
+                              ", also in each class of %d or more" % CLASS_MIN_COUNT if args.by_class else
+                              ", classes reported"))
             if hold_share is not None:
                 figures.append("hold %.1f%% (reported, not judged)" % hold_share)
     except CheckError as problem:

@@ -40,6 +40,7 @@ check scan_shift make scan-shift
 check reset_unknowns make reset-x
 check slvt_and_utilization make check-final
 check correlation make check-correlation
+check correlation_by_class make check-correlation-classes
 check stage_margins make check-margins
 
 for name in "${failures[@]}"; do

@@ -1,0 +1,88 @@
+Run gated-1: the first layout with clock gates at the register enables
+========================================================================
+
+gated-1 is the first routed layout of release 1.1's clock structure. It was built with
+``make CLOCK_GATE_BITS=8 FLOW_DIR=build/cg/flow extract`` on commit 864fba8, the frozen RTL with
+the gated synthesis and the gate-aware scan stitch, in a build folder of its own. The default
+build (``CLOCK_GATE_BITS=0``) stays release 1.0: with the setting at 0 the stitched layout equals
+final-12's byte for byte (``scan_stitch.def`` and ``scan_chains.txt`` compared with ``cmp``).
+Layout figures are the router's, with the timing of ``flow/extract.tcl`` on extracted wires. The
+sign-off command was not run on gated-1.
+
+What the gated build does
+-------------------------
+
+Synthesis gates every enable group of 8 bits or more with ICGx1 and packs at most 8 to 16
+bits behind one gate, so wide words get several gates on one enable. A second run without
+gates writes the word-level reference for equivalence. The scan swap drives the test enable of
+the 1,740 inserted gates from ``scan_en`` (synthesis ties it low). After the first placement
+the stitch clones each gate whose flops spread more than 40 um (8 gates, 14 clones), keeps the
+flops of one gate together in a chain and orders the gates by placement. The shift paths that
+cross from one gated branch to another number 2,036 in chains of 1,558 flops (15 core chains,
+one APB chain of 88).
+
+Checks on the stitched gated netlist, all passing:
+
+- equivalence with the RTL (``make equivalence``): ``Verdict: EQUIVALENT (exit 0)``, with
+  ``clock_gates: as_enables`` taken from the gates' hints, the 14 clones included;
+- the scan shift through all 16 chains (``make scan-shift``): ``16 passed, 0 failed``;
+- the floorplan and scan check (``make check_gpl``): the netlist without inserted gates at
+  53.02% of the L core, inside the 53% band, and the gated netlist at 50.73%.
+
+Results against final-12
+------------------------
+
+==================================== ================ ================
+Figure                               final-12 (1.0)   gated-1
+==================================== ================ ================
+Cells from synthesis                 89,229           68,778
+Clock gates                          4                1,758
+AO32 and inverter cells, final       16,070 / 23,595  6,235 / 15,074
+Placed cells (taps, fill, macros     109,345          91,138
+out, as sign-off counts them)
+Clock buffers (core, APB)            1,851, 13        2,860, 39
+Hold buffers                         10,378           12,179
+of which shift / memory /            5,915 / 2,953 /  3,008 / 5,158 /
+functional / port                    1,214 / 296      2,921 / 1,092
+Setup repair cells (rebuffer, remap) 7,118, 679       5,946, 1,118
+Worst setup after extraction (ps)    +54.4 (sign-off) +18.0
+Worst hold after extraction (ps)     +10.4 (sign-off) +10.2
+==================================== ================ ================
+
+Hold buffers are counted by ``make hold-buffers`` (``scripts/count_buffers.py``) on each
+``final.def``; the final-12 figures are those of ``runs/gating_baseline.rst``.
+
+Diagnosis
+---------
+
+The stitch that follows the gates halved the shift-path hold buffers (5,915 to 3,008), but the
+total rose, for three causes that the next run must remove.
+
+- One clock buffer under almost every gate. Of 1,758 gated nets, 1,732 have exactly one clock
+  buffer below the gate, which is where the 1,035 extra clock buffers come from. Each gate
+  drives 8 to 16 flops, which it can drive alone, so the buffer adds delay to balance the gated
+  branches against the rest of the tree.
+- Late gated registers at the ports and the memories. Gate and buffer put 15 to 74 ps (mean
+  56.4 ps) between a gate's clock pin and its flops' (measured on the tree of gated-1 in
+  ``build/cg/flow/cts.odb``). Port budgets count from the mean arrival, so input-port paths into
+  gated registers need more hold, and the port hold buffers rose from 296 to 1,092. The worst
+  setup path, ``m_axi_b*`` into ``u_axi.u_b_slice.main_data[5]`` (+18.0 ps), is such a port
+  path, slowed by its hold buffers. Memory-pin hold buffers rose from 2,953 to 5,158 because the
+  macros' clocks moved with the deeper tree.
+- No gate latency before the tree (review finding G1). Placement timed the gating checks with
+  ideal clocks. After extraction the worst gating checks (``clockgate$_1003/ENA`` and its
+  neighbours on one enable) have +65.7 ps, so no gating check limits gated-1, but the
+  measured 56 ps is what the plan's negative latency must give them before the tree.
+
+Next steps, in the order of their effect: build the tree so that a gate drives its flops
+without a buffer of its own, keep the port-facing and memory-facing registers on the
+balanced tree or give them an arrival equal to the mean, and give each inserted gate's clock
+pin the measured latency of about -56 ps before the tree.
+
+Not done on gated-1
+-------------------
+
+- The sign-off command, the workload power and the four-state reset check were not run.
+- The slack and wire-capacitance correlation and the stage margins were not judged by
+  endpoint class on gated-1 (the class split of the checks was not yet in the flow).
+- The clock tree's insertion and skew per corner were not reported for the gated tree.
