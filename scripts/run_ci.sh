@@ -57,6 +57,12 @@ step equivalence make equivalence
 # constraints and taps on the placed design
 step signoff_early make early
 
+# the build with clock gates at the register enables, through the stitch, with its proof and shift
+gated=(CLOCK_GATE_BITS=8 FLOW_DIR=build/gated/flow EQ_DIR=build/gated/eq)
+step gated_global_place make "${gated[@]}" gpl check_gpl
+step gated_equivalence make "${gated[@]}" equivalence
+step gated_scan_shift env SCAN_WORK=build/gated/scan make "${gated[@]}" scan-shift
+
 for name in "${failures[@]}"; do
   echo "ci: failed step $name"
 done
