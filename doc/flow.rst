@@ -65,6 +65,31 @@ Clock           Sinks              Latency (ps)   Skew (ps)         Run
 ``apb_clk``     88                 147 to 149     1.7               final-11 and final-12, slow
 =============== ================== ============== ================= ===========================
 
+Clock gating at the register enables
+------------------------------------
+
+``CLOCK_GATE_BITS`` in the block's ``block.mk`` turns clock gating on: synthesis gives every
+group of at least that many register bits that share an enable an ICGx1 gate in place of the
+hold gate at each register, and at 0 (the default, release 1.0) it inserts none. Set it on
+make's command line to try it in a build folder of its own::
+
+    make CLOCK_GATE_BITS=8 FLOW_DIR=build/gated/flow EQ_DIR=build/gated/eq route
+
+The inserted gates sit below the four instantiated ones. Each gate's enable includes its
+domain's reset, because synthesis takes the reset as a term of the register's hold condition,
+and equivalence proves it. The scan swap drives each inserted gate's test enable from
+``scan_en``, and the stitch clones a gate whose flops spread wider than ``gate_region_span``
+(40 um) after the first placement, keeps a gate's flops together in a chain and counts the
+shift paths that cross between gated branches (``reports/scan_crossings.rpt``). Synthesis writes
+no word-level reference beside gates, so a second run without gates writes it, and the
+floorplan and placement checks hold that netlist to the 53% band of the frozen outline while
+the gated one must stay under it.
+
+On the first gated layout (``runs/gated_1.rst``) the gates sit 15 to 74 ps (mean 56 ps) ahead of
+their flops, the tree builder put one buffer under nearly every gate, and port and memory hold
+took more buffers. The gate latency before the tree and class margins of the gating checks are
+not set yet, because they wait for a tree that drives the flops straight from their gates.
+
 Endpoint classes
 ----------------
 
@@ -238,7 +263,7 @@ pdn                         ``rail_width``, ``m5_width`` to ``m9_width``, ``m5_p
                             ``m9_pitch``, ``macro_grids``, ``macro_halo_x``, ``macro_halo_y``
 gpl                         ``place_density``
 scan_stitch                 ``scan_chains``, ``scan_in_port``, ``scan_out_port``,
-                            ``scan_enable_port``, ``sync_first_stages``
+                            ``scan_enable_port``, ``sync_first_stages``, ``gate_region_span``
 place                       ``place_density``, ``slew_margin``, ``cap_margin``,
                             ``setup_margin_place``, ``reset_bypass_cells``, ``unit_pattern``
 cts                         ``cts_root_buffer``, ``cts_max_skew``, ``cts_max_sink_slew``,
