@@ -17,8 +17,9 @@ The figures come from these runs:
 - the synthesis of final-12 (no inserted gates, the netlist that signoff-10 rebuilt);
 - two synthesis runs with clock gating turned on, s2 (gates on enable groups of at least 2 bits)
   and s8 (at least 8 bits, the release 1.1 setting), of the RTL of commit 8ee8881. ``rtl/`` is the
-  same at ea41112 and 8ee8881, so all runs here share the frozen RTL. s2 and s8 were made with a
-  version of the synthesis script that takes a gating threshold, which is not in this commit.
+  same at ea41112 and 8ee8881, so all runs here share the frozen RTL. s2 and s8 were made with the
+  synthesis script of commit 437028d, whose last word is the gating threshold (2 and 8), and
+  s8's netlist equals that of ``make CLOCK_GATE_BITS=8 synth``.
   Each run wrote its netlist, its log and a register record with one line a register bit that
   names the clock gate it sits behind.
 
