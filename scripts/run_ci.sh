@@ -62,6 +62,7 @@ gated=(CLOCK_GATE_BITS=8 FLOW_DIR=build/gated/flow EQ_DIR=build/gated/eq)
 step gated_global_place make "${gated[@]}" gpl check_gpl
 step gated_equivalence make "${gated[@]}" equivalence
 step gated_scan_shift env SCAN_WORK=build/gated/scan make "${gated[@]}" scan-shift
+step gated_reset_unknowns env RESET_X_WORK=build/gated/reset_x make "${gated[@]}" reset-x
 
 for name in "${failures[@]}"; do
   echo "ci: failed step $name"
