@@ -79,10 +79,61 @@ without a buffer of its own, keep the port-facing and memory-facing registers on
 balanced tree or give them an arrival equal to the mean, and give each inserted gate's clock
 pin the measured latency of about -56 ps before the tree.
 
+Checks by endpoint class
+------------------------
+
+gated-1 was built again from placement on with the endpoint classes in the stage reports
+(commit a43250f, same layout, same figures). The stage-margin check passes in every class:
+no endpoint that met its stage margin at placement, after the tree or at global route fails
+after extraction, with the register margins applied to every class. The slack correlation fails,
+as the trial with gates of 16 bits and more did (``runs/clock_gating.rst``)::
+
+    setup: 420 of the 500 worst within 25 ps (84.0%), extracted from 18.0 to 128.2 ps,
+      estimate minus extracted mean -13.2, median -10.1, range -59.4 to +27.1 ps
+    setup by class: register  own 500  80.8%  mean -13.1  worst -59.4  pessimistic missed
+    setup by class: gating    own 500  68.8%  mean -18.6  worst -44.1  pessimistic missed
+    setup by class: memory    own 500  94.0%  mean  -9.1  worst -72.0  pessimistic missed
+    setup by class: port      own 278  80.9%  mean -11.7  worst -54.2  pessimistic missed
+
+Every class is estimated pessimistically, and the gating checks most. The worst gating checks
+after extraction start at ``m_axi_arready`` and ``m_axi_awready`` and end at the gates of the
+AXI address slices (+65.7 ps); the cache lookup's hit result into the miss table is not among
+the five worst at any stage (``reports/*_gating_paths.rpt``).
+
+The cause of the miss is not yet found. One suspect, the estimate of the many short gated
+clock nets, was measured and ruled out: a session on each final database timed the clock pins
+of every seventh flop (3,351) and of every gate once on extracted wires and once on the
+router's global-route estimate, as ``flow/extract.tcl`` times them. The estimate puts the clock
+pins later than extraction by about the same on both layouts, so the clock estimate does not
+explain why gated-1 correlates worse than final-12 (99.0% of the 500 worst):
+
+============ ========== ====================================== ====================================
+Layout       Pins       Estimate minus extracted arrival (ps)  Extracted arrival (ps)
+============ ========== ====================================== ====================================
+final-12     3,351 flops mean +29.1, sd 5.9, +11.8 to +41.6    132.9 to 396.2
+gated-1      3,351 flops mean +24.5, sd 4.9, +10.5 to +38.4    157.7 to 387.8
+gated-1      1,758 gates mean +23.1, sd 5.4, +10.4 to +37.0    112.5 to 350.1
+============ ========== ====================================== ====================================
+
+The data paths of the 500 worst endpoints are what remains to be compared. Note also that the 500
+worst endpoints of gated-1 lie between 18 and 128 ps of slack, far nearer the clock than
+final-12's.
+
+Gate latency before the tree
+----------------------------
+
+The plan gives each inserted gate's clock pin a negative latency before the tree, so that the
+gating checks see the early clock. In a placement session of gated-1,
+``set_clock_latency -clock core_clk -0.300`` on the clock pin of ``clockgate$_1003`` moved that
+gate's enable check by 0.3 ps and not by 300 ps: the router's timer does not apply a latency on
+a gate's clock pin while the clocks are ideal. The latency is therefore not in the flow, and
+finding G1 stays open. A margin of the gating class on the pre-tree stages, which repair can
+act on, is the next thing to try.
+
 Not done on gated-1
 -------------------
 
 - The sign-off command, the workload power and the four-state reset check were not run.
-- The slack and wire-capacitance correlation and the stage margins were not judged by
-  endpoint class on gated-1 (the class split of the checks was not yet in the flow).
+- The wire-capacitance correlation was not run on gated-1 (``make check-correlation-classes``
+  judges slack only).
 - The clock tree's insertion and skew per corner were not reported for the gated tree.

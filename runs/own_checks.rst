@@ -315,9 +315,17 @@ Not checked
   fails on ``build/flow/reports`` until the stage writes its file.
 - The cause of the M2 miss (via landing metal) is an inference from the via counts, not a measured
   split.
-- The class checks have run on final-12 only, with its four instantiated gates. No layout with
-  inserted gates has been checked, and the gating class is too small there for the correlation
-  rule to judge.
-- The place, cts and grt stages and the final stage were not run with the new reports. The gating
-  reports came from sessions on copies of their databases that time them as the stages do, and the
-  shift report from such a session on ``final.odb``.
+- The class checks have since run on gated-1, the first layout with inserted gates, whose stages
+  wrote the class reports themselves (``runs/gated_1.rst``): the stage margins pass in every class
+  and the slack correlation fails in every class. On final-12 the stage reports came from sessions
+  on copies of its databases that time them as the stages do.
+
+Utilization band of a gated netlist
+-----------------------------------
+
+With clock gating on, ``scripts/check_placed.py --frozen-netlist`` holds the netlist without
+inserted gates (the reference run of synthesis) to the 53% band and the gated netlist under it.
+On gated-1 it passed at 53.02% and 50.73%. Given the gated netlist itself as the frozen one, it
+failed as it should::
+
+    check_placed: FAIL utilization 50.73% of the netlist without inserted gates is more than 0.5% off 53%
