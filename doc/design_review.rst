@@ -158,3 +158,13 @@ The testbench runs named in the last column are in the testbench's run list. A c
      - minor
      - A run of three full 8K frames with a quarter of the tiles active, outside CI, and a drop check in the workload.
      - ``make throughput-8k`` (``runs/throughput.rst``), ``workload``
+   * - G1
+     - With ideal clocks an inserted gate's clock pin and its registers' arrive together, so repair stops an enable path at the register margin, and after the tree the gate's clock leads its registers (15 to 74 ps, mean 56 ps, on gated-1).
+     - medium
+     - Open. A negative latency on each gate's clock pin before the tree, as planned, is not applied by the router's timer while clocks are ideal (``runs/gated_1.rst``, Gate latency before the tree). The gating checks are reported as their own class at each stage and judged by class in the stage-margin check; a margin of the gating class on the pre-tree stages is to follow.
+     - gating-path reports at placement, after the tree, at global route and after extraction in both modes, and the stage-margin check by class, on gated-1 (all classes kept their margins)
+   * - G2
+     - The trial with gates on groups of 16 bits or more missed the slack correlation target, and nothing showed why a build with gates on groups of 8 bits would meet it.
+     - medium
+     - Open. The correlation report is split by endpoint class, and a check of its own holds each class to the target. gated-1 misses it in every class (84.0% overall, gating class 68.8%). The clock estimate was measured and ruled out as the cause; the setting stays off until a routed gated run meets both targets.
+     - ``make check-correlation-classes`` on gated-1 (``runs/gated_1.rst``)
