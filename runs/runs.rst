@@ -30,6 +30,7 @@ final-10       7cc4e44    shift ECO       0 (+55)   0         +13.7            4
 final-11       43ec18e    shift ECO       0 (+55)   0         +9.5             869        136   39,659
 final-12       f591476    shift ECO       0 (+55)   0         +9.5             869        0     39,659
 gated-1        864fba8    shift ECO       0 (+18)   0         +10.2            631        0     38,354
+gated-2        trial      shift ECO       -9.8      -18.4     +10.2            777        0     37,932
 ============== ========== =============== ========= ========= ================ ========== ===== ============
 
 The figure in brackets is the worst setup slack where WNS is 0. DRC counts the detailed router's
@@ -78,7 +79,8 @@ runs, signoff-8 from a fresh clone, signoff-10 the release run, with the stopped
 paths of signoff-7 and the congestion of final-11), ``clock_gating.rst`` (the
 cell-count trial), ``gating_baseline.rst`` (the release 1.0 figures that clock gating moves:
 power by class and unit, registers by enable group, hold buffers by cause), ``gated_1.rst`` (the
-first layout with clock gates at the register enables, built with ``CLOCK_GATE_BITS=8``), ``flow_split.rst`` (the split into shared stages, which kept the layout),
+first layout with clock gates at the register enables, built with ``CLOCK_GATE_BITS=8``),
+``gated_2.rst`` (the same without the clock buffer under each gate), ``flow_split.rst`` (the split into shared stages, which kept the layout),
 ``hit_latency.rst`` (the lookup change after the hit-latency check failed),
 ``route_markers.rst`` (the router's markers at the ISP pins), and ``new_user.rst`` (a build of the
 hand-off from a fresh clone by the documents alone). ``routed.png`` is the routed block of
