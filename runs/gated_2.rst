@@ -28,7 +28,14 @@ limited gated-1 now fails: ``u_axi.u_b_slice.main_data[4]`` after extraction::
 
     u_axi.u_b_slice.main_data[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1257.09 1266.86   -9.77 (VIOLATED)
 
-The hold buffers did not fall, so the buffer under each gate is not what costs them. The tree
+The hold buffers did not fall, so the buffer under each gate is not what costs them. Nor is
+clock skew: on the sampled flops of the core clock (every seventh, about 3,340) the extracted
+arrivals of gated-1 span 349 to 388 ps (median 369) against 353 to 396 ps (median 371) on
+final-12. What remains, and was not measured, is the data side: every gated register lost the
+AO32 gate on its D input and the feedback load on its output, which gave the short paths into
+flops, ports and memory pins part of the delay that hold repair now adds as buffers (functional
++1,707, memory +2,205, port +796 against final-12, shift -2,907). Hold repair with delay cells,
+which give more delay per instance, is the next thing to try. The tree
 without the buffer saves 1,727 cells and, by the baseline's measure, part of the clock power,
 and is worth taking again once the port paths into gated registers have their own fix. The
 sign-off command was not run on gated-2.
