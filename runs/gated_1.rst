@@ -100,7 +100,11 @@ after extraction start at ``m_axi_arready`` and ``m_axi_awready`` and end at the
 AXI address slices (+65.7 ps); the cache lookup's hit result into the miss table is not among
 the five worst at any stage (``reports/*_gating_paths.rpt``).
 
-The cause of the miss is not yet found. One suspect, the estimate of the many short gated
+The wire capacitance holds its target on every layer (``make check-correlation``, worst M4 at
++9.4% and M7 at -8.0% against 10%, final-12's worst was M4 at +6.3%), and the same check fails
+on the overall slack share of 84.0%.
+
+The cause of the slack miss is not yet found. One suspect, the estimate of the many short gated
 clock nets, was measured and ruled out: a session on each final database timed the clock pins
 of every seventh flop (3,351) and of every gate once on extracted wires and once on the
 router's global-route estimate, as ``flow/extract.tcl`` times them. The estimate puts the clock
@@ -134,6 +138,4 @@ Not done on gated-1
 -------------------
 
 - The sign-off command, the workload power and the four-state reset check were not run.
-- The wire-capacitance correlation was not run on gated-1 (``make check-correlation-classes``
-  judges slack only).
 - The clock tree's insertion and skew per corner were not reported for the gated tree.
