@@ -134,8 +134,41 @@ a gate's clock pin while the clocks are ideal. The latency is therefore not in t
 finding G1 stays open. A margin of the gating class on the pre-tree stages, which repair can
 act on, is the next thing to try.
 
+Workload power
+--------------
+
+The power check of the sign-off command was run alone on gated-1's final database, in a later
+session on commit db7575b, whose flow builds the same layout::
+
+    signoff run signoff/bgs_top.toml -D flow=cg/flow --only power -j 8 --out OUT
+
+    PASS  power        4 of 4 items passed, 747 s
+            pass annotated: 100 % (at least 95), of 368366 pins
+            pass total: 150 mW on the run test=workload, mode func, corner TT
+    figures: power_mw=149.95 ... clock_power_mw=11.722 sequential_power_mw=13.285
+             combinational_power_mw=3.8304 macro_power_mw=121.12
+
+The classes are sign-off's. Clock cells are the clock buffers and every clock gate, and the cell
+counts come from the power instance table, filler and tap cells left out.
+
+================ ================= =================== ==========
+Class            final-12 (mW)     gated-1 (mW)        Change
+================ ================= =================== ==========
+Memories         121.14 (19)       121.12 (19)         -0.02
+Sequential       25.89 (23,459)    13.28 (23,459)      -12.60
+Clock            12.66 (1,868)     11.72 (4,657)       -0.94
+Combinational    4.20 (84,018)     3.83 (63,022)       -0.37
+Total            163.89            149.95              -13.94
+================ ================= =================== ==========
+
+Of the clock class, the 2,899 clock buffers draw 10.84 mW and the 1,758 gates 0.88 mW. The flops
+lose almost half their power because most of their clock pins no longer toggle in every cycle,
+and the extra clock buffers under the gates cost less than the fewer leaf loads save. The total
+meets release 1.1's target of 152 mW. Like release 1.0's figure it is an estimate, because the
+memories' power is the specification's figure and their Liberty's.
+
 Not done on gated-1
 -------------------
 
-- The sign-off command, the workload power and the four-state reset check were not run.
+- The sign-off command was not run beyond the power check, nor the four-state reset check.
 - The clock tree's insertion and skew per corner were not reported for the gated tree.
