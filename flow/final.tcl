@@ -16,6 +16,7 @@ set_dont_use $dont_use
 set rules [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7/rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 source $flow_dir/port_hold.tcl
+source $flow_dir/gated.tcl
 source $flow_dir/notch.tcl
 add_port_hold_margin [expr {$hold_margin_port - $hold_margin_shift}] fast
 
@@ -24,8 +25,10 @@ notch_open $notch_pin_clearance
 # Keep wires half a spacing or more off the die's edges, as abutment needs, and count any nearer
 # as a violation that the router mends; by default it only warns of them (five wires on final-11).
 set_edge_spacing -count
+allow_hold_delay_cells
 repair_routed_timing -skip_design -setup_margin -1000 -hold_margin $hold_margin_shift \
   -extract_args [list -ext_model_file $rules]
+release_late_paths
 
 # Fill the rows with filler cells alone. Decaps added after routing can break spacing to the wires.
 filler_placement [lsearch -all -inline -glob $fill_cells FILLER*]

@@ -1,10 +1,12 @@
 # First global placement
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] gated.tcl]
 read_stage pdn
 
 # timing set-up
 read_sdc $func_sdc
+set_gate_latency
 source $tech_dir/layer_rc.tcl
 set_dont_use $dont_use
 

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] endpoints.tcl]
+source [file join [file dirname [info script]] gated.tcl]
 read_stage_corners cts
 
 # timing with the built tree
@@ -24,6 +25,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin_grt -repair_tns 100
+allow_hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin_grt
 global_connect
 detailed_placement

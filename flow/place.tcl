@@ -2,10 +2,12 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] endpoints.tcl]
+source [file join [file dirname [info script]] gated.tcl]
 read_stage_corners scan_stitch
 
 # timing at both corners with on-chip variation, ideal clocks
 read_sdc $func_sdc
+set_gate_latency
 source $tech_dir/layer_rc.tcl
 set_dont_use $dont_use
 

@@ -157,8 +157,8 @@ def classify(components, ports, nets, macro_names, prefix):
             if instance != "PIN":
                 pin_net[(instance, pin)] = net
     for name in sorted(hold):
-        if not components[name].startswith("BUF"):
-            raise DefError(f"{name} is a {components[name]}, not a buffer")
+        if not components[name].startswith(("BUF", "HB")):
+            raise DefError(f"{name} is a {components[name]}, not a buffer or delay cell")
         if (name, "A") not in pin_net or (name, "Y") not in pin_net:
             raise DefError(f"{name} has no net on A or Y")
 

@@ -87,6 +87,12 @@ set margin_runs {
 # A gate whose flops spread wider or taller than this after the first placement is cloned by
 # region (um).
 set gate_region_span 40.0
+# On the tree of run gated-1 a gate's clock pin led its flops by 15 to 74 ps, 56.4 ps on average.
+# Placement and its repair time every gate's clock that much earlier (flow/gate_latency.tcl).
+set gate_clock_latency 56.0
+# The shift-mode hold ECO leaves alone the nets of functional paths with less setup slack than
+# this (ps), 285 endpoints on run gated-4 (flow/gated.tcl).
+set shift_eco_protect_slack 100.0
 
 # placement
 set place_density 0.55

@@ -1,0 +1,108 @@
+# Layout steps of the gated build
+
+# Give the clock pin of every clock gate that drives no other gate the latency of minus its
+# expected gate-to-register delay. With ideal clocks a gate and its flops see the clock at the same
+# time, while the built tree clocks the gate that much earlier, so without it the enable paths are
+# repaired against a clock edge that comes too late. A latency on a pin also holds for the pins
+# behind it, so the gate's flops are given a latency of 0 to keep their ideal clock. The four gates
+# of the units drive gates themselves and keep an ideal clock. The tree builder must not see the
+# latency, so only the stages before the tree set it, after each read_sdc.
+proc set_gate_latency {} {
+  global gate_clock_latency
+  if {[env_or FLOW_CLOCK_GATE_BITS 0] == 0} {
+    return
+  }
+  set clock_pins {}
+  set flop_pins {}
+  foreach gate [get_cells -quiet -hierarchical -filter "is_clock_gate == 1"] {
+    set gated_net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    set drives_gate 0
+    set loads [get_pins -quiet -of_objects $gated_net -filter "direction == input"]
+    foreach load $loads {
+      if {[get_property [get_property $load instance] is_clock_gate]} {
+        set drives_gate 1
+      }
+    }
+    if {$drives_gate} {
+      continue
+    }
+    lappend flop_pins {*}$loads
+    foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        lappend clock_pins $pin
+      }
+    }
+  }
+  if {[llength $clock_pins] == 0} {
+    error "set_gate_latency: a gated build has no clock gate that drives registers only"
+  }
+  set_clock_latency [expr {-$gate_clock_latency}] $clock_pins
+  set_clock_latency 0 $flop_pins
+  puts [format "gate latency: -%.1f ps on the clock pins of %d clock gates, 0 on the %d pins behind them" \
+    $gate_clock_latency [llength $clock_pins] [llength $flop_pins]]
+}
+
+# Free the kit's delay cells for hold repair in a gated build. The stages before routing call it
+# after their setup repair, so that only hold repair can pick them there.
+proc allow_hold_delay_cells {} {
+  global hold_delay_cells
+  if {[env_or FLOW_CLOCK_GATE_BITS 0] == 0} {
+    return
+  }
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+  puts "hold repair: delay cells [join $hold_delay_cells {, }] allowed"
+}
+
+# Mark the nets of the functional mode's late paths dont-touch before the shift-mode hold ECO, and
+# release them after it. That ECO times the shift constraints alone and cannot see functional
+# setup, so it may buffer a net that a late functional path shares: in run gated-4 it put a buffer
+# on the stem of m_axi_bvalid and took u_axi.u_b_slice.main_data[2] from +50.8 to -7.2 ps. The
+# marks are kept in the database between the two stages.
+proc protect_late_paths {rules} {
+  global shift_eco_protect_slack
+  if {[env_or FLOW_CLOCK_GATE_BITS 0] == 0} {
+    return
+  }
+  # The release clears every mark, so no net may carry one before.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      error "protect_late_paths: net [$net getName] is dont-touch already"
+    }
+  }
+  extract_parasitics -for_timing -ext_model_file $rules
+  set names [dict create]
+  set paths [find_timing_paths -path_delay max -corner slow -slack_max $shift_eco_protect_slack \
+    -group_path_count 1000000 -endpoint_path_count 1]
+  foreach path $paths {
+    foreach point [lrange [get_property $path points] 1 end] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {$net ne ""} {
+        dict set names [get_full_name $net] 1
+      }
+    }
+  }
+  set count 0
+  foreach name [dict keys $names] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      $net setDoNotTouch 1
+      incr count
+    }
+  }
+  puts [format "late paths: %d paths under %.1f ps of setup slack, %d nets marked dont-touch" \
+    [llength $paths] $shift_eco_protect_slack $count]
+}
+
+proc release_late_paths {} {
+  if {[env_or FLOW_CLOCK_GATE_BITS 0] == 0} {
+    return
+  }
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      incr count
+    }
+  }
+  puts "late paths: $count nets released"
+}
