@@ -80,7 +80,7 @@ $(FLOW_DIR)/scan_swap.odb: $(call content,flow/scan_swap.tcl) $(PNR_COMMON) $(FL
 $(FLOW_DIR)/pdn.odb: $(call content,flow/pdn.tcl) $(PNR_COMMON) $(FLOW_DIR)/scan_swap.odb
 	$(PNR) -exit flow/pdn.tcl > $(FLOW_DIR)/pdn.log 2>&1
 
-$(FLOW_DIR)/gpl.odb: $(call content,flow/global_place.tcl) $(PNR_COMMON) $(FLOW_DIR)/pdn.odb $(call content,$(FUNC_SDC))
+$(FLOW_DIR)/gpl.odb: $(call content,flow/global_place.tcl flow/gated.tcl) $(PNR_COMMON) $(FLOW_DIR)/pdn.odb $(call content,$(FUNC_SDC))
 	$(PNR) -exit flow/global_place.tcl > $(FLOW_DIR)/gpl.log 2>&1
 
 $(FLOW_DIR)/scan_stitch.odb: $(call content,flow/scan_stitch.tcl) $(PNR_COMMON) $(FLOW_DIR)/gpl.odb
@@ -88,23 +88,23 @@ $(FLOW_DIR)/scan_stitch.odb: $(call content,flow/scan_stitch.tcl) $(PNR_COMMON) 
 
 STAGE_TIMING = $(PNR_COMMON) $(call content,flow/endpoints.tcl $(FUNC_SDC))
 
-$(FLOW_DIR)/place.odb: $(call content,flow/place.tcl) $(STAGE_TIMING) $(FLOW_DIR)/scan_stitch.odb
+$(FLOW_DIR)/place.odb: $(call content,flow/place.tcl flow/gated.tcl) $(STAGE_TIMING) $(FLOW_DIR)/scan_stitch.odb
 	$(PNR) -exit flow/place.tcl > $(FLOW_DIR)/place.log 2>&1
 
 # clock tree, global route, detailed route and the routed ECO
-$(FLOW_DIR)/cts.odb: $(call content,flow/cts.tcl) $(STAGE_TIMING) $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/cts.odb: $(call content,flow/cts.tcl flow/gated.tcl) $(STAGE_TIMING) $(FLOW_DIR)/place.odb
 	$(PNR) -exit flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1
 
-$(FLOW_DIR)/grt.odb: $(call content,flow/grt.tcl) $(STAGE_TIMING) $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/grt.odb: $(call content,flow/grt.tcl flow/gated.tcl) $(STAGE_TIMING) $(FLOW_DIR)/cts.odb
 	$(PNR) -exit flow/grt.tcl > $(FLOW_DIR)/grt.log 2>&1
 
 $(FLOW_DIR)/route.odb: $(call content,flow/route.tcl) $(STAGE_TIMING) $(FLOW_DIR)/grt.odb
 	$(PNR) -exit flow/route.tcl > $(FLOW_DIR)/route.log 2>&1
 
-$(FLOW_DIR)/eco.odb: $(call content,flow/eco.tcl flow/port_hold.tcl) $(STAGE_TIMING) $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/eco.odb: $(call content,flow/eco.tcl flow/port_hold.tcl flow/gated.tcl) $(STAGE_TIMING) $(FLOW_DIR)/route.odb
 	$(PNR) -exit flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1
 
-$(FLOW_DIR)/final.odb: $(call content,flow/final.tcl flow/port_hold.tcl $(SHIFT_SDC)) $(STAGE_TIMING) $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/final.odb: $(call content,flow/final.tcl flow/port_hold.tcl flow/gated.tcl $(SHIFT_SDC)) $(STAGE_TIMING) $(FLOW_DIR)/eco.odb
 	$(PNR) -exit flow/final.tcl > $(FLOW_DIR)/final.log 2>&1
 
 # extraction at both corners, with the correlation timing and the hand-off SPEF
