@@ -25,8 +25,12 @@ notch_open $notch_pin_clearance
 # as a violation that the router mends; by default it only warns of them (five wires on final-11).
 set_edge_spacing -count
 allow_hold_delay_cells
+set hold_args {}
+if {[llength [gated_hold_options]]} {
+  set hold_args [list -hold_args [gated_hold_options]]
+}
 repair_routed_timing -setup_margin $setup_margin_eco -hold_margin $hold_margin_eco \
-  -extract_args [list -ext_model_file $rules]
+  -extract_args [list -ext_model_file $rules] {*}$hold_args
 
 notch_close
 protect_late_paths $rules

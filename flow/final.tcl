@@ -26,8 +26,12 @@ notch_open $notch_pin_clearance
 # as a violation that the router mends; by default it only warns of them (five wires on final-11).
 set_edge_spacing -count
 allow_hold_delay_cells
+set hold_args {}
+if {[llength [gated_hold_options]]} {
+  set hold_args [list -hold_args [gated_hold_options]]
+}
 repair_routed_timing -skip_design -setup_margin -1000 -hold_margin $hold_margin_shift \
-  -extract_args [list -ext_model_file $rules]
+  -extract_args [list -ext_model_file $rules] {*}$hold_args
 release_late_paths
 
 # Fill the rows with filler cells alone. Decaps added after routing can break spacing to the wires.

@@ -26,7 +26,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin_grt -repair_tns 100
 allow_hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin_grt
+repair_timing -hold -hold_margin $hold_margin_grt {*}[gated_hold_options]
 global_connect
 detailed_placement
 check_placement -verbose

@@ -120,3 +120,14 @@ set hold_margin_shift 5
 # Port paths get 20 ps in both modes, so that at least 10 ps remain after fill and extraction and
 # a parent's flat timing has room for the 4 to 6 ps it loses against the block alone.
 set hold_margin_port 20
+# A gated build repairs hold only at endpoints that miss their margin (flow/gated.tcl), so nothing
+# lies above the routed margins by chance. Its routed margins are the 10 ps of release 1.1's hold
+# target and the 20 ps of its port target, each with 2 ps for fill and extraction (run gated-8).
+if {[env_or FLOW_CLOCK_GATE_BITS 0] > 0} {
+  set hold_margin_eco 12
+  set hold_margin_shift 12
+  set hold_margin_port 22
+  dict set margin_runs hold_margin_eco gated-8
+  dict set margin_runs hold_margin_shift gated-8
+  dict set margin_runs hold_margin_port gated-8
+}
