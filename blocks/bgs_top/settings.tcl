@@ -121,13 +121,15 @@ set hold_margin_shift 5
 # a parent's flat timing has room for the 4 to 6 ps it loses against the block alone.
 set hold_margin_port 20
 # A gated build repairs hold only at endpoints that miss their margin (flow/gated.tcl), so nothing
-# lies above the routed margins by chance. Its routed margins are the 10 ps of release 1.1's hold
-# target and the 20 ps of its port target, each with 2 ps for fill and extraction (run gated-8).
+# lies above the routed margins by chance. With 12 ps in both ECOs, sign-off read seven endpoints
+# under release 1.1's hold target of 10 ps, down to 8.3 ps, where the router read 12.2 to 15.1 ps
+# (run gated-8). Raising the margins to 16 ps would have left none of them under 10 ps. The port
+# margin is the port target of 20 ps with 2 ps to spare, and sign-off read 23.3 ps at worst.
 if {[env_or FLOW_CLOCK_GATE_BITS 0] > 0} {
-  set hold_margin_eco 12
-  set hold_margin_shift 12
+  set hold_margin_eco 16
+  set hold_margin_shift 16
   set hold_margin_port 22
-  dict set margin_runs hold_margin_eco gated-8
-  dict set margin_runs hold_margin_shift gated-8
+  dict set margin_runs hold_margin_eco gated-9
+  dict set margin_runs hold_margin_shift gated-9
   dict set margin_runs hold_margin_port gated-8
 }
