@@ -161,10 +161,10 @@ The testbench runs named in the last column are in the testbench's run list. A c
    * - G1
      - With ideal clocks an inserted gate's clock pin and its registers' arrive together, so repair stops an enable path at the register margin, and after the tree the gate's clock leads its registers (15 to 74 ps, mean 56 ps, on gated-1).
      - medium
-     - Open. A negative latency on each gate's clock pin before the tree, as planned, is not applied by the router's timer while clocks are ideal (``runs/gated_1.rst``, Gate latency before the tree). The gating checks are reported as their own class at each stage and judged by class in the stage-margin check; a margin of the gating class on the pre-tree stages is to follow.
-     - gating-path reports at placement, after the tree, at global route and after extraction in both modes, and the stage-margin check by class, on gated-1 (all classes kept their margins)
+     - Fixed in the gated build. Before the tree, each gate that drives no other gate gets a clock latency of -56 ps and its flops 0 (``flow/gated.tcl``), which moves the gating checks by 56 ps. gated-1's record had judged the latency unapplied, from a trial that gave -0.300 in a constraint unit of ps. The gating class keeps the register margins on gated-5 to gated-8, so no margin of its own is set. The lookup's hit result into the miss table is not among the five worst gating paths at any stage of gated-8.
+     - gating-path reports at placement, after the tree, at global route and after extraction in both modes, and the stage-margin check by class, on gated-5 and gated-8 (``runs/gated_5.rst``, ``runs/gated_8.rst``)
    * - G2
      - The trial with gates on groups of 16 bits or more missed the slack correlation target, and nothing showed why a build with gates on groups of 8 bits would meet it.
      - medium
-     - Open. The correlation report is split by endpoint class, and a check of its own holds each class to the target. gated-1 misses it in every class (84.0% overall, gating class 68.8%). The clock estimate was measured and ruled out as the cause; the setting stays off until a routed gated run meets both targets.
-     - ``make check-correlation-classes`` on gated-1 (``runs/gated_1.rst``)
+     - Open. The correlation report is split by endpoint class, and a check of its own holds each class to the target. The gated layouts miss it: 96.0% overall on gated-5, 83.2% on gated-8, the estimate pessimistic in every class. On the 334 of gated-8's 500 worst endpoints whose worst path starts at the same point in both timings, the estimate puts the launch clock 45.1 ps and the capture clock 40.8 ps later than extraction (final-12: 26.1 and 27.0 ps) and the data path 12.7 ps later (final-12: 10.5 ps), so the gated clock branches are estimated worse and unevenly. The wire capacitance on M4 is 10.6% above extraction in the kit's table, which the set-up may not lower. The setting stays off until a routed gated run meets both targets.
+     - ``make check-correlation`` and ``make check-correlation-classes`` on gated-1, gated-5 and gated-8 (``runs/gated_1.rst``, ``runs/gated_5.rst``, ``runs/gated_8.rst``)

@@ -85,10 +85,38 @@ no word-level reference beside gates, so a second run without gates writes it, a
 floorplan and placement checks hold that netlist to the 53% band of the frozen outline while
 the gated one must stay under it.
 
-On the first gated layout (``runs/gated_1.rst``) the gates sit 15 to 74 ps (mean 56 ps) ahead of
-their flops, the tree builder put one buffer under nearly every gate, and port and memory hold
-took more buffers. The gate latency before the tree and class margins of the gating checks are
-not set yet, because they wait for a tree that drives the flops straight from their gates.
+Four steps of ``flow/gated.tcl`` act in the gated build alone, so that the default build stays
+release 1.0 byte for byte.
+
+- Gate latency before the tree. The built tree clocks a gate ahead of its flops, by 15 to 74 ps
+  and 56 ps on average on the first gated layout (``runs/gated_1.rst``). With ideal clocks the
+  gate and its flops see the same edge, so the global placement and the placement stage give the
+  clock pin of every gate that drives no other gate a latency of minus ``gate_clock_latency``
+  (56 ps) and the pins behind it a latency of 0. Without the zero, the latency on the gate's pin
+  holds for its flops too and moves all of them. The clock tree stage reads the constraints
+  without either latency, because the tree builder must balance the real tree.
+- Delay cells for hold. The kit's HB2xp67, HB3xp67 and HB4xp67 (20, 27 and 35 ps at the fast
+  corner, against 14 ps for a BUFx2) stay on the dont-use list with a written reason
+  (``hold_delay_cells`` in ``build/tech``), and the hold repair of the tree, global-route and both
+  routed ECO stages frees them. They took the hold cells of the gated layout from 12,179 to 6,905
+  (``runs/gated_3.rst`` to ``runs/gated_5.rst``). HB1xp67 is left out, because it gives a BUFx2's
+  delay and repair took it for area alone.
+- Hold repair at missed endpoints only. The router's hold repair also pads endpoints that meet
+  the margin narrowly, so every hold repair of the gated build gets ``-hold_missed_only``, which
+  took the hold cells from 6,905 to 4,081 (``runs/gated_7.rst``). Nothing then lies above a margin
+  by chance, and sign-off reads some endpoints up to 6 ps lower than the router's extraction, so
+  the gated build's routed margins are 16 ps for the functional and the shift ECO and 22 ps at
+  the ports (``runs/gated_8.rst``, ``runs/gated_9.rst``), set in the block's settings where
+  ``FLOW_CLOCK_GATE_BITS`` is above 0.
+- Late functional paths kept out of the shift ECO. The shift-mode hold ECO times the shift
+  constraints alone, so it can buffer a net that a late functional path shares, and on gated-4
+  it took a port path from +50.8 to -7.2 ps. The functional ECO therefore marks the nets of every
+  path with less than ``shift_eco_protect_slack`` (100 ps) of setup dont-touch, the shift ECO
+  leaves them alone, and it clears the marks when it ends.
+
+The gating checks have no margins of their own. With the gate latency in place, the register
+margins hold in the gating class on gated-5 to gated-8: no gating endpoint that met them at
+placement, after the tree or at global route fails after extraction.
 
 Endpoint classes
 ----------------

@@ -865,6 +865,20 @@ Each is an ICG cell behind ``bgs_clock_gate``, and its enable is forced on while
 A gated clock rises only at a ``clk`` edge that ends a cycle in which its enable, the reset or ``scan_en`` was high.
 A lane's clock therefore stops while the lane holds no line and is offered none.
 
+The build setting ``CLOCK_GATE_BITS`` (0 in release 1.0) adds gates at the register enables.
+At 8, synthesis gives every group of 8 or more register bits that share an enable an ICGx1 gate in place of the hold gate at each flop, in both clock domains, and puts 8 to 16 bits behind one gate.
+On the frozen RTL that is 1,740 gates over 13,669 bits, and placement clones a gate whose flops spread wider than 40 um.
+Groups of fewer bits keep their hold gates.
+An inserted gate sits below the unit's gate where there is one, so a register is behind at most two gates.
+
+A register behind an inserted gate is clocked exactly in the cycles in which it would take a new value without the gate:
+
+- in the functional mode, at the edge that ends a cycle in which its enable was high;
+- while its domain's reset is asserted, if the register takes the reset, because synthesis includes the reset in the enable;
+- in every shift cycle, because each inserted gate's SE is ``scan_en``, and in capture as in the functional mode.
+
+The stitched netlist is proven equal to the RTL with the gates taken as enables, and passes the scan shift through all 16 chains and the four-state reset check.
+
 Resets
 ------
 

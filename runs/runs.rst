@@ -31,6 +31,13 @@ final-11       43ec18e    shift ECO       0 (+55)   0         +9.5             8
 final-12       f591476    shift ECO       0 (+55)   0         +9.5             869        0     39,659
 gated-1        864fba8    shift ECO       0 (+18)   0         +10.2            631        0     38,354
 gated-2        trial      shift ECO       -9.8      -18.4     +10.2            777        0     37,932
+gated-3        trial      shift ECO       0 (+22)   0         +14.1            902        0     37,944
+gated-4        trial      shift ECO       -6.1      -12.6     +14.9            793        0     37,924
+gated-5        5beaedd    shift ECO       0 (+52)   0         +14.9            793        0     37,924
+gated-6        trial      shift ECO       0 (+51)   0         +14.7            n/a        n/a   n/a
+gated-7        trial      shift ECO       0 (+55)   0         +10.0            589        0     37,822
+gated-8        d3f3a95    shift ECO       0 (+55)   0         +12.0            589        0     37,822
+gated-9        fa9fda1    shift ECO       0 (+55)   0         +16.1            589        0     37,822
 ============== ========== =============== ========= ========= ================ ========== ===== ============
 
 The figure in brackets is the worst setup slack where WNS is 0. DRC counts the detailed router's
@@ -80,7 +87,7 @@ paths of signoff-7 and the congestion of final-11), ``clock_gating.rst`` (the
 cell-count trial), ``gating_baseline.rst`` (the release 1.0 figures that clock gating moves:
 power by class and unit, registers by enable group, hold buffers by cause), ``gated_1.rst`` (the
 first layout with clock gates at the register enables, built with ``CLOCK_GATE_BITS=8``),
-``gated_2.rst`` (the same without the clock buffer under each gate), ``flow_split.rst`` (the split into shared stages, which kept the layout),
+``gated_2.rst`` (the same without the clock buffer under each gate), ``gated_3.rst`` to ``gated_9.rst`` (the gate latency, delay cells for hold, the shift ECO kept off late functional paths, port margins from the tree on, which gained nothing and whose overflow and area were not recorded before its build folder was reused, hold repair at missed endpoints only, and the gated build's routed margins, with the whole sign-off of gated-8 and the timing sign-off of gated-9), ``flow_split.rst`` (the split into shared stages, which kept the layout),
 ``hit_latency.rst`` (the lookup change after the hit-latency check failed),
 ``route_markers.rst`` (the router's markers at the ISP pins), and ``new_user.rst`` (a build of the
 hand-off from a fresh clone by the documents alone). ``routed.png`` is the routed block of
