@@ -134,6 +134,10 @@ a gate's clock pin while the clocks are ideal. The latency is therefore not in t
 finding G1 stays open. A margin of the gating class on the pre-tree stages, which repair can
 act on, is the next thing to try.
 
+Correction: the constraints' time unit is the picosecond, so -0.300 was -0.3 ps, and the timer
+did apply it. Given as -56 the latency moves the gating checks by 56 ps, and the gated build
+sets it before the tree from gated-3 on (``runs/gated_3.rst``).
+
 Workload power
 --------------
 
