@@ -81,7 +81,7 @@ puts [exec cat $report_dir/${stage}_extracted_summary.rpt]
 
 # estimate the same layout from the router's own global routes
 # The constraints stay as read with the extracted wires, so that only the parasitics differ.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $grt_layer_adjustment
 global_route
 source $tech_dir/layer_rc.tcl

@@ -13,8 +13,9 @@ unset_case_analysis [get_ports $scan_enable_port]
 source $tech_dir/layer_rc.tcl
 set_dont_use $dont_use
 
-# route on M2 to M7, with part of each layer kept for the detailed router
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+# route signals on M2 to M7 and clock trunks on their own layers, with part of each layer kept for
+# the detailed router
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $grt_layer_adjustment
 global_route -congestion_report_file $report_dir/grt_congestion.rpt
 estimate_parasitics -global_routing

@@ -13,7 +13,7 @@ source $tech_dir/layer_rc.tcl
 set_dont_use $dont_use
 
 # route on the global route's guides, and report what is left
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
 source $flow_dir/notch.tcl
 notch_open $notch_pin_clearance
 # Keep wires half a spacing or more off the die's edges, as abutment needs, and count any nearer

@@ -110,6 +110,13 @@ set cts_cluster_size 24
 # routing
 set grt_layer_adjustment 0.25
 set route_threads 8
+set clock_trunk_layers $min_routing_layer-$max_routing_layer
+# Guide the clock tree's trunk nets, those above the leaf buffers and gates, to M6 and M7. The
+# detailed router laid most trunk wire there against guides on M3 and M4, so the global route's
+# estimate priced the trunk about 40 ps late and launch and capture unevenly (run gated-9).
+if {[env_or FLOW_CLOCK_GATE_BITS 0] > 0} {
+  set clock_trunk_layers M6-M7
+}
 
 # routed ECO
 set setup_margin_eco 5
