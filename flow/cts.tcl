@@ -14,7 +14,8 @@ set_dont_use $dont_use
 # gives each its own leaf buffer, because hanging them on register leaves after the tree cost more
 # hold buffers on their inputs.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew -sink_clustering_size $cts_cluster_size
+  -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew -sink_clustering_size $cts_cluster_size \
+  {*}$cts_options
 
 # Time with the built tree. The SDC is read again so that port delays count from the mean arrival at
 # the registers. Scan enable is left free so that hold is repaired on the shift paths too.

@@ -117,3 +117,56 @@ proc gated_hold_options {} {
   }
   return {-hold_missed_only}
 }
+
+# Guide the long nets of late paths to the upper layers before the global route. The router moves
+# such nets to M6 and M7 by their slack, while the global route had left them on M3 to M5, where
+# the estimate priced them at up to 1.6 times the extracted resistance and 1.3 times the
+# capacitance (run gated-10). Nets are judged on the tree's timing from placement.
+proc guide_late_nets {} {
+  global late_net_slack late_net_length late_net_layers
+  if {[env_or FLOW_CLOCK_GATE_BITS 0] == 0} {
+    return
+  }
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set names [dict create]
+  set paths [find_timing_paths -path_delay max -corner slow -slack_max $late_net_slack \
+    -group_path_count 1000000 -endpoint_path_count 1]
+  foreach path $paths {
+    foreach point [lrange [get_property $path points] 1 end] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {$net ne ""} {
+        dict set names [get_full_name $net] 1
+      }
+    }
+  }
+  set guided {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set length [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $scale}]
+    if {$length >= $late_net_length} {
+      lappend guided $name
+    }
+  }
+  if {[llength $guided] > 0} {
+    set_net_routing -layers $late_net_layers [get_nets $guided]
+  }
+  puts [format "late nets: %d paths under %.1f ps of setup slack, %d of their nets of %.0f um or more guided to %s" \
+    [llength $paths] $late_net_slack [llength $guided] $late_net_length $late_net_layers]
+}

@@ -17,6 +17,7 @@ set_dont_use $dont_use
 # the detailed router
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $grt_layer_adjustment
+guide_late_nets
 global_route -congestion_report_file $report_dir/grt_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max

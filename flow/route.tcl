@@ -19,7 +19,7 @@ notch_open $notch_pin_clearance
 # Keep wires half a spacing or more off the die's edges, as abutment needs, and count any nearer
 # as a violation that the router mends; by default it only warns of them (five wires on final-11).
 set_edge_spacing -count
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 {*}$route_options
 check_wiring
 
 notch_close

@@ -58,6 +58,12 @@ CTS_BUFFERS = ["BUFx4_ASAP7_75t_L", "BUFx8_ASAP7_75t_L", "BUFx12f_ASAP7_75t_L"]
 # Only raising is allowed, so that the set-up never eases the estimate.
 CAP_CALIBRATION = {"M2": 1.13}
 
+# The gated build routes the clock trunks and the long nets of late paths on M6 and M7, where the
+# wires lie closer together, and its extraction gave 0.1634 fF/um on M7 against the table's 0.1470
+# (run gated-11). Raised by 1.08, the table lies between that and the
+# 0.1543 of release 1.0's final-12, within 3% of both.
+GATED_CAP_CALIBRATION = {"M7": 1.08}
+
 
 def read_text(path):
     opener = gzip.open if path.endswith(".gz") else open
@@ -112,6 +118,7 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     parser.add_argument("--out", required=True)
     parser.add_argument("--macros", nargs="*", default=[], help="the block's memory macros, as the kit names them")
+    parser.add_argument("--clock-gate-bits", type=int, default=0, help="the block's clock-gating setting")
     args = parser.parse_args()
 
     platform = args.platform
@@ -178,7 +185,10 @@ def main():
         sys.exit("tech_setup: RC table lacks M7")
 
     # raise the calibrated capacitances
-    for layer, factor in CAP_CALIBRATION.items():
+    calibration = dict(CAP_CALIBRATION)
+    if args.clock_gate_bits > 0:
+        calibration.update(GATED_CAP_CALIBRATION)
+    for layer, factor in calibration.items():
         if factor < 1.0:
             sys.exit("tech_setup: calibration of %s would ease the estimate" % layer)
         for index, line in enumerate(rc):

@@ -106,6 +106,13 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_max_skew 30
 set cts_max_sink_slew 60
 set cts_cluster_size 24
+# The gated build gives the trunk nets no double spacing, which the estimate cannot see. Without
+# it the estimate's clock error is more even over the registers (gated and free ones 1.1 ps apart
+# against 2.1), and the slack correlation rose from 92.2% to 95.6% (runs gated-14 and gated-15).
+set cts_options {}
+if {[env_or FLOW_CLOCK_GATE_BITS 0] > 0} {
+  set cts_options {-apply_ndr none}
+}
 
 # routing
 set grt_layer_adjustment 0.25
@@ -116,6 +123,19 @@ set clock_trunk_layers $min_routing_layer-$max_routing_layer
 # estimate priced the trunk about 40 ps late and launch and capture unevenly (run gated-9).
 if {[env_or FLOW_CLOCK_GATE_BITS 0] > 0} {
   set clock_trunk_layers M6-M7
+}
+# The gated build guides the long nets of late paths to M6 and M7 (flow/gated.tcl), 1,068 nets on
+# gated-16. The slack correlation rose from 82.4% to 93.4% with it (runs gated-10 and gated-11).
+set late_net_slack 250.0
+set late_net_length 50.0
+set late_net_layers M6-M7
+# In the gated build the detailed router keeps to the layers of the guides. Timing-driven, it
+# moved 568 nets of 20 um or more up to M6 and M7 and 1,040 down, away from their guides (run
+# gated-10). Routed by the guides, gated-16 kept the correlation of gated-15 with 10 ps more setup
+# slack and the gating and memory classes closer.
+set route_options {}
+if {[env_or FLOW_CLOCK_GATE_BITS 0] > 0} {
+  set route_options {-no_timing}
 }
 
 # routed ECO
