@@ -15,7 +15,7 @@ read -r -a clocks <<< "${EQUIV_CLOCKS:?eqcheck: EQUIV_CLOCKS is not set}"
 read -r -a held <<< "${EQUIV_HELD:-}"
 removed=${EQUIV_REMOVED:-}
 cd "$root"
-libs=$(sed -n 's/^set slow_libs {\(.*\)}$/\1/p' build/tech/setup.tcl)
+libs=$(sed -n 's/^set slow_libs {\(.*\)}$/\1/p' "${FLOW_TECH_DIR:-$root/build/tech}/setup.tcl")
 
 # Refuse a register that synthesis merged or tied off. The word-level reference writes such a bit as a
 # wire of its twin or a constant, so the proof would take that on trust.

@@ -8,7 +8,8 @@ PICTURE ?= openroad
 PYTHON ?= python3
 
 THREADS ?= 4
-TECH_DIR ?= build/tech
+# A gated build has a technology set-up of its own, whose RC table is calibrated for it.
+TECH_DIR ?= $(if $(filter 0,$(CLOCK_GATE_BITS)),build/tech,build/tech_gated)
 FLOW_DIR ?= build/flow
 NETLIST ?= $(FLOW_DIR)/synth/$(TOP).v
 
@@ -43,7 +44,7 @@ $(BLOCK_STAMP): FORCE
 
 # technology set-up
 $(TECH_DIR)/setup.tcl: $(call content,scripts/tech_setup.py $(BLOCK_STAMP))
-	$(PYTHON) scripts/tech_setup.py --out $(TECH_DIR) --macros $(MACROS)
+	$(PYTHON) scripts/tech_setup.py --out $(TECH_DIR) --macros $(MACROS) --clock-gate-bits $(CLOCK_GATE_BITS)
 
 # The clock-gating setting of the block, kept in a stamp that changes only with its value
 GATING_STAMP = $(FLOW_DIR)/synth/gating.txt
