@@ -320,13 +320,13 @@ and ``apb_clk`` with 1.7 ps on estimated wires. After extraction signoff-10 meas
 of 47.9 ps and a port skew of 19.9 ps (``core_clk`` at SS, against the 50 ps limit).
 
 The gated build (``CLOCK_GATE_BITS=8``) is not the release and has no hand-off views. If you
-evaluate it, note how its clocks differ, as sign-off measured them on runs gated-8 and gated-9:
-``core_clk`` has a mean arrival of 368 ps at SS and 219 ps at FF, a skew of 43.7 ps and a port
-skew of 19.4 ps, through 3,079 clock buffers against 1,864 and 1,755 ICGx1 gates and clones below
-the four unit gates. The workload draws 150.3 mW against 163.9 mW, 12.4 mW of it in the clock
-network and 13.3 mW in the flops. The scan chains keep the registers of one gate together: 15
-core chains of 1,558 or 1,559 flops and the APB chain of 88, with 2,048 shift paths that cross
-from one gated branch to another on gated-9.
+evaluate it, note how its clocks differ, as sign-off measured them on run gated-16: ``core_clk``
+has a mean arrival of 339 ps at SS and 208 ps at FF, a skew of 45.8 ps and a port skew of 22.0
+ps, through 3,053 clock buffers against 1,864 and 1,755 ICGx1 gates and clones below the four
+unit gates. Its trunk is routed on M6 and M7 without a spacing rule. The workload draws 150.4 mW
+against 163.9 mW, 12.4 mW of it in the clock network and 13.3 mW in the flops. The scan chains
+keep the registers of one gate together: 15 core chains of 1,558 or 1,559 flops and the APB
+chain of 88, with 2,048 shift paths that cross from one gated branch to another.
 
 The 8K throughput run at commit 43ec18e (``throughput_8k``) took at most 15,993,865 cycles for a
 steady-state frame, 96.0% of the 60 Hz period. A longer frame is absorbed only because the ISP
