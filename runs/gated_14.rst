@@ -105,3 +105,5 @@ cells (``make hold-buffers``: shift 1,508, memory 1,713, functional 1,075, port 
 Not run on gated-16: equivalence, gate simulation, crossings, the layout, IR drop, DRC and LVS
 checks and the mutants, which gated-8 passed on the same RTL and scripts except for the routing
 settings above.
+
+``gated_16.png`` is the routed layout of gated-16, drawn by ``flow/picture.tcl``.

@@ -100,5 +100,5 @@ first layout with clock gates at the register enables, built with ``CLOCK_GATE_B
 ``hit_latency.rst`` (the lookup change after the hit-latency check failed),
 ``route_markers.rst`` (the router's markers at the ISP pins), and ``new_user.rst`` (a build of the
 hand-off from a fresh clone by the documents alone). ``routed.png`` is the routed block of
-final-11, drawn by ``flow/picture.tcl``.
+final-11, and ``gated_16.png`` that of gated-16, both drawn by ``flow/picture.tcl``.
 ``signoff.csv`` holds the figures of the last recorded sign-off run, signoff-9.
