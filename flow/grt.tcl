@@ -25,7 +25,6 @@ report_worst_slack -min
 
 # repair on routed estimates, then route the changed nets again
 global_route -start_incremental
-size_edge_drivers
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin_grt -repair_tns 100
 allow_hold_delay_cells
