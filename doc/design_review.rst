@@ -166,5 +166,5 @@ The testbench runs named in the last column are in the testbench's run list. A c
    * - G2
      - The trial with gates on groups of 16 bits or more missed the slack correlation target, and nothing showed why a build with gates on groups of 8 bits would meet it.
      - medium
-     - Fixed for the specification's two targets, open by class. The correlation report is split by endpoint class, and a check of its own holds each class to the target. The cause was that the two routers disagreed on layers: the router laid the clock trunk and the nets of late paths on M6 and M7 against global-route guides on M3 to M5, where the layer table prices the wire up to 1.6 times the extracted resistance, so the estimate put the gated tree's registers 38 to 46 ps late and missed late paths by up to 73 ps. The gated build guides the trunk and the long nets of late paths to M6 and M7, routes by the guides, leaves the trunk without a spacing rule and raises its M7 capacitance by 1.08. On gated-16, 95.6% of the 500 worst endpoints are within 25 ps and the worst layer is M4 at +7.1%, against 84.2% and +10.6% on gated-9. By class the memory pins (93.4%) and the ports (84.2%) still miss, estimated pessimistically. The setting stays off until a routed gated run meets the targets by class too.
-     - ``make check-correlation`` and ``make check-correlation-classes`` on gated-1, gated-5, gated-8 and gated-10 to gated-16 (``runs/gated_1.rst``, ``runs/gated_8.rst``, ``runs/gated_10.rst``, ``runs/gated_11.rst``, ``runs/gated_14.rst``)
+     - Fixed for the specification's two targets, open by class. The correlation report is split by endpoint class, and a check of its own holds each class to the target. The cause was that the two routers disagreed on layers: the router laid the clock trunk and the nets of late paths on M6 and M7 against global-route guides on M3 to M5, where the layer table prices the wire up to 1.6 times the extracted resistance, so the estimate put the gated tree's registers 38 to 46 ps late and missed late paths by up to 73 ps. The gated build guides the trunk and the long nets of late paths to M6 and M7, routes by the guides, leaves the trunk without a spacing rule and raises its M7 capacitance by 1.08. On gated-16, 95.6% of the 500 worst endpoints are within 25 ps and the worst layer is M4 at +7.1%, against 84.2% and +10.6% on gated-9. By class the memory pins (93.4%) and the ports (84.2%) still miss, estimated pessimistically, because their wires along the die's edge and in the macro channels have 30 to 45% less capacitance than the layer table, which may only be raised. Stronger drivers on those paths met both classes on gated-19 but lost the gating class and setup, and were taken out. The setting stays off until a routed gated run meets the targets by class too.
+     - ``make check-correlation`` and ``make check-correlation-classes`` on gated-1, gated-5, gated-8 and gated-10 to gated-20 (``runs/gated_1.rst``, ``runs/gated_8.rst``, ``runs/gated_10.rst``, ``runs/gated_11.rst``, ``runs/gated_14.rst``, ``runs/gated_19.rst``)

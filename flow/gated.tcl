@@ -118,24 +118,6 @@ proc gated_hold_options {} {
   return {-hold_missed_only}
 }
 
-# Half the perimeter of the box round a net's pins, in um
-proc net_span {net} {
-  set scale [[ord::get_db_block] getDbUnitsPerMicron]
-  set xs {}
-  set ys {}
-  foreach term [concat [$net getITerms] [$net getBTerms]] {
-    set box [$term getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  if {[llength $xs] < 2} {
-    return 0.0
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $scale}
-}
-
 # Guide the long nets of late paths to the upper layers before the global route. The router moves
 # such nets to M6 and M7 by their slack, while the global route had left them on M3 to M5, where
 # the estimate priced them at up to 1.6 times the extracted resistance and 1.3 times the
@@ -147,6 +129,7 @@ proc guide_late_nets {} {
   }
   estimate_parasitics -placement
   set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
   set names [dict create]
   set paths [find_timing_paths -path_delay max -corner slow -slack_max $late_net_slack \
     -group_path_count 1000000 -endpoint_path_count 1]
@@ -164,7 +147,20 @@ proc guide_late_nets {} {
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
       continue
     }
-    if {[net_span $net] >= $late_net_length} {
+    set xs {}
+    set ys {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set length [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $scale}]
+    if {$length >= $late_net_length} {
       lappend guided $name
     }
   }
@@ -173,64 +169,4 @@ proc guide_late_nets {} {
   }
   puts [format "late nets: %d paths under %.1f ps of setup slack, %d of their nets of %.0f um or more guided to %s" \
     [llength $paths] $late_net_slack [llength $guided] $late_net_length $late_net_layers]
-}
-
-# Give the weak drivers on the paths into output ports and macro pins the next drive strength. Their
-# nets run through the sparse wiring along the block's edges and in the macro channels, where
-# extraction finds 30 to 45% less capacitance than the layer table, which is priced for average
-# neighbours. The estimate therefore put x1 drivers there 15 to 25 ps late, and the port and
-# memory classes missed the slack correlation (run gated-16). A stronger driver turns the same
-# capacitance into a third of the delay error. The flops that launch port paths are sized too,
-# because most of them drive the wire to the edge themselves. On the paths into macro pins they
-# are not: in a trial on gated-16 sizing them as well took the register class from 95.6% to 94.8%.
-proc size_edge_drivers {} {
-  global edge_driver_length dont_use
-  if {[env_or FLOW_CLOCK_GATE_BITS 0] == 0} {
-    return
-  }
-  set block [ord::get_db_block]
-  set macro_pins [get_pins -of_objects [get_cells -hierarchical -filter "is_memory == 1"] -filter "direction == input"]
-  set paths [find_timing_paths -to [concat [all_outputs] $macro_pins] -path_delay max -corner slow \
-    -group_path_count 1000000 -endpoint_path_count 1]
-  set sized [dict create]
-  foreach path $paths {
-    set to_port [get_property [get_property $path endpoint] is_port]
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
-        continue
-      }
-      set cell [get_property $pin instance]
-      set name [get_full_name $cell]
-      if {[dict exists $sized $name] || [get_property $cell is_clock_gate]} {
-        continue
-      }
-      if {[get_property $cell is_sequential] && !$to_port} {
-        continue
-      }
-
-      # take the next drive of the same function and Vt that layout may use
-      if {![regexp {^(.+)x(1|p[0-9]+)_(ASAP7_75t_[RL])$} [get_property $cell ref_name] -> base drive vt]} {
-        continue
-      }
-      set stronger ""
-      foreach candidate [list ${base}x2_$vt ${base}x3_$vt ${base}x4_$vt] {
-        if {$candidate ni $dont_use && [get_lib_cells -quiet */$candidate] ne ""} {
-          set stronger $candidate
-          break
-        }
-      }
-      if {$stronger eq ""} {
-        continue
-      }
-      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-      if {[net_span $net] < $edge_driver_length} {
-        continue
-      }
-      replace_cell $cell [get_full_name [lindex [get_lib_cells */$stronger] 0]]
-      dict set sized $name $stronger
-    }
-  }
-  puts [format "edge drivers: %d paths into output ports and macro pins, %d drivers of nets of %.0f um or more sized up" \
-    [llength $paths] [dict size $sized] $edge_driver_length]
 }

@@ -23,9 +23,6 @@ buffer_ports
 set_dont_touch [get_cells $reset_bypass_cells]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
-# strengthen weak drivers on the paths to ports and memories
-size_edge_drivers
-
 # setup repair
 repair_timing -setup -setup_margin $setup_margin_place -repair_tns 100
 

@@ -129,12 +129,6 @@ if {[env_or FLOW_CLOCK_GATE_BITS 0] > 0} {
 set late_net_slack 250.0
 set late_net_length 50.0
 set late_net_layers M6-M7
-# The gated build gives weak drivers on the paths into output ports and macro pins the next drive
-# strength where their net spans this much or more (um, flow/gated.tcl). A path there has three to
-# eight stages and about 15 ps of the 25 ps correlation budget goes to the clock and the launch, so a
-# stage may add about 2 ps of error. At an x1 driver's 3 to 4 kohm that is 0.6 fF, the excess of the
-# layer table on some 5 um of sparse wire.
-set edge_driver_length 5.0
 # In the gated build the detailed router keeps to the layers of the guides. Timing-driven, it
 # moved 568 nets of 20 um or more up to M6 and M7 and 1,040 down, away from their guides (run
 # gated-10). Routed by the guides, gated-16 kept the correlation of gated-15 with 10 ps more setup
