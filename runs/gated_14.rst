@@ -102,8 +102,28 @@ The worst hold at FF is bank 0's write data (``wd_in[69]``), and the worst input
 +9.9 ps did not recur. The placed design has 83,551 cells (``make check-final``) and 4,716 hold
 cells (``make hold-buffers``: shift 1,508, memory 1,713, functional 1,075, port 420).
 
-Not run on gated-16: equivalence, gate simulation, crossings, the layout, IR drop, DRC and LVS
-checks and the mutants, which gated-8 passed on the same RTL and scripts except for the routing
-settings above.
+The whole sign-off command later ran on gated-16 as well (``signoff run signoff/bgs_top.toml -D
+flow=g16/flow -j 4``, 91 minutes, after its GDS had been merged again from ``final.def``; a first
+attempt had read a GDS left in the folder by an earlier build and failed LVS on it). Every check
+passed except the record check, whose recorded figures are release 1.0's::
+
+    PASS  equiv        6 of 6 items passed, 712 s
+    PASS  lvs          7 of 7 items passed, 889 s
+    PASS  gatesim      24 of 24 items passed, 3169 s
+    PASS  ir           2 of 2 items passed, 3398 s
+    PASS  drc          3 of 3 items passed, 5250 s
+    PASS  mutants      2 of 2 items passed, 5474 s
+    FAIL  record       12 of 17 items passed, 0 s
+            fail cell_area_um2: 15099, recorded as 16910 (within 338)
+            fail power_mw: 150.44, recorded as 163.89 (within 3.28)
+            fail synth_cells: 68759, recorded as 89210 (within 1.78e+03)
+            fail timed_endpoints: 1.0179e+05, recorded as 98682 (within 1.97e+03)
+            fail wire_length_um: 8.9515e+05, recorded as 1.011e+06 (within 2.02e+04)
+    SIGNOFF FAIL bgs_top (not signed off): 28 passed; failed: record; ...
+
+The static drop is 1.49% on VDD and 1.74% on VSS, the mutants 90% and 85%, and the locked bench
+passes in gate simulation of the gated netlists from three random starts and from all ones. The
+scan shift through all 16 chains (1,558 or 1,559 flops, 88 in the APB chain) and the four-state
+reset check pass on gated-16's netlists too (``tools/scan_shift.sh``, ``tools/reset_x.sh``).
 
 ``gated_16.png`` is the routed layout of gated-16, drawn by ``flow/picture.tcl``.
