@@ -170,3 +170,124 @@ proc guide_late_nets {} {
   puts [format "late nets: %d paths under %.1f ps of setup slack, %d of their nets of %.0f um or more guided to %s" \
     [llength $paths] $late_net_slack [llength $guided] $late_net_length $late_net_layers]
 }
+
+# Half the perimeter of the box round a net's pins, in um
+proc net_span {net} {
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $scale}
+}
+
+# Drive strength in a cell's name, such as 0.33 for xp33 and 1.5 for x1p5
+proc name_drive {text} {
+  if {[string index $text 0] eq "p"} {
+    return [expr {double("0.[string range $text 1 end]")}]
+  }
+  return [expr {double([string map {p .} $text])}]
+}
+
+# Size up every driver of a long signal net until each step of drive strength serves at most
+# driver_span_per_drive um of the net's span. Along the die's edges and in the macro channels the
+# wires have few neighbours, and extraction gives them up to 45% less capacitance than the layer
+# table, which is priced for average neighbours and may only be raised. A weak driver turns that
+# excess into delay, and the estimate then read the ports, memory pins and clock-gate enables 15 to
+# 35 ps late (runs gated-16 and gated-19). Sizing the drivers on the worst paths alone (gated-19)
+# mended two classes and lost the third, whose enables are driven through long buffered nets off
+# the worst paths. Clock nets, clock gates, hold delay cells and dont-touch cells keep their size,
+# and a driver keeps its function and Vt. Returns the number of cells sized.
+proc size_long_net_drivers {} {
+  global driver_span_per_drive driver_min_span driver_sizing_flops dont_use hold_delay_cells
+  if {[env_or FLOW_CLOCK_GATE_BITS 0] == 0} {
+    return 0
+  }
+
+  # list the drives that layout may use, by function and Vt
+  set drives [dict create]
+  foreach lib_cell [get_lib_cells */*] {
+    set name [get_name $lib_cell]
+    if {$name in $dont_use || $name in $hold_delay_cells} {
+      continue
+    }
+    if {[regexp {^(.+)x([0-9]+p[0-9]+|[0-9]+|p[0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $name -> base drive vt]} {
+      dict lappend drives "$base $vt" [list [name_drive $drive] $name]
+    }
+  }
+
+  set sized 0
+  set kinds [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.+)x([0-9]+p[0-9]+|[0-9]+|p[0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $master -> base drive vt]} {
+      continue
+    }
+    if {[$inst isDoNotTouch] || $master in $hold_delay_cells || ![dict exists $drives "$base $vt"]} {
+      continue
+    }
+    set cell [get_cells -quiet [$inst getName]]
+    if {[llength $cell] != 1 || [get_property $cell is_clock_gate]} {
+      continue
+    }
+    if {[get_property $cell is_sequential] && !$driver_sizing_flops} {
+      continue
+    }
+
+    # find the longest signal net that the cell drives
+    set span 0.0
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+      set span [expr {max($span, [net_span $net])}]
+    }
+    if {$clock || $span < $driver_min_span} {
+      continue
+    }
+
+    # take the weakest drive that serves the span, or the strongest there is
+    set needed [expr {$span / $driver_span_per_drive}]
+    set present [name_drive $drive]
+    if {$present >= $needed} {
+      continue
+    }
+    set chosen ""
+    foreach candidate [lsort -real -index 0 [dict get $drives "$base $vt"]] {
+      lassign $candidate strength name
+      if {$strength <= $present} {
+        continue
+      }
+      set chosen $name
+      if {$strength >= $needed} {
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      continue
+    }
+    replace_cell $cell [get_full_name [lindex [get_lib_cells */$chosen] 0]]
+    dict incr kinds $base
+    incr sized
+  }
+  set counts {}
+  foreach {base count} [lsort -stride 2 -index 1 -integer -decreasing $kinds] {
+    lappend counts "$base $count"
+  }
+  puts [format "long nets: %d drivers sized up to one drive step for each %.0f um of span, by function: %s" \
+    $sized $driver_span_per_drive [join [lrange $counts 0 9] {, }]]
+  return $sized
+}

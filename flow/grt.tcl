@@ -27,6 +27,14 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin_grt -repair_tns 100
+if {[size_long_net_drivers] > 0} {
+  # legalize and route the sized cells, and repair setup on their new routes
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin_grt -repair_tns 100
+}
 allow_hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin_grt {*}[gated_hold_options]
 global_connect

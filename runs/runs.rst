@@ -49,6 +49,8 @@ gated-17       4466039+   shift ECO       0 (+24)   0         +8.3             n
 gated-18       4466039+   shift ECO       0 (+15)   0         +8.1             not kept   -     not kept
 gated-19       4df7f11    shift ECO       0 (+30)   0         +7.9             uncounted  0     37,840
 gated-20       15695dd    shift ECO       0 (+20)   0         +16.0            uncounted  0     37,845
+gated-21       this       shift ECO       0 (+46)   0         +6.4             569        0     38,307
+gated-22       this-      shift ECO       0 (+26)   0         +7.4             not read   0     38,222
 ============== ========== =============== ========= ========= ================ ========== ===== ============
 
 The figure in brackets is the worst setup slack where WNS is 0. DRC counts the detailed router's
@@ -98,7 +100,7 @@ paths of signoff-7 and the congestion of final-11), ``clock_gating.rst`` (the
 cell-count trial), ``gating_baseline.rst`` (the release 1.0 figures that clock gating moves:
 power by class and unit, registers by enable group, hold buffers by cause), ``gated_1.rst`` (the
 first layout with clock gates at the register enables, built with ``CLOCK_GATE_BITS=8``),
-``gated_2.rst`` (the same without the clock buffer under each gate), ``gated_3.rst`` to ``gated_9.rst`` (the gate latency, delay cells for hold, the shift ECO kept off late functional paths, port margins from the tree on, which gained nothing and whose overflow and area were not recorded before its build folder was reused, hold repair at missed endpoints only, and the gated build's routed margins, with the whole sign-off of gated-8 and the timing sign-off of gated-9), ``gated_10.rst`` (clock trunks on M6 and M7), ``gated_11.rst`` (gated-11 to gated-13: late nets guided to the upper layers and a router that keeps to the guides, each built from bbb877d with its change in a working copy of its own, marked ``bbb877d+``), ``gated_14.rst`` (gated-14 to gated-18: the M7 calibration, the trunk without a spacing rule and the router by the guides together, built on the working state that 6ce449b and 4466039 committed, marked ``6ce449b-`` where a setting differed, with the timing, clock and power sign-off of gated-16, and two builds from 4466039 that guided more nets, marked ``4466039+``), ``gated_19.rst`` (gated-19 and gated-20: the cause of the port and memory misses, the estimate's pessimism on sparse wires, and stronger drivers on the paths to ports and memories, taken out again), ``flow_split.rst`` (the split into shared stages, which kept the layout),
+``gated_2.rst`` (the same without the clock buffer under each gate), ``gated_3.rst`` to ``gated_9.rst`` (the gate latency, delay cells for hold, the shift ECO kept off late functional paths, port margins from the tree on, which gained nothing and whose overflow and area were not recorded before its build folder was reused, hold repair at missed endpoints only, and the gated build's routed margins, with the whole sign-off of gated-8 and the timing sign-off of gated-9), ``gated_10.rst`` (clock trunks on M6 and M7), ``gated_11.rst`` (gated-11 to gated-13: late nets guided to the upper layers and a router that keeps to the guides, each built from bbb877d with its change in a working copy of its own, marked ``bbb877d+``), ``gated_14.rst`` (gated-14 to gated-18: the M7 calibration, the trunk without a spacing rule and the router by the guides together, built on the working state that 6ce449b and 4466039 committed, marked ``6ce449b-`` where a setting differed, with the timing, clock and power sign-off of gated-16, and two builds from 4466039 that guided more nets, marked ``4466039+``), ``gated_19.rst`` (gated-19 and gated-20: the cause of the port and memory misses, the estimate's pessimism on sparse wires, and stronger drivers on the paths to ports and memories, taken out again), ``gated_21.rst`` (gated-21 and gated-22: every driver of a long net sized to a drive step for each 10 um of span, which met every endpoint class, with and without the flops; gated-22 ran on the same working state with the flops left out, marked ``this-``), ``flow_split.rst`` (the split into shared stages, which kept the layout),
 ``hit_latency.rst`` (the lookup change after the hit-latency check failed),
 ``route_markers.rst`` (the router's markers at the ISP pins), and ``new_user.rst`` (a build of the
 hand-off from a fresh clone by the documents alone). ``routed.png`` is the routed block of

@@ -129,6 +129,14 @@ if {[env_or FLOW_CLOCK_GATE_BITS 0] > 0} {
 set late_net_slack 250.0
 set late_net_length 50.0
 set late_net_layers M6-M7
+# The gated build sizes up the drivers of signal nets of driver_min_span um or more, flops
+# included, to one drive step for each driver_span_per_drive um of span (flow/gated.tcl). An x1 cell
+# at the slow corner drives with about 8 kohm, so on 10 um of sparse wire the layer table's excess
+# of 40%, some 0.7 fF, costs about 6 ps a stage. In trials on the wires of gated-16 and gated-19 this
+# rule took every endpoint class within the slack correlation target (runs/gated_21.rst).
+set driver_span_per_drive 10.0
+set driver_min_span 10.0
+set driver_sizing_flops 1
 # In the gated build the detailed router keeps to the layers of the guides. Timing-driven, it
 # moved 568 nets of 20 um or more up to M6 and M7 and 1,040 down, away from their guides (run
 # gated-10). Routed by the guides, gated-16 kept the correlation of gated-15 with 10 ps more setup
