@@ -9,7 +9,7 @@ include tools/tools.mk
 SIGNOFF ?= signoff
 
 .DEFAULT_GOAL := all
-.PHONY: all setup gds views test-model bench throughput-8k unit-cache unit-mask unit-bound model equivalence early ci signoff check-final check-correlation check-correlation-classes check-margins hold-buffers clean
+.PHONY: all setup gds views test-model bench throughput-8k unit-cache unit-mask unit-bound model equivalence early ci signoff check-final check-correlation check-correlation-classes check-goals check-margins hold-buffers clean
 
 all: route gds views
 
@@ -91,6 +91,11 @@ check-correlation-classes: $(FLOW_DIR)/spef/$(TOP)_slow.spef
 	$(PYTHON) scripts/check_correlation.py --by-class --only slack --routed-def $(FLOW_DIR)/final.def \
 	  --spef $(FLOW_DIR)/spef/$(TOP)_slow.spef --estimated $(FLOW_DIR)/reports/final_estimated_endpoints.csv \
 	  --extracted $(FLOW_DIR)/reports/final_extracted_endpoints.csv --tech $(TECH_DIR)
+
+# release 1.1's hold buffer count and port-path hold in both modes
+check-goals: hold-buffers $(FLOW_DIR)/reports/final_port_hold_func.csv $(FLOW_DIR)/reports/final_port_hold_shift.csv
+	$(PYTHON) scripts/check_goals.py --hold-buffers $(FLOW_DIR)/reports/hold_buffers.csv \
+	  --port-hold $(FLOW_DIR)/reports/final_port_hold_func.csv $(FLOW_DIR)/reports/final_port_hold_shift.csv
 
 check-margins: $(FLOW_DIR)/spef/$(TOP)_slow.spef
 	$(PYTHON) scripts/check_stage_margins.py --reports $(FLOW_DIR)/reports \

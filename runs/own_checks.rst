@@ -329,3 +329,20 @@ On gated-1 it passed at 53.02% and 50.73%. Given the gated netlist itself as the
 failed as it should::
 
     check_placed: FAIL utilization 50.73% of the netlist without inserted gates is more than 0.5% off 53%
+
+Release 1.1's hold cells and port-path hold
+-------------------------------------------
+
+Two goals of release 1.1 have no figure in the sign-off command: at most 6,000 hold cells from hold
+repair, counted by instance as ``scripts/count_buffers.py`` counts them, and at least +20 ps of hold
+at FF on every port path in both modes. ``flow/port_timing.tcl`` times the routed layout on the
+router's extraction, one session for each mode, and writes the worst hold path from each input and
+into each output. ``scripts/check_goals.py`` (``make check-goals``) reads both. On gated-21 it
+passed with 5,135 hold cells, +20.0 ps from ``apb_pwdata[27]`` and +27.4 ps into
+``m_axi_awaddr[8]`` in both modes. Given copies with a port path at +18.5 ps, a count of 6,412, a
+line cut short and one mode left out, it failed each time::
+
+    check_goals: miss: input port apb_pwdata[27] has +18.5 ps of hold in func
+    check_goals: miss: 6412 hold buffers, more than 6000
+    check_goals: ERROR unparsed line 529 of /tmp/bad_func.csv: ['func', 'input', 'x']
+    check_goals: ERROR no input port path timed in mode shift

@@ -41,6 +41,7 @@ check reset_unknowns make reset-x
 check slvt_and_utilization make check-final
 check correlation make check-correlation
 check correlation_by_class make check-correlation-classes
+check release_goals make check-goals
 check stage_margins make check-margins
 
 for name in "${failures[@]}"; do
