@@ -115,6 +115,11 @@ $(FLOW_DIR)/spef/$(TOP)_slow.spef: $(call content,flow/extract.tcl) $(STAGE_TIMI
 $(FLOW_DIR)/spef/$(TOP)_fast.spef: $(FLOW_DIR)/spef/$(TOP)_slow.spef
 	test -f $@
 
+# hold of the port paths on extracted wires, a session for each mode
+$(FLOW_DIR)/reports/final_port_hold_%.csv: $(call content,flow/port_timing.tcl $(SHIFT_SDC)) $(STAGE_TIMING) $(FLOW_DIR)/spef/$(TOP)_slow.spef
+	FLOW_PORT_MODE=$* $(PNR) -exit flow/port_timing.tcl > $(FLOW_DIR)/port_timing_$*.log 2>&1 \
+	  || { rm -f $@; tail -5 $(FLOW_DIR)/port_timing_$*.log; exit 1; }
+
 # hand-off views, all in one folder
 VIEWS_DIR ?= build/handoff
 export FLOW_VIEWS_DIR = $(abspath $(VIEWS_DIR))
