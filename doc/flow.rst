@@ -63,17 +63,26 @@ Clock           Sinks              Latency (ps)   Skew (ps)         Run
 =============== ================== ============== ================= ===========================
 ``core_clk``    23,390             375 to 396     20.8              final-11 and final-12, slow
 ``apb_clk``     88                 147 to 149     1.7               final-11 and final-12, slow
+``core_clk``    23,390             375 to 399     23.5              final-13, slow
+``apb_clk``     88                 178 to 182     3.8               final-13, slow
 =============== ================== ============== ================= ===========================
+
+The figures are the tree builder's own, on estimated wires. final-13, release 1.1, has 1,755
+inserted clock gates below the four unit gates, so the tree is built through them to 3,053 clock
+buffers, against 1,864 on final-12. The builder reached the gates of ``core_clk`` up to 235 ps
+before the last register and counts that as skew of its own. Sign-off measures the skew over the
+registers alone (``doc/integration.rst``, Clocks).
 
 Clock gating at the register enables
 ------------------------------------
 
 ``CLOCK_GATE_BITS`` in the block's ``block.mk`` turns clock gating on: synthesis gives every
 group of at least that many register bits that share an enable an ICGx1 gate in place of the
-hold gate at each register, and at 0 (the default, release 1.0) it inserts none. Set it on
-make's command line to try it in a build folder of its own::
+hold gate at each register. It is 8 from release 1.1 on, and at 0 synthesis inserts none, as in
+release 1.0. Set it on make's command line to build release 1.0's layout in a folder of its
+own::
 
-    make CLOCK_GATE_BITS=8 FLOW_DIR=build/gated/flow EQ_DIR=build/gated/eq route
+    make CLOCK_GATE_BITS=0 FLOW_DIR=build/ungated/flow EQ_DIR=build/ungated/eq route
 
 The inserted gates sit below the four instantiated ones. Each gate's enable includes its
 domain's reset, because synthesis takes the reset as a term of the register's hold condition,
@@ -85,8 +94,8 @@ no word-level reference beside gates, so a second run without gates writes it, a
 floorplan and placement checks hold that netlist to the 53% band of the frozen outline while
 the gated one must stay under it.
 
-Four steps of ``flow/gated.tcl`` act in the gated build alone, so that the default build stays
-release 1.0 byte for byte.
+Four steps of ``flow/gated.tcl`` act in the gated build alone, so that a build with the setting at
+0 stays release 1.0 byte for byte.
 
 - Gate latency before the tree. The built tree clocks a gate ahead of its flops, by 15 to 74 ps
   and 56 ps on average on the first gated layout (``runs/gated_1.rst``). With ideal clocks the
@@ -118,7 +127,7 @@ The gating checks have no margins of their own. With the gate latency in place, 
 margins hold in the gating class on gated-5 to gated-8: no gating endpoint that met them at
 placement, after the tree or at global route fails after extraction.
 
-Five more settings of the gated build bring the global route's estimate into line with the routed
+Six more settings of the gated build bring the global route's estimate into line with the routed
 layout, because the first gated layouts missed the specification's slack correlation (84.2% on
 gated-9). Each is set in the block's settings, or in the set-up, only where the setting is above 0.
 
@@ -138,12 +147,25 @@ gated-9). Each is set in the block's settings, or in the set-up, only where the 
 - M7 capacitance raised by 1.08 (``GATED_CAP_CALIBRATION`` in ``scripts/tech_setup.py``), where
   the gated layouts put more wire on M7 and extraction lay up to 10.8% above the table. A gated
   build therefore has its own set-up folder, ``build/tech_gated``.
+- A drive step for each 10 um of net (``size_long_net_drivers`` in ``flow/gated.tcl``, with
+  ``driver_span_per_drive``, ``driver_min_span`` and ``driver_sizing_flops``). After setup repair
+  at global route, every driver of a signal net whose pins span 10 um or more, flops included, is
+  sized up in its function and Vt until each step of drive serves at most 10 um of the span. The
+  stage then legalizes, routes the changed nets, repairs setup again and repairs hold. Along the
+  die's edges and in the macro channels the wires have few neighbours, and extraction gives them
+  up to 45% less capacitance than the layer table, which may only be raised, so a weak driver there
+  turned the table's excess into 15 to 35 ps of slack error at the ports, the memory pins and the
+  clock-gate enables. About 11,800 cells are sized, 3,500 of them flops.
 
-Together they took the slack correlation from 84.2% to 95.6% and the worst layer from M4 +10.6% to
-M4 +7.1% (gated-16, ``runs/gated_14.rst``). The check by endpoint class still misses in two
-classes there: memory pins 93.4% and ports 84.2%. The estimate stays pessimistic on them, on output
-ports because their registers sit late in the tree, whose clock the estimate puts some 5 ps later
-than at the port budgets' reference pin, and drive long wires to the die's edge.
+Together the first five took the slack correlation from 84.2% to 95.6% and the worst layer from M4
++10.6% to M4 +7.1% (gated-16, ``runs/gated_14.rst``), but the memory pins (93.4%) and the ports
+(84.2%) missed by class. Sizing only the drivers on the worst paths into ports and macros
+(gated-19) met those two classes and lost the gating class, whose misses sat on long buffered
+enable nets off those paths (``runs/gated_19.rst``). With the sixth, gated-21 reached 99.6%
+overall and at least 96.8% in every class, with M4 at +7.6% (``runs/gated_21.rst``). What remains
+of the estimate's error is mostly in the clock tree: a gate's clock pin sits higher in the tree
+than the flops that launch its enable, so the estimate's excess on the trunk reaches the launch
+more than the capture, by about 5 ps on average over the gating class.
 
 Endpoint classes
 ----------------
@@ -163,7 +185,9 @@ internal     a pin of a combinational cell at which a path-delay bound ends beca
              analysis stops the path there (``rst_n`` and ``presetn`` at the scan reset bypass)
 ============ ==================================================================================
 
-On final-12 there are 46,825 register, 4 gating, 2,233 memory, 278 port and 2 internal endpoints.
+On final-12 (release 1.0) there are 46,825 register, 4 gating, 2,233 memory, 278 port and 2
+internal endpoints, and on the gated layout gated-21 46,624 register, 1,759 gating, 2,233 memory,
+278 port and 2 internal endpoints.
 ``write_endpoint_slacks`` in ``flow/endpoints.tcl`` writes the class beside the slacks in
 ``build/flow/reports/STAGE_endpoints.csv``. The placement, clock tree and global route stages and
 extraction also write ``STAGE_gating_paths.rpt`` with the five worst setup paths at the slow corner
@@ -251,10 +275,12 @@ its part of the 500 worst overall and its own worst, each with the share within 
 and the worst difference, taken as estimate minus extracted slack. A positive mean is an optimistic
 estimate, which promises more slack than extraction finds.
 
-On final-12 the overall share is 99.0%, but the memory class has 92.0% of its 500 worst and the
-port class 87.8% of its 278 within 25 ps, so the check by class fails there. Every endpoint outside the
-25 ps is estimated pessimistically and has 101 ps or more of extracted slack
-(``runs/own_checks.rst``). The miss is listed in ``signoff/pending``.
+On release 1.0's final-12 the overall share is 99.0%, but the memory class has 92.0% of its 500
+worst and the port class 87.8% of its 278 within 25 ps, so the check by class fails there. Every
+endpoint outside the 25 ps is estimated pessimistically and has 101 ps or more of extracted slack
+(``runs/own_checks.rst``). Release 1.1's layout meets the check in every class, with at least 96.8%
+in each (``runs/gated_21.rst``), because its long nets get drivers sized to their span (Clock gating
+at the register enables, above).
 
 Routing and fill
 ----------------

@@ -8,11 +8,10 @@ It needs a 1.0 GHz core clock, a 100 MHz APB clock, one AXI4 port on the NoC rou
 stream and a level-0 writer that follows the handover below.
 The ports and registers are specified in the interface specification.
 
-Every layout figure here was read from the routed layout of run final-12 (commit f591476), which
-has the outline, pins, placement and clock tree of final-11 and differs from it only in its
-routing. The release run signoff-10 rebuilt the same layout byte for byte from a fresh clone of the
-release commit ea41112. Sign-off figures come from signoff-10, unless a row names an earlier run;
-signoff-9, the recording run on f591476, gave every one of them the same.
+This is release 1.1, with clock gates at the register enables. Every layout figure here was read
+from its routed layout, run final-13, and sign-off figures come from signoff-11, the run that
+recorded them, unless a row names another run. Release 1.0's layout final-12 has the same outline,
+pins and memory placement, and where its figures differ they are given beside.
 
 Outline
 =======
@@ -21,7 +20,7 @@ The die is the L polygon itself, and the abstract's size is its bounding box.
 Coordinates are in um from the die's lower-left corner.
 
 =================== ===============================================================
-Item                Value (final-12)
+Item                Value (final-12 and final-13)
 =================== ===============================================================
 Bounding box        366.768 x 229.230 um (1.600:1), 84,074 um2
 L polygon           (0, 0), (0, 229.230), (220.050, 229.230), (220.050, 149.040),
@@ -235,7 +234,7 @@ Each row gives eight bits of a bus, lowest bit first, in um from the die's corne
    scan_out 0..7            111.180  111.084  112.716  118.668  119.532  119.628  109.356  119.244
    scan_out 8..15           118.476  118.188  118.380  118.860  119.436  111.468  109.932  118.956
 
-The abstract of final-12 (``bgs_top.lef`` in the hand-off) carries the same layer and rectangle
+The abstract of final-13 (``bgs_top.lef`` in the hand-off) carries the same layer and rectangle
 for every one of the 612 pins.
 
 Clocks
@@ -263,10 +262,10 @@ They grow by about 10 ps at 40 ps of input slew.
 Clock        Corner  Insertion delay, earliest to      Run
                      latest register
 ============ ======= ================================= ========================================
-``core_clk`` SS      296.2 to 359.5 ps                 final-12, timing model after extraction
-``core_clk`` FF      187.5 to 229.7 ps                 final-12, timing model after extraction
-``apb_clk``  SS      107.3 to 113.9 ps                 final-12, timing model after extraction
-``apb_clk``  FF      67.1 to 70.7 ps                   final-12, timing model after extraction
+``core_clk`` SS      295.9 to 356.5 ps                 final-13, timing model after extraction
+``core_clk`` FF      187.4 to 219.4 ps                 final-13, timing model after extraction
+``apb_clk``  SS      128.2 to 145.9 ps                 final-13, timing model after extraction
+``apb_clk``  FF      82.9 to 93.3 ps                   final-13, timing model after extraction
 ============ ======= ================================= ========================================
 
 The earliest and latest figures include the block's early and late derates of 5%, so they lie
@@ -286,47 +285,42 @@ it was the same in both modes.
      - Run
    * - ``core_clk``
      - SS
-     - 321.3 to 369.1 ps
-     - 47.9 ps
-     - 343.1 ps
-     - signoff-10
+     - 321.5 to 365.4 ps
+     - 44.0 ps
+     - 340.5 ps
+     - signoff-11
    * - ``core_clk``
      - FF
-     - 199.4 to 234.4 ps
-     - 35.0 ps
-     - 210.3 ps
-     - signoff-10
+     - 200.7 to 224.4 ps
+     - 23.7 ps
+     - 209.2 ps
+     - signoff-11
    * - ``apb_clk``
      - SS
-     - 127.3 to 130.3 ps
-     - 3.0 ps
-     - 128.4 ps
-     - signoff-10
+     - 150.0 to 158.2 ps
+     - 8.2 ps
+     - 156.5 ps
+     - signoff-11
    * - ``apb_clk``
      - FF
-     - 77.5 to 80.0 ps
-     - 2.5 ps
-     - 78.2 ps
-     - signoff-10
+     - 94.0 to 101.1 ps
+     - 7.0 ps
+     - 97.2 ps
+     - signoff-11
 
 The reference register is the one at the mean clock arrival, from which the port budgets count
 (see `Port timing`_).
 ``core_clk`` reaches 23,371 registers and the clock pins of the 19 memories, and ``apb_clk`` 88
 registers.
-The earliest ``core_clk`` registers are in the propagation unit (``u_prop``) and the latest in the
-cache crossbar (``u_cache.u_xbar``).
-The clock tree stage of final-11, which final-12 keeps, built ``core_clk`` with 20.8 ps of skew
-and ``apb_clk`` with 1.7 ps on estimated wires. After extraction signoff-10 measured a clock skew
-of 47.9 ps and a port skew of 19.9 ps (``core_clk`` at SS, against the 50 ps limit).
-
-The gated build (``CLOCK_GATE_BITS=8``) is not the release and has no hand-off views. If you
-evaluate it, note how its clocks differ, as sign-off measured them on run gated-16: ``core_clk``
-has a mean arrival of 339 ps at SS and 208 ps at FF, a skew of 45.8 ps and a port skew of 22.0
-ps, through 3,053 clock buffers against 1,864 and 1,755 ICGx1 gates and clones below the four
-unit gates. Its trunk is routed on M6 and M7 without a spacing rule. The workload draws 150.4 mW
-against 163.9 mW, 12.4 mW of it in the clock network and 13.3 mW in the flops. The scan chains
-keep the registers of one gate together: 15 core chains of 1,558 or 1,559 flops and the APB
-chain of 88, with 2,048 shift paths that cross from one gated branch to another.
+The earliest ``core_clk`` registers are the pyramid builder's stream input (``u_pyramid``) and
+the latest in the cache crossbar (``u_cache.u_xbar``).
+Below the four unit gates, 1,755 inserted ICGx1 gates and their clones stop the registers of each
+enable group while their enable is low, so most registers reach the tree through one or two gates.
+The tree has 3,053 clock buffers, against 1,864 in release 1.0, and its trunk is routed on M6 and
+M7 without a spacing rule. After extraction signoff-11 measured a clock skew of 44.0 ps and a port
+skew of 22.5 ps (``core_clk`` at SS, against the 50 ps limit). Release 1.0 (signoff-10) had 321.3
+to 369.1 ps at SS, a skew of 47.9 ps and a port skew of 19.9 ps, and its ``apb_clk`` reached its
+registers at 127.3 to 130.3 ps, without gates.
 
 The 8K throughput run at commit 43ec18e (``throughput_8k``) took at most 15,993,865 cycles for a
 steady-state frame, 96.0% of the 60 Hz period. A longer frame is absorbed only because the ISP
@@ -459,20 +453,23 @@ flat timing in a parent keeps room.
    * - Hold at FF
      - Slack
      - Run
-   * - Worst port-to-register path, ``func`` and ``shift`` (``m_axi_rdata[72]`` into ``u_axi.u_r_slice.main_data[75]``)
-     - +22.6 ps
-     - signoff-10
-   * - Worst register-to-port path, ``func`` and ``shift`` (``u_axi.u_w_slice.main_data[38]`` to ``m_axi_wdata[38]``)
-     - +53.7 ps
-     - signoff-10
+   * - Worst port-to-register path, ``func`` and ``shift`` (``apb_pwdata[27]`` into ``u_regs.u_bridge.req_wdata[27]``)
+     - +22.3 ps
+     - signoff-11
+   * - Worst register-to-port path, ``func`` and ``shift`` (``u_axi.u_w_slice.main_data[111]`` to ``m_axi_wdata[111]``)
+     - +52.2 ps
+     - signoff-11
    * - ``presetn`` into the APB reset synchronizer (``u_rst_sync_apb``), ``shift``
-     - +23.4 ps
-     - signoff-10
+     - +23.7 ps
+     - signoff-11
    * - ``rst_n`` into the core reset synchronizer (``u_rst_sync_core``), ``shift``
-     - +29.9 ps
-     - signoff-10
-   * - Worst endpoint of the block, ``func`` and ``shift`` (a write-data input of ``u_cache.u_bank_7``, an estimate)
-     - +10.4 ps
+     - +38.9 ps
+     - signoff-11
+   * - Worst endpoint of the block, ``func`` and ``shift`` (a write-data input of the line buffer ``u_pyramid.u_lb_3``, an estimate)
+     - +13.5 ps
+     - signoff-11
+   * - Worst port path on final-12, release 1.0, ``func`` and ``shift`` (``m_axi_rdata[72]`` into ``u_axi.u_r_slice.main_data[75]``)
+     - +22.6 ps
      - signoff-10
    * - Worst port path on final-10, ``func`` and ``shift`` (``m_axi_rdata[26]`` into ``u_axi.u_r_slice.skid_data[29]``)
      - +25.0 ps
@@ -482,8 +479,8 @@ flat timing in a parent keeps room.
      - so-final-10, the sign-off of final-10
 
 A parent that times the block flat sees hold 4 to 6 ps worse than the block alone.
-At the worst port of final-12 that leaves at least +16.6 ps, and at ``presetn`` in ``shift``
-+17.4 ps, so your paths to and from the block's ports may be that much faster than the 0 ps
+At the worst port of final-13 that leaves at least +16.3 ps, and at ``presetn`` in ``shift``
++17.7 ps, so your paths to and from the block's ports may be that much faster than the 0 ps
 minimum of the budget.
 
 Clock crossings
@@ -520,7 +517,7 @@ In ``shift`` the reset pins are timed as ports, hold included.
      - 10,000 ps
 
 Each bound is a ``set_max_delay`` that ignores clock latency.
-Sign-off's crossing check passed all 8 of its items on final-12 (signoff-10). It checks the
+Sign-off's crossing check passed all 8 of its items on final-13 (signoff-11). It checks the
 structure of each crossing only and leaves pulse widths and the stability of the held data to
 the testbench.
 The timing models leave out exceptions that name ``-to``, so they do not hold the two bounds
@@ -618,24 +615,24 @@ Take the limit, not the measured figure, as the block's share.
      - Value
      - Run
    * - Worst static drop on VDD
-     - 1.67% (11.7 mV at the 0.70 V of the analysis), estimate
-     - signoff-10
+     - 1.50% (10.5 mV at the 0.70 V of the analysis), estimate
+     - signoff-11
    * - Worst static drop on VSS
-     - 1.50% (10.5 mV), estimate
-     - signoff-10
+     - 1.76% (12.3 mV), estimate
+     - signoff-11
    * - Total power in the drop analysis
-     - 164 mW, estimate
-     - signoff-10
+     - 151 mW, estimate
+     - signoff-11
    * - Power on the workload run
-     - 163.9 mW, 121.1 mW of it in the memories, estimate
-     - signoff-10
+     - 151.0 mW, 121.1 mW of it in the memories, estimate (163.9 mW in release 1.0, signoff-10)
+     - signoff-11
    * - Memory power for the drop analysis in the specification
      - 66.6 mW for the 19 macros, 32 mW of it in the bank row at the top of the left column
      - the specification's figures
 
-Layout final-12 keeps the grid of final-8, and sign-off's grid check found every shape of VDD and
-of VSS connected on it (signoff-10).
-The drop check of signoff-10 passed on both rails, with each net fed at its 36 M9 pin shapes as ideal
+Layout final-13 keeps the grid of final-8, and sign-off's grid check found every shape of VDD and
+of VSS connected on it (signoff-11).
+The drop check of signoff-11 passed on both rails, with each net fed at its 36 M9 pin shapes as ideal
 supplies.
 
 Scan
@@ -673,7 +670,7 @@ No chain ends on the first stage of a synchronizer.
      - Ports
      - Shift clock
      - Domain
-     - Flops in each chain (final-12)
+     - Flops in each chain (final-13)
    * - 0 to 13
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``clk``
@@ -692,7 +689,10 @@ No chain ends on the first stage of a synchronizer.
 
 The chains hold 23,459 flops in all.
 A full load takes 1,559 shift cycles, 15.6 us at 100 MHz.
-The project's shift simulation passed through all 16 chains of final-12 in the run of signoff-10.
+The chains keep the registers of one clock gate together and take the gates' groups in placement
+order, so a shift path crosses from one gated branch to another only between groups, 2,048 times
+in all. The project's shift simulation passed through all 16 chains of final-13 in the run of
+signoff-11.
 Sign-off times ``func`` and ``shift`` only, so capture with ``scan_mode`` at 1 is not timed as a
 mode of its own.
 
@@ -707,7 +707,7 @@ These figures are therefore estimates:
 - setup at SS and hold at FF on every path that starts or ends at a memory, including the
   memories' clock-to-output time (0.22 ns in the typical view) and the hold that they ask of
   their inputs
-- the memories' share of the workload power (121.1 mW of 163.9 mW in signoff-10)
+- the memories' share of the workload power (121.1 mW of 151.0 mW in signoff-11)
 - the static drop, which takes the memories' power from the specification's figures
 
 The kit has no layout for the memories either, so the GDS holds each as an empty structure and

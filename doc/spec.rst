@@ -865,7 +865,7 @@ Each is an ICG cell behind ``bgs_clock_gate``, and its enable is forced on while
 A gated clock rises only at a ``clk`` edge that ends a cycle in which its enable, the reset or ``scan_en`` was high.
 A lane's clock therefore stops while the lane holds no line and is offered none.
 
-The build setting ``CLOCK_GATE_BITS`` (0 in release 1.0) adds gates at the register enables.
+The build setting ``CLOCK_GATE_BITS`` adds gates at the register enables. It is 8 from release 1.1 on, and release 1.0 was built at 0, without them.
 At 8, synthesis gives every group of 8 or more register bits that share an enable an ICGx1 gate in place of the hold gate at each flop, in both clock domains, and puts 8 to 16 bits behind one gate.
 On the frozen RTL that is 1,740 gates over 13,669 bits, and placement clones a gate whose flops spread wider than 40 um.
 Groups of fewer bits keep their hold gates.

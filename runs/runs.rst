@@ -49,8 +49,9 @@ gated-17       4466039+   shift ECO       0 (+24)   0         +8.3             n
 gated-18       4466039+   shift ECO       0 (+15)   0         +8.1             not kept   -     not kept
 gated-19       4df7f11    shift ECO       0 (+30)   0         +7.9             uncounted  0     37,840
 gated-20       15695dd    shift ECO       0 (+20)   0         +16.0            uncounted  0     37,845
-gated-21       this       shift ECO       0 (+46)   0         +6.4             569        0     38,307
-gated-22       this-      shift ECO       0 (+26)   0         +7.4             not read   0     38,222
+gated-21       d3eac75    shift ECO       0 (+46)   0         +6.4             569        0     38,307
+gated-22       d3eac75-   shift ECO       0 (+26)   0         +7.4             not read   0     38,222
+final-13       d3eac75+   shift ECO       0 (+46)   0         +6.4             569        0     38,307
 ============== ========== =============== ========= ========= ================ ========== ===== ============
 
 The figure in brackets is the worst setup slack where WNS is 0. DRC counts the detailed router's
@@ -87,6 +88,11 @@ is final-11 up to global route, with the routed stages on the L's bounding box a
 obstructions clear of the ISP pins, and wires kept half a spacing off the die's edges: the router
 ends with no marker of its own (``route_markers.rst``). It is the layout of signoff-9 and of
 the release run signoff-10, which rebuilt it byte for byte from a fresh clone of ea41112.
+final-13 is the layout of release 1.1, ``make`` with clock gating at the register enables by
+default, on the flow of d3eac75 with the default switched (``d3eac75+``). It equals gated-21 byte
+for byte (``final.def`` and every stage's database compared with
+``cmp``), and it is the layout of signoff-11, which recorded its figures, and of the release run
+signoff-12. Its hold is the router's extraction, where sign-off reads +13.5 ps.
 
 The records of the runs that decided something are in this folder: ``synth_lanes.rst`` (the first
 synthesis and the lane count), ``place.rst`` (the three placements), ``throughput.rst`` (the
@@ -94,13 +100,15 @@ workload figure and the 8K run), ``mutants.rst`` (the mutant runs), ``equivalenc
 netlist), ``coverage.rst`` (coverage and the two RTL faults it found), ``cts.rst`` (where the
 memories hang in the clock tree), ``route.rst`` (the first routes), ``own_checks.rst`` (the
 project's own layout checks), ``views.rst`` (the GDS merge and hand-off views),
-``signoff_1.rst`` to ``signoff_4.rst``, ``signoff_6.rst`` to ``signoff_10.rst`` (the full sign-off
-runs, signoff-8 from a fresh clone, signoff-10 the release run, with the stopped signoff-5 at the end of ``signoff_4.rst``), ``worst_paths.rst`` (the worst
+``signoff_1.rst`` to ``signoff_4.rst``, ``signoff_6.rst`` to ``signoff_12.rst`` (the full sign-off
+runs, signoff-8 from a fresh clone, signoff-10 the release run of release 1.0, signoff-11 the
+recording run and signoff-12 the release run of release 1.1, with the stopped signoff-5 at the end
+of ``signoff_4.rst``), ``worst_paths.rst`` (the worst
 paths of signoff-7 and the congestion of final-11), ``clock_gating.rst`` (the
 cell-count trial), ``gating_baseline.rst`` (the release 1.0 figures that clock gating moves:
 power by class and unit, registers by enable group, hold buffers by cause), ``gated_1.rst`` (the
 first layout with clock gates at the register enables, built with ``CLOCK_GATE_BITS=8``),
-``gated_2.rst`` (the same without the clock buffer under each gate), ``gated_3.rst`` to ``gated_9.rst`` (the gate latency, delay cells for hold, the shift ECO kept off late functional paths, port margins from the tree on, which gained nothing and whose overflow and area were not recorded before its build folder was reused, hold repair at missed endpoints only, and the gated build's routed margins, with the whole sign-off of gated-8 and the timing sign-off of gated-9), ``gated_10.rst`` (clock trunks on M6 and M7), ``gated_11.rst`` (gated-11 to gated-13: late nets guided to the upper layers and a router that keeps to the guides, each built from bbb877d with its change in a working copy of its own, marked ``bbb877d+``), ``gated_14.rst`` (gated-14 to gated-18: the M7 calibration, the trunk without a spacing rule and the router by the guides together, built on the working state that 6ce449b and 4466039 committed, marked ``6ce449b-`` where a setting differed, with the timing, clock and power sign-off of gated-16, and two builds from 4466039 that guided more nets, marked ``4466039+``), ``gated_19.rst`` (gated-19 and gated-20: the cause of the port and memory misses, the estimate's pessimism on sparse wires, and stronger drivers on the paths to ports and memories, taken out again), ``gated_21.rst`` (gated-21 and gated-22: every driver of a long net sized to a drive step for each 10 um of span, which met every endpoint class, with and without the flops; gated-22 ran on the same working state with the flops left out, marked ``this-``), ``flow_split.rst`` (the split into shared stages, which kept the layout),
+``gated_2.rst`` (the same without the clock buffer under each gate), ``gated_3.rst`` to ``gated_9.rst`` (the gate latency, delay cells for hold, the shift ECO kept off late functional paths, port margins from the tree on, which gained nothing and whose overflow and area were not recorded before its build folder was reused, hold repair at missed endpoints only, and the gated build's routed margins, with the whole sign-off of gated-8 and the timing sign-off of gated-9), ``gated_10.rst`` (clock trunks on M6 and M7), ``gated_11.rst`` (gated-11 to gated-13: late nets guided to the upper layers and a router that keeps to the guides, each built from bbb877d with its change in a working copy of its own, marked ``bbb877d+``), ``gated_14.rst`` (gated-14 to gated-18: the M7 calibration, the trunk without a spacing rule and the router by the guides together, built on the working state that 6ce449b and 4466039 committed, marked ``6ce449b-`` where a setting differed, with the timing, clock and power sign-off of gated-16, and two builds from 4466039 that guided more nets, marked ``4466039+``), ``gated_19.rst`` (gated-19 and gated-20: the cause of the port and memory misses, the estimate's pessimism on sparse wires, and stronger drivers on the paths to ports and memories, taken out again), ``gated_21.rst`` (gated-21 and gated-22: every driver of a long net sized to a drive step for each 10 um of span, which met every endpoint class, with and without the flops; gated-22 ran on the working state of d3eac75 with the flops left out, marked ``d3eac75-``), ``flow_split.rst`` (the split into shared stages, which kept the layout),
 ``hit_latency.rst`` (the lookup change after the hit-latency check failed),
 ``route_markers.rst`` (the router's markers at the ISP pins), and ``new_user.rst`` (a build of the
 hand-off from a fresh clone by the documents alone). ``routed.png`` is the routed block of

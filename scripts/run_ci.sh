@@ -57,12 +57,13 @@ step equivalence make equivalence
 # constraints and taps on the placed design
 step signoff_early make early
 
-# the build with clock gates at the register enables, through the stitch, with its proof and shift
-gated=(CLOCK_GATE_BITS=8 FLOW_DIR=build/gated/flow EQ_DIR=build/gated/eq)
-step gated_global_place make "${gated[@]}" gpl check_gpl
-step gated_equivalence make "${gated[@]}" equivalence
-step gated_scan_shift env SCAN_WORK=build/gated/scan make "${gated[@]}" scan-shift
-step gated_reset_unknowns env RESET_X_WORK=build/gated/reset_x make "${gated[@]}" reset-x
+# release 1.0's build without gates at the register enables, through the stitch, with its proof
+# and shift
+ungated=(CLOCK_GATE_BITS=0 FLOW_DIR=build/ungated/flow EQ_DIR=build/ungated/eq)
+step ungated_global_place make "${ungated[@]}" gpl check_gpl
+step ungated_equivalence make "${ungated[@]}" equivalence
+step ungated_scan_shift env SCAN_WORK=build/ungated/scan make "${ungated[@]}" scan-shift
+step ungated_reset_unknowns env RESET_X_WORK=build/ungated/reset_x make "${ungated[@]}" reset-x
 
 for name in "${failures[@]}"; do
   echo "ci: failed step $name"

@@ -123,6 +123,23 @@ to = ["u_regs.u_bridge.prdata_q"]
 modes = ["func"]
 reason = "the core's read data is held from its acknowledge until the next request, and the bridge takes it only on the synchronized acknowledge"
 
+# release 1.1's goals that the command measures; scripts/check_goals.py holds the others
+[[goal]]
+figure = "power_mw"
+max = 152
+
+[[goal]]
+figure = "placed_cells"
+max = 95000
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
 # Power on the workload run. The static drop is fed over the block's M9 supply pins, where the
 # SoC grid joins the block, so no other sources are named.
 [power]

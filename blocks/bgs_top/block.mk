@@ -7,8 +7,8 @@ SHIFT_SDC ?= constraints/bgs_top_shift.sdc
 CONFIG ?= signoff/bgs_top.toml
 
 # Clock gating at the register enables: the fewest register bits that share an enable to get an
-# inserted gate, or 0 for none, as in release 1.0
-CLOCK_GATE_BITS ?= 0
+# inserted gate (8 from release 1.1 on), or 0 for none, as in release 1.0
+CLOCK_GATE_BITS ?= 8
 
 # memory macros, as the kit names them
 MACROS ?= fakeram_256x128 fakeram_256x64 fakeram7_64x21
