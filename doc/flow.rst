@@ -124,8 +124,11 @@ Four steps of ``flow/gated.tcl`` act in the gated build alone, so that a build w
   leaves them alone, and it clears the marks when it ends.
 
 The gating checks have no margins of their own. With the gate latency in place, the register
-margins hold in the gating class on gated-5 to gated-8: no gating endpoint that met them at
-placement, after the tree or at global route fails after extraction.
+margins hold in the gating class on gated-5 to gated-8 and on final-13: no gating endpoint that
+met them at placement, after the tree or at global route fails after extraction. On final-13 the
+worst gating paths after extraction have +77 ps of setup, from the input ``m_axi_arready`` into
+four gates' enables, and the cache lookup's hit result into the miss table is not among the five worst
+(``build/flow/reports/final_extracted_gating_paths.rpt``).
 
 Six more settings of the gated build bring the global route's estimate into line with the routed
 layout, because the first gated layouts missed the specification's slack correlation (84.2% on
@@ -238,7 +241,8 @@ one margin for the whole design, so a larger class margin is held by the check b
 the repair. ``bgs_top`` sets no class margin yet. ``check_stage_margins.py`` judges each class
 against its margin and prints, for every class, stage and check, the endpoints that met the margin,
 how many of them fail after extraction and the worst drop among them. On final-12 no endpoint of
-any class that met its margin fails (``runs/own_checks.rst``).
+any class that met its margin fails (``runs/own_checks.rst``), nor on final-13, the layout of
+release 1.1, over 254,463 endpoint checks in five classes (``runs/signoff_11.rst``).
 
 A drop larger than the margin does not fail by itself, because each later stage repairs again to
 its own margin. The drops include that repair's work as well as wire and tree changes, and the

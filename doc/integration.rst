@@ -10,8 +10,10 @@ The ports and registers are specified in the interface specification.
 
 This is release 1.1, with clock gates at the register enables. Every layout figure here was read
 from its routed layout, run final-13, and sign-off figures come from signoff-11, the run that
-recorded them, unless a row names another run. Release 1.0's layout final-12 has the same outline,
-pins and memory placement, and where its figures differ they are given beside.
+recorded them, unless a row names another run. The release run signoff-12 rebuilt the same layout
+byte for byte from a fresh clone of the release commit 2ff2366 and gave the same figures. Release
+1.0's layout final-12 has the same outline, pins and memory placement, and where its figures differ
+they are given beside.
 
 Outline
 =======

@@ -86,6 +86,10 @@ Stage margins by class                 met        met        not read
 gated-21 meets every class with 1.8 points or more to spare. gated-22 met the classes too but lost
 19 ps of setup, so the flops stay in the rule. Sign-off's timing, clock and power checks on
 gated-21 (``signoff run --only slack,clocks,power,electrical``) read +57.9 ps of setup at SS in the
-functional mode and +15.1 ps of hold at FF in both modes, where the router's extraction read +6.4
-ps. The workload's power of the cells outside
-the memories rose from 29.30 mW on gated-16 to 29.91 mW.
+functional mode and +13.5 ps of hold at FF in both modes, where the router's extraction read +6.4
+ps, and a workload power of 151.05 mW. The cells outside the memories draw 29.91 mW of it, against
+29.30 mW on gated-16. The router's own hold figure was not taken apart. Sign-off's is the one that
+release 1.1's target judges.
+
+The sizing is now part of the gated build, and final-13, the default build of release 1.1, is
+gated-21 byte for byte (``runs/signoff_11.rst``).

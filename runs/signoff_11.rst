@@ -39,31 +39,31 @@ minutes on 4 jobs:
 The goals check holds the six goals: the locked workload rate and die area, and release 1.1's
 workload power, placed cells, setup at SS in the functional mode and hold in both modes.
 
-================================== ================================= ==========================
-Figure                             signoff-10 (release 1.0, final-12) signoff-11 (final-13)
-================================== ================================= ==========================
-Setup, func at SS                  +54.4 ps                          +57.9 ps (``m_axi_arready``
-                                                                     into a clock gate's enable)
-Hold at FF, func and shift         +10.4 ps (bank 7 write data)      +13.5 ps (line buffer 3
-                                                                     write data, an estimate)
-Hold at FF, worst port path        +22.6 ps (``m_axi_rdata[72]``)    +22.3 ps (``apb_pwdata[27]``)
-Hold at FF, ``presetn``, ``rst_n`` +23.4 ps, +29.9 ps                +23.7 ps, +38.9 ps
+================================== =================================== ==============================
+Figure                             signoff-10 (release 1.0, final-12)  signoff-11 (final-13)
+================================== =================================== ==============================
+Setup, func at SS                  +54.4 ps                            +57.9 ps (``m_axi_arready``
+                                                                       into a clock gate's enable)
+Hold at FF, func and shift         +10.4 ps (bank 7 write data)        +13.5 ps (line buffer 3
+                                                                       write data, an estimate)
+Hold at FF, worst port path        +22.6 ps (``m_axi_rdata[72]``)      +22.3 ps (``apb_pwdata[27]``)
+Hold at FF, ``presetn``, ``rst_n`` +23.4 ps, +29.9 ps                  +23.7 ps, +38.9 ps
 in shift
-Static drop, VDD and VSS           1.67%, 1.50% (estimates)          1.50%, 1.76% (estimates)
-Power on the workload              163.9 mW                          151.0 mW (estimate)
-Flops, clock network, other logic  25.9, 12.7, 4.2 mW                13.5, 12.4, 4.0 mW
-Memories                           121.1 mW                          121.1 mW
-Clock skew, port skew, clock slew  47.9 ps, 19.9 ps, 29.2 ps         44.0 ps, 22.5 ps, 33.9 ps
-Workload                           2,064 px per 1,000 cycles         2,064
-Cells from synthesis, placed       89,210, 109,345                   68,759, 83,970
-Cell area                          16,910 um2                        15,590 um2
-Wire length                        1,010,960 um                      899,095 um
-Timed endpoints                    98,682                            101,790
-Coverage, lines and branches       99.5%, 99.3%                      99.5%, 99.3%
-Mutants, all modules and control   27 of 30, 17 of 20                27 of 30, 17 of 20
-DRC                                0 beyond a stock block's          0 beyond a stock block's
-                                   (109,345 markers in 14 rules)     (113,647 markers in 15 rules)
-================================== ================================= ==========================
+Static drop, VDD and VSS           1.67%, 1.50% (estimates)            1.50%, 1.76% (estimates)
+Power on the workload              163.9 mW                            151.0 mW (estimate)
+Flops, clock network, other logic  25.9, 12.7, 4.2 mW                  13.5, 12.4, 4.0 mW
+Memories                           121.1 mW                            121.1 mW
+Clock skew, port skew, clock slew  47.9 ps, 19.9 ps, 29.2 ps           44.0 ps, 22.5 ps, 33.9 ps
+Workload                           2,064 px per 1,000 cycles           2,064
+Cells from synthesis, placed       89,210, 109,345                     68,759, 83,970
+Cell area                          16,910 um2                          15,590 um2
+Wire length                        1,010,960 um                        899,095 um
+Timed endpoints                    98,682                              101,790
+Coverage, lines and branches       99.5%, 99.3%                        99.5%, 99.3%
+Mutants, all modules and control   27 of 30, 17 of 20                  27 of 30, 17 of 20
+DRC                                0 beyond a stock block's            0 beyond a stock block's
+                                   (109,345 markers in 14 rules)       (113,647 markers in 15 rules)
+================================== =================================== ==============================
 
 The deck ran on 171 of the die's 851 windows, as in every run, and its markers lie in rules that
 stock blocks break too, which sign-off does not judge. There is one such rule more than on
