@@ -62,7 +62,7 @@ The testbench runs named in the last column are in the testbench's run list. A c
      - Valid bits held in SRAM come up as ones, and registers behind a gate whose enable resets low never see the reset.
      - serious
      - Valid and dirty are flops, and ``bgs_clock_gate`` forces its enable on during reset.
-     - ``reset_both`` from a random start; the four-state simulation after reset is not built yet
+     - ``reset_both`` from a random start, and the four-state reset check (no control output unknown after reset) on the RTL, the synthesized netlist and the routed netlist
    * - R10
      - A flush cleans line X while a lane is half way through it, and the rest of its updates are dropped as clean.
      - serious

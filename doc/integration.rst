@@ -444,9 +444,9 @@ Hold at the ports
 -----------------
 
 Every port is timed for hold against a minimum external delay of 0 ps.
-The routed ECO repairs port-to-register and register-to-port paths to a hold margin of 20 ps in
-both modes, against 10 ps (``func``) and 5 ps (``shift``) for the rest of the block, so that
-flat timing in a parent keeps room.
+The routed ECO repairs port-to-register and register-to-port paths to a hold margin of 22 ps in
+both modes, against 16 ps for the rest of the block in both modes, so that flat timing in a parent
+keeps room.
 
 .. list-table::
    :header-rows: 1
@@ -562,17 +562,21 @@ Level-0 writer
 
 The engine does not write level 0.
 Another master (the ISP's DMA) writes level 0 of frame f into ``l0_base[f mod 2]``, in raster
-order, 16 bits a pixel with the luma in the low 10 bits and a row pitch of 2 W0 bytes.
+order, 16 bits a pixel with the luma in the low 10 bits and the upper 6 bits ignored, and a row
+pitch of 2 W0 bytes.
 Its contract with the engine is:
 
 #. Start writing buffer f mod 2 only after frame f-2 is released, by its ``frame_done``, by its
-   drop, by an ``abort_done``, or because it was discarded while ``CTRL.enable`` was 0.
+   drop, by an ``abort_done``, or because it was discarded while ``CTRL.enable`` was 0, and every
+   earlier frame whose level 0 is in the buffer is released.
    Both buffers are released after a core reset.
 #. Skip frame f only when the engine has dropped it (``DROP_NUM[15:0]`` = f) or discarded it.
    Otherwise wait for the release of frame f-2 and write the buffer, because a frame that the
    engine took always finds frame f-2 released at its first beat.
+   Read ``FRAME_NUM`` and ``DROP_NUM`` at least once between the first beats of two frames, so that
+   a change of ``DROP_NUM[31:16]`` tells whether the frame that started was dropped.
 #. Complete every write of the buffer, with its B response, before software writes f to
-   ``L0_DONE``.
+   ``L0_DONE``, and only after ``FRAME_NUM[15:0]`` has reached f.
 #. Do not touch the buffer again until the frame is released.
 
 The engine holds the fine pass of frame f until the handover, so a late handover costs throughput

@@ -440,6 +440,7 @@ What the block requires of the slave
 - For full throughput it accepts at least 16 outstanding reads of ID 0 and returns a 16-beat read within about 176 cycles at one beat a cycle.
 
 An error response (RRESP or BRESP other than OKAY) sets ``IRQ_STATUS.axi_error``.
+The bit is set when the erroneous beat or response is taken in by its client, which for a read beat queued behind another burst can be long after its handshake, and before the ``frame_done`` of a frame whose data it carried.
 The transfer counts as complete and its read data is used as returned.
 The block does not stop, so you decide from the interrupt whether to abort.
 
@@ -454,14 +455,14 @@ The bridge holds the address and write data, raises a request, and completes the
 Timing
 ------
 
-- Every access has wait states. While the core runs, ``apb_pready`` rises after 2 or 3 wait states, and after up to 5 when the previous access ended in the cycle before, because the bridge waits for the previous acknowledge to fall.
-- ``apb_pready`` is high for exactly one cycle, the last cycle of the access.
+- Every access has wait states. While the core runs, ``apb_pready`` rises after 2 or 3 wait states, after up to 4 when one idle cycle separates the access from the previous one, and after up to 5 when it directly follows the previous one, because the bridge waits for the previous acknowledge to fall.
+- ``apb_pready`` is high for exactly one cycle, the last cycle of the access, and low in every other cycle.
 - ``apb_prdata`` is valid only in that cycle of a read. In every other cycle its value is free.
 - ``apb_pslverr`` is 0 in every access completed while the core runs, including accesses to unmapped addresses.
 - While the bridge sees the core in reset, every access completes in its first access cycle (no wait state) with ``apb_pslverr`` = 1 and has no effect.
   The bridge sees the core reset 2 to 3 ``pclk`` cycles after the core enters reset and sees its release 2 to 3 ``pclk`` cycles after the core leaves it.
 - While the APB side is in reset, ``apb_pready`` and ``apb_pslverr`` are 0 and no access completes.
-  An access that is still open when the APB side leaves reset completes normally, because APB holds its address and data for the whole access.
+  An access that is still open when the APB side leaves reset completes normally, at most 6 ``pclk`` cycles after the block sees the release, because APB holds its address and data for the whole access.
 
 An access that meets a core reset ends either with ``apb_pslverr`` = 1 and no effect, or with ``apb_pslverr`` = 0 and correct read data when the core executed it before the reset.
 Which of the two happens is free.
@@ -687,7 +688,7 @@ In scan mode (``scan_mode`` = 1) each reset acts directly from its pin.
      - what it does alone
    * - ``rst_n``
      - 40 ``clk`` cycles and 4 ``pclk`` periods
-     - Every core register returns to reset, including the registers, ``IRQ_STATUS``, the frame counters, the slots and the cache state, whose dirty lines are lost. ``isp_tready``, every AXI valid and every AXI ready are low. APB accesses complete with PSLVERR. ``irq`` falls. Afterwards the frame counter starts at 0 and the stream is discarded until a beat with ``isp_tuser``.
+     - Every core register returns to reset, including the registers, ``IRQ_STATUS``, the frame counters, the slots and the cache state, whose dirty lines are lost. ``isp_tready``, every AXI valid and every AXI ready are low from the third ``clk`` edge after ``rst_n`` falls until the block sees the release, and from the first edge in scan mode. APB accesses complete with PSLVERR. ``irq`` falls. Afterwards the frame counter starts at 0 and the stream is discarded until a beat with ``isp_tuser``.
    * - ``presetn``
      - 4 ``pclk`` periods
      - The APB bridge returns to reset and ``apb_pready`` is low. A request in flight is withdrawn and the core drops its acknowledge. The core's state, registers and ``IRQ_STATUS`` are kept, and an access that the core had already executed keeps its effect.
@@ -737,7 +738,7 @@ Level-0 handover
 
 Level 0 of frame f is written into ``l0_base[f mod 2]`` by another master:
 
-1. The writer may start to write the buffer only when frame f-2 is released by its ``frame_done``, by its drop, by the ``abort_done`` of an abort, or because it was discarded. Both buffers are released after a core reset.
+1. The writer may start to write the buffer only when frame f-2 is released by its ``frame_done``, by its drop, by the ``abort_done`` of an abort, or because it was discarded, and every earlier frame whose level 0 is in the buffer is released. Both buffers are released after a core reset.
 2. When every write has its B response, software writes f to ``L0_DONE``.
 3. The write is taken if frame f holds its slot at that moment, and ``STATUS.l0_ready[f mod 2]`` is set. Otherwise it is ignored with no status.
 4. The fine pass of frame f starts only after its handover. Until then ``STATUS.pass`` reads 2, and only an abort ends the wait.

@@ -99,7 +99,7 @@ Level-0 handover
 Level 0 is written to DRAM by another master (the ISP's own DMA), into the level-0 buffer ``l0_base[f mod 2]`` of frame f.
 The engine reads it only during the fine pass, and it learns that the buffer is complete from software:
 
-- The writer may start to write buffer f mod 2 only after frame f-2 is released.
+- The writer may start to write buffer f mod 2 only after frame f-2 is released and every earlier frame whose level 0 is in the buffer is released.
   Frame f-2 is released by its ``frame_done``, by its drop, by ``abort_done`` of an abort that abandoned it, or because it was discarded with ``CTRL.enable`` at 0.
   Frames 0 and 1 after a core reset find both buffers released.
 - When every write of the buffer has its B response, software writes f to ``L0_DONE``.
@@ -109,7 +109,7 @@ The engine reads it only during the fine pass, and it learns that the buffer is 
 
 The engine decides at the frame's first beat whether it takes frame f, and the writer learns that decision only later (from ``DROP_NUM`` and ``FRAME_NUM``).
 If the engine takes frame f, frame f-2 was released before that first beat.
-The writer therefore skips frame f only when the engine has dropped or discarded it, and otherwise waits for the release of frame f-2 and then writes the buffer.
+The writer therefore skips frame f only when the engine has dropped or discarded it, and otherwise waits for the release of frame f-2 and of every earlier frame whose level 0 is in the buffer, and then writes the buffer.
 A write after a late release is harmless when the engine has dropped frame f, because its ``L0_DONE`` is then ignored.
 If the engine took frame f and no handover comes, the fine pass of frame f waits, and only an abort ends the wait.
 
@@ -156,7 +156,7 @@ The coarse levels, level 0 and the masks have one buffer for each frame slot s, 
      - raster, 16 bits a pixel, row pitch 2 W2 bytes, size 128 T bytes
    * - level-0 luma, slot s
      - ``l0_base[s]``
-     - raster, 16 bits a pixel, row pitch 2 W0 bytes, written by another master
+     - raster, 16 bits a pixel with the luma in the low 10 bits and the upper 6 bits ignored, row pitch 2 W0 bytes, written by another master
    * - models
      - ``model_base``
      - model line n at ``model_base`` + 256 n, size 5,120 T bytes (158.2 MiB at 8K)
@@ -760,7 +760,7 @@ Each further per cent of active tiles adds 0.083 M read cycles, so the read load
 With two lanes the lane load at a quarter of the tiles active is 9.33 M cycles, 56%.
 
 The requirement is 8K60, which is 33,177,600 x 60 level-0 pixels a second, or 1,991 pixels per 1,000 cycles.
-The testbench's workload measures it on frames of 8 x 4 tiles with a quarter of the tiles active, against a memory model with a read latency of 150 cycles and one beat a cycle on each of R and W.
+The testbench's workload measures it on frames of 8 x 4 tiles with a quarter of the tiles active, against a memory model with a read latency of 150 cycles, one beat a cycle on each of R and W, and each B response in the cycle after its burst's last W beat.
 The testbench offers each frame as soon as the slot that it will use is free, so that no frame is dropped, and counts the cycles from frame start to frame start.
 A frame of 8 x 4 tiles holds 32,768 pixels, so the steady-state frames must take at most 16,458 cycles on average.
 At that size the start and end of a frame and the dilation weigh far more than at 8K, so the run ``throughput_8k`` measures full 8K frames in the same way, outside the bench.
@@ -1208,7 +1208,7 @@ The timing rules that the ports do not show (clock gating, slot release, frame r
    * - run
      - what it does
    * - ``workload``
-     - Sustained frames of 8 x 4 tiles with a quarter of the tiles active, a memory model with 150 cycles of read latency and one beat a cycle on R and W, and a level-0 writer model that follows the handover. It prints ``FIGURE px_per_kcycle N`` for the steady-state frames, fails below 1,991 and on a dropped frame, and gives the activity for power. It also checks that ``frame_done`` follows the last mask B response.
+     - Sustained frames of 8 x 4 tiles with a quarter of the tiles active, a memory model with 150 cycles of read latency, one beat a cycle on R and W and each B response in the cycle after its burst's last W beat, and a level-0 writer model that follows the handover. It prints ``FIGURE px_per_kcycle N`` for the steady-state frames, fails below 1,991 and on a dropped frame, and gives the activity for power. It also checks that ``frame_done`` follows the last mask B response.
    * - ``throughput_8k``
      - Outside the bench and CI (``make throughput-8k``). Frames of 240 x 135 tiles with the workload's memory and a quarter of the tiles active, the last tile row among them. It prints ``FIGURE px_per_kcycle_8k N`` for three steady-state frames, fails below 1,991 and on a dropped frame, and checks the pyramid, the masks and the refine bitmap of every frame.
    * - ``lane_rate``
