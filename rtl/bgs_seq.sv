@@ -10,7 +10,6 @@ module bgs_seq
   input  bgs_cfg_t cfg,
 
   // commands and status
-  input  logic enable,
   input  logic cmd_abort,
   input  logic cmd_flush,
   input  logic l0_done_valid,
@@ -160,12 +159,12 @@ module bgs_seq
     end
   end
 
-  // start a committed frame, or else the oldest ready one
-  assign start_frame = (state == IDLE) && !cmd_abort && (next_committed || (enable && !flush_active && !cmd_flush && (slot_ready != '0)));
+  // Start a committed frame, or else the oldest ready one. Every frame in a slot was taken while CTRL.enable was set, and it runs whatever enable is now.
+  assign start_frame = (state == IDLE) && !cmd_abort && (next_committed || (!flush_active && !cmd_flush && (slot_ready != '0)));
   assign start_slot = next_committed ? !frame_slot : (slot_ready == 2'b11) ? oldest_ready : slot_ready[1];
 
   // Commit to the other slot's frame once every read of this frame is issued, so that its first reads overlap the end of this frame.
-  assign chain_frame = (state == FINE) && lines_issued && !lines_done && !next_committed && slot_ready[!frame_slot] && enable && !cmd_abort;
+  assign chain_frame = (state == FINE) && lines_issued && !lines_done && !next_committed && slot_ready[!frame_slot] && !cmd_abort;
 
   // a flush needs an idle engine with nothing pinned
   assign flush_accept = cmd_flush && (state == IDLE) && !next_committed && !flush_active && !abort_active && !pinned_any;

@@ -374,7 +374,6 @@ module bgs_top
     .clk                 (clk),
     .reset               (core_reset),
     .cfg                 (cfg),
-    .enable              (enable),
     .cmd_abort           (cmd_abort),
     .cmd_flush           (cmd_flush),
     .l0_done_valid       (l0_done_valid),
