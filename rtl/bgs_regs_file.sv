@@ -125,6 +125,12 @@ module bgs_regs_file
         cmd_abort <= req_wdata[1];
         cmd_flush <= req_wdata[2];
       end
+
+      // hold enable at 0 from the abort command to abort_done
+      if (cmd_abort || abort_active) begin
+        ctrl_enable <= 1'b0;
+      end
+
       if (write && req_index == L0_DONE) begin
         l0_done_frame <= req_wdata[FRAME_W-1:0];
         l0_done_valid <= 1'b1;
