@@ -166,8 +166,8 @@ module bgs_seq
   // Commit to the other slot's frame once every read of this frame is issued, so that its first reads overlap the end of this frame.
   assign chain_frame = (state == FINE) && lines_issued && !lines_done && !next_committed && slot_ready[!frame_slot] && !cmd_abort;
 
-  // a flush needs an idle engine with nothing pinned
-  assign flush_accept = cmd_flush && (state == IDLE) && !next_committed && !flush_active && !abort_active && !pinned_any;
+  // A flush needs an idle engine with nothing pinned. The abort command is tested besides abort_active, which rises a cycle later, so that an abort and a flush in one write refuse the flush.
+  assign flush_accept = cmd_flush && (state == IDLE) && !next_committed && !flush_active && !abort_active && !cmd_abort && !pinned_any;
 
   // abort ends once reads, cache, pyramid, scheduler and mask writer are quiet
   assign abort_finish = (state == ABORT) && reads_idle && (idle_cycles == 4'd15) && mask_done_seen && act_end &&
