@@ -442,7 +442,10 @@ module bgs_seq
       ev_flush_refused <= 1'b0;
     end else begin
       cache_flush_start <= flush_accept;
-      ev_flush_refused <= cmd_flush && !flush_accept;
+
+      // refuse a flush, but ignore a second one while a flush runs
+      ev_flush_refused <= cmd_flush && !flush_accept && !flush_active;
+
       ev_flush_done <= flush_active && cache_flush_done;
       if (flush_accept) begin
         flush_active <= 1'b1;
