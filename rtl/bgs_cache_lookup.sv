@@ -687,9 +687,10 @@ module bgs_cache_lookup
   single_copy: assert property (@(posedge clk) disable iff (reset)
     stage_valid |-> !(way_hit[0] && way_hit[1]));
 
-  // flush only while idle with nothing pinned
-  flush_when_idle: assert property (@(posedge clk) disable iff (reset)
-    flush_start |-> idle && !pinned_any);
+  // A flush starts with no pin, no open fill and no lookup in the tag cycle or taken now. Entries
+  // that only wait for their victim's B response may stay, because the flush waits for every B.
+  flush_when_settled: assert property (@(posedge clk) disable iff (reset)
+    flush_start |-> !pinned_any && entry_active == '0 && !stage_valid && !take);
 
   // a matched fill is still open in the tag cycle
   match_open: assert property (@(posedge clk) disable iff (reset)
