@@ -10,7 +10,6 @@ module bgs_seq
   input  bgs_cfg_t cfg,
 
   // commands and status
-  input  logic enable,
   input  logic cmd_abort,
   input  logic cmd_flush,
   input  logic l0_done_valid,
@@ -160,15 +159,15 @@ module bgs_seq
     end
   end
 
-  // start a committed frame, or else the oldest ready one
-  assign start_frame = (state == IDLE) && !cmd_abort && (next_committed || (enable && !flush_active && !cmd_flush && (slot_ready != '0)));
+  // Start a committed frame, or else the oldest ready one. Every frame in a slot was taken while CTRL.enable was set, and it runs whatever enable is now.
+  assign start_frame = (state == IDLE) && !cmd_abort && (next_committed || (!flush_active && !cmd_flush && (slot_ready != '0)));
   assign start_slot = next_committed ? !frame_slot : (slot_ready == 2'b11) ? oldest_ready : slot_ready[1];
 
   // Commit to the other slot's frame once every read of this frame is issued, so that its first reads overlap the end of this frame.
-  assign chain_frame = (state == FINE) && lines_issued && !lines_done && !next_committed && slot_ready[!frame_slot] && enable && !cmd_abort;
+  assign chain_frame = (state == FINE) && lines_issued && !lines_done && !next_committed && slot_ready[!frame_slot] && !cmd_abort;
 
-  // a flush needs an idle engine with nothing pinned
-  assign flush_accept = cmd_flush && (state == IDLE) && !next_committed && !flush_active && !abort_active && !pinned_any;
+  // A flush needs an idle engine with nothing pinned. The abort command is tested besides abort_active, which rises a cycle later, so that an abort and a flush in one write refuse the flush.
+  assign flush_accept = cmd_flush && (state == IDLE) && !next_committed && !flush_active && !abort_active && !cmd_abort && !pinned_any;
 
   // abort ends once reads, cache, pyramid, scheduler and mask writer are quiet
   assign abort_finish = (state == ABORT) && reads_idle && (idle_cycles == 4'd15) && mask_done_seen && act_end &&
@@ -443,7 +442,10 @@ module bgs_seq
       ev_flush_refused <= 1'b0;
     end else begin
       cache_flush_start <= flush_accept;
-      ev_flush_refused <= cmd_flush && !flush_accept;
+
+      // refuse a flush, but ignore a second one while a flush runs
+      ev_flush_refused <= cmd_flush && !flush_accept && !flush_active;
+
       ev_flush_done <= flush_active && cache_flush_done;
       if (flush_accept) begin
         flush_active <= 1'b1;
