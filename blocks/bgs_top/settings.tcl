@@ -88,7 +88,8 @@ set margin_runs {
 # region (um).
 set gate_region_span 40.0
 # On the tree of run gated-1 a gate's clock pin led its flops by 15 to 74 ps, 56.4 ps on average.
-# Placement and its repair time every gate's clock that much earlier (flow/gate_latency.tcl).
+# Placement and its repair time every gate's clock that much earlier (set_gate_latency in
+# flow/gated.tcl).
 set gate_clock_latency 56.0
 # The shift-mode hold ECO leaves alone the nets of functional paths with less setup slack than
 # this (ps), 285 endpoints on run gated-4 (flow/gated.tcl).
