@@ -159,7 +159,15 @@ scan-shift: $(FLOW_DIR)/scan_stitch.odb
 reset-x: $(FLOW_DIR)/synth/$(TOP).v
 	SIM=$(SIM) RTL_LIST=$(RTL_LIST) NETLIST=$(FLOW_DIR)/synth/$(TOP).v tools/reset_x.sh rtl netlist
 
-.PHONY: scan-shift reset-x
+# the same two checks on the routed block: shift through the final database, with the buffers that
+# layout put on the shift paths, and reset on the netlist of the hand-off
+scan-shift-final: $(FLOW_DIR)/final.odb
+	SCAN_WORK=$(FLOW_DIR)/scan_final PNR=$(PNR) SIM=$(SIM) tools/scan_shift.sh $(FLOW_DIR)/final.odb $(FLOW_DIR)/scan_chains.txt
+
+reset-x-final: $(VIEWS_DIR)/$(TOP).lef
+	RESET_X_WORK=$(FLOW_DIR)/reset_x_final SIM=$(SIM) RTL_LIST=$(RTL_LIST) NETLIST=$(VIEWS_DIR)/$(TOP).v tools/reset_x.sh rtl netlist
+
+.PHONY: scan-shift reset-x scan-shift-final reset-x-final
 
 # floorplan and scan check of a stitched placement
 # With inserted clock gates the utilization band holds the netlist of the reference run, which has none.
