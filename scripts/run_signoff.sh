@@ -36,8 +36,8 @@ check signoff_run "$SIGNOFF" run "$CONFIG" -j "$SIGNOFF_JOBS" $SIGNOFF_ARGS
 grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" build/signoff_logs/signoff_run.log | sed 's/^/    /'
 
 # the targets that the command does not measure
-check scan_shift make scan-shift
-check reset_unknowns make reset-x
+check scan_shift make scan-shift-final
+check reset_unknowns make reset-x-final
 check slvt_and_utilization make check-final
 check correlation make check-correlation
 check correlation_by_class make check-correlation-classes
