@@ -31,8 +31,7 @@ report_worst_slack -min
 # repair setup, then hold, with the stage margins
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin_cts -repair_tns 100
-allow_hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin_cts {*}[gated_hold_options]
+repair_timing -hold -hold_margin $hold_margin_cts {*}[gated_hold_options $setup_margin_cts]
 global_connect
 detailed_placement
 check_placement -verbose

@@ -24,10 +24,9 @@ notch_open $notch_pin_clearance
 # Keep wires half a spacing or more off the die's edges, as abutment needs, and count any nearer
 # as a violation that the router mends; by default it only warns of them (five wires on final-11).
 set_edge_spacing -count
-allow_hold_delay_cells
 set hold_args {}
 if {[llength [gated_hold_options]]} {
-  set hold_args [list -hold_args [gated_hold_options]]
+  set hold_args [list -hold_args [gated_hold_options $setup_margin_eco]]
 }
 repair_routed_timing -setup_margin $setup_margin_eco -hold_margin $hold_margin_eco \
   -extract_args [list -ext_model_file $rules] {*}$hold_args

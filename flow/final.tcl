@@ -25,7 +25,6 @@ notch_open $notch_pin_clearance
 # Keep wires half a spacing or more off the die's edges, as abutment needs, and count any nearer
 # as a violation that the router mends; by default it only warns of them (five wires on final-11).
 set_edge_spacing -count
-allow_hold_delay_cells
 set hold_args {}
 if {[llength [gated_hold_options]]} {
   set hold_args [list -hold_args [gated_hold_options]]

@@ -42,17 +42,6 @@ proc set_gate_latency {} {
     $gate_clock_latency [llength $clock_pins] [llength $flop_pins]]
 }
 
-# Free the kit's delay cells for hold repair in a gated build. The stages before routing call it
-# after their setup repair, so that only hold repair can pick them there.
-proc allow_hold_delay_cells {} {
-  global hold_delay_cells
-  if {[env_or FLOW_CLOCK_GATE_BITS 0] == 0} {
-    return
-  }
-  unset_dont_use [get_lib_cells $hold_delay_cells]
-  puts "hold repair: delay cells [join $hold_delay_cells {, }] allowed"
-}
-
 # Mark the nets of the functional mode's late paths dont-touch before the shift-mode hold ECO, and
 # release them after it. That ECO times the shift constraints alone and cannot see functional
 # setup, so it may buffer a net that a late functional path shares: in run gated-4 it put a buffer
@@ -110,12 +99,18 @@ proc release_late_paths {} {
 # Options of hold repair in a gated build. By default the repair also pads endpoints that meet
 # the hold margin narrowly: on gated-5 the routed ECO found 21 endpoints under its 10 ps margin
 # and inserted 1,282 cells. The stage margins are the reserve that the runs justify, so a gated
-# build repairs only the endpoints that miss them.
-proc gated_hold_options {} {
+# build repairs only the endpoints that miss them. Given a stage's setup margin, hold repair also
+# keeps hold_setup_reserve ps of setup slack above it.
+proc gated_hold_options {{setup_margin ""}} {
+  global hold_setup_reserve
   if {[env_or FLOW_CLOCK_GATE_BITS 0] == 0} {
     return {}
   }
-  return {-hold_missed_only}
+  set options {-hold_missed_only}
+  if {$setup_margin ne ""} {
+    lappend options -setup_margin [expr {$setup_margin + $hold_setup_reserve}]
+  }
+  return $options
 }
 
 # Guide the long nets of late paths to the upper layers before the global route. The router moves
@@ -204,10 +199,10 @@ proc name_drive {text} {
 # excess into delay, and the estimate then read the ports, memory pins and clock-gate enables 15 to
 # 35 ps late (runs gated-16 and gated-19). Sizing the drivers on the worst paths alone (gated-19)
 # mended two classes and lost the third, whose enables are driven through long buffered nets off
-# the worst paths. Clock nets, clock gates, hold delay cells and dont-touch cells keep their size,
-# and a driver keeps its function and Vt. Returns the number of cells sized.
+# the worst paths. Clock nets, clock gates and dont-touch cells keep their size, and a driver keeps
+# its function and Vt. Returns the number of cells sized.
 proc size_long_net_drivers {} {
-  global driver_span_per_drive driver_min_span driver_sizing_flops dont_use hold_delay_cells
+  global driver_span_per_drive driver_min_span driver_sizing_flops dont_use
   if {[env_or FLOW_CLOCK_GATE_BITS 0] == 0} {
     return 0
   }
@@ -216,7 +211,7 @@ proc size_long_net_drivers {} {
   set drives [dict create]
   foreach lib_cell [get_lib_cells */*] {
     set name [get_name $lib_cell]
-    if {$name in $dont_use || $name in $hold_delay_cells} {
+    if {$name in $dont_use} {
       continue
     }
     if {[regexp {^(.+)x([0-9]+p[0-9]+|[0-9]+|p[0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $name -> base drive vt]} {
@@ -231,7 +226,7 @@ proc size_long_net_drivers {} {
     if {![regexp {^(.+)x([0-9]+p[0-9]+|[0-9]+|p[0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $master -> base drive vt]} {
       continue
     }
-    if {[$inst isDoNotTouch] || $master in $hold_delay_cells || ![dict exists $drives "$base $vt"]} {
+    if {[$inst isDoNotTouch] || ![dict exists $drives "$base $vt"]} {
       continue
     }
     set cell [get_cells -quiet [$inst getName]]

@@ -35,8 +35,7 @@ if {[size_long_net_drivers] > 0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin_grt -repair_tns 100
 }
-allow_hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin_grt {*}[gated_hold_options]
+repair_timing -hold -hold_margin $hold_margin_grt {*}[gated_hold_options $setup_margin_grt]
 global_connect
 detailed_placement
 check_placement -verbose

@@ -227,6 +227,20 @@ def main():
         area += sizes[master][0] * sizes[master][1]
     for master in sorted(unknown):
         fail("master %s has no LEF in the set-up" % master)
+
+    # no cell of the set-up's dont-use list
+    dont_use_path = os.path.join(args.tech, "dont_use.txt")
+    if not os.path.exists(dont_use_path):
+        fail("missing %s" % dont_use_path)
+    else:
+        dont_use = {line.strip() for line in open(dont_use_path) if line.strip() and not line.startswith("#")}
+        barred = {}
+        for name, master, *_ in components:
+            if master in dont_use:
+                barred[master] = barred.get(master, 0) + 1
+        for master, count in sorted(barred.items()):
+            fail("%d cells of %s, which the set-up's dont-use list bars" % (count, master))
+        print("check_placed: %d cells of the %d on the dont-use list" % (sum(barred.values()), len(dont_use)))
     if cells == 0:
         fail("no standard cell in %s" % args.placed)
         return finish(failures, figures)

@@ -41,15 +41,6 @@ EXTRA_DONT_USE = [
 # allowed against the stock list
 ALLOWED = ["SDFHx1_ASAP7_75t_*", "SDFHx2_ASAP7_75t_*", "SDFHx3_ASAP7_75t_*", "SDFHx4_ASAP7_75t_*", "ICGx1_ASAP7_75t_*"]
 
-# The kit's delay cells, which the stock list bars with every *xp* cell. Hold repair of a gated
-# build may use them, because removing the hold gates of gated registers took the delay out of
-# their short paths, and a delay cell gives up to 2.5 times a BUFx2's delay at the fast corner
-# (HB2xp67 20 ps, HB3xp67 27 ps, HB4xp67 35 ps, against 14 ps), so that fewer cells pad the same
-# paths. HB1xp67 stays out: it gives a BUFx2's delay (13 ps), and repair took it for its area alone
-# (run gated-3). They stay in the dont-use list, and only the hold repair steps of a gated build
-# free them (flow/gated.tcl).
-HOLD_DELAY_CELLS = ["HB2xp67_ASAP7_75t_R", "HB3xp67_ASAP7_75t_R", "HB4xp67_ASAP7_75t_R"]
-
 CTS_BUFFERS = ["BUFx4_ASAP7_75t_L", "BUFx8_ASAP7_75t_L", "BUFx12f_ASAP7_75t_L"]
 
 # Capacitance raised to what extraction of the routed block gives per um of path on the layer.
@@ -162,9 +153,6 @@ def main():
     for cell in CTS_BUFFERS:
         if cell not in cells:
             sys.exit("tech_setup: clock buffer %s is not in the libraries" % cell)
-    for cell in HOLD_DELAY_CELLS:
-        if cell not in dont_use:
-            sys.exit("tech_setup: delay cell %s is not in the dont-use list, which the gated build expects" % cell)
     print("tech_setup: %d cells, %d barred in layout, %d barred in synthesis, %d allowed against the stock list"
           % (len(cells), len(dont_use), len(synth_dont_use), len(allowed)))
 
@@ -226,7 +214,6 @@ def main():
         handle.write("set dont_use {%s}\n" % " ".join(dont_use))
         handle.write("set synth_dont_use {%s}\n" % " ".join(synth_dont_use))
         handle.write("set cts_buffers {%s}\n" % " ".join(CTS_BUFFERS))
-        handle.write("set hold_delay_cells {%s}\n" % " ".join(HOLD_DELAY_CELLS))
         handle.write("set gds_files {%s}\n" % " ".join(os.path.join(platform, "gds/asap7sc7p5t_28_%s_220121a.gds" % VT_TAGS[vt]) for vt in SYNTH_VTS))
         handle.write("set site asap7sc7p5t\n")
         handle.write("set tap_cell TAPCELL_ASAP7_75t_R\n")
@@ -250,7 +237,6 @@ def main():
         "dont_use.txt": ("cells barred in layout", dont_use),
         "synth_dont_use.txt": ("cells barred in synthesis, which also keeps out scan flops and clock gates", synth_dont_use),
         "cts_buffers.txt": ("buffers of the clock-tree builder", CTS_BUFFERS),
-        "hold_delay_cells.txt": ("delay cells that hold repair of a gated build may use, barred otherwise", HOLD_DELAY_CELLS),
     }
     for vt in SYNTH_VTS:
         lists["vt_%s.txt" % vt.lower()] = ("%s cells, one of the flavours loaded" % vt, sorted(vt_cells[vt]))
