@@ -657,7 +657,7 @@ Interrupt
      - a flush has written back every dirty line, had the last B response and cleared every valid bit
    * - 3
      - ``flush_refused``
-     - a flush was requested while a frame was in a pass, a line was pinned or an abort ran
+     - a flush was requested while a frame was in a pass or committed, a line was pinned, or an abort ran or was requested in the same write
    * - 4
      - ``abort_done``
      - an abort is complete and the engine is idle
@@ -750,7 +750,7 @@ Flush
 
 Writing 1 to ``CTRL.flush`` writes every dirty cache line back to DRAM and then empties the cache.
 
-- It is accepted only while ``STATUS.busy`` is 0, no frame is committed for an early start (see the specification, Frame flow), no line is pinned and no abort runs. Otherwise ``flush_refused`` is set and nothing else changes.
+- It is accepted only while ``STATUS.busy`` is 0, no frame is committed for an early start (see the specification, Frame flow), no line is pinned and no abort runs. Otherwise ``flush_refused`` is set and nothing else changes, except that a flush while ``flush_active`` is 1 is ignored.
 - While it runs, ``STATUS.flush_active`` is 1 and no pass starts. A frame that becomes READY waits.
 - ``flush_done`` is set after the last B response, when every valid bit is clear.
 
@@ -788,7 +788,7 @@ Requests that meet
    * - two APB writes of 1 to ``CTRL.flush``
      - a second flush while ``flush_active`` is 1 is ignored, so one ``flush_done`` follows
    * - ``abort`` and ``flush`` in one write
-     - the abort starts and the flush is refused
+     - the abort starts and the flush is refused, or ignored while ``flush_active`` is 1
    * - flush while a frame is in a pass, a line is pinned or an abort runs
      - refused with ``flush_refused``
    * - flush in the cycle in which a pass ends
@@ -814,7 +814,7 @@ Requests that meet
    * - W1C write to ``IRQ_STATUS`` in the cycle in which an event sets the same bit
      - the bit stays set
    * - write to ``CTRL.enable`` during a pass
-     - the pass continues. The new value applies to frames that start afterwards, and a frame being built keeps building.
+     - the pass continues. The new value applies to frames that start afterwards, and a frame being built keeps building. A frame that took its slot is processed and reports ``frame_done`` whatever ``enable`` is afterwards.
    * - write of 1 to ``CTRL.enable`` while an abort runs
      - ignored, ``enable`` stays 0
    * - ``enable`` and ``abort`` set in one write

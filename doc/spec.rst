@@ -90,7 +90,7 @@ Each slot steps through four states:
 
 A frame that starts while ``CTRL.enable`` is 0 is discarded without any status and holds no slot.
 A frame whose slot is not FREE when it starts is dropped. Its stream is taken, nothing is written, and the overrun status is raised (see `Overrun`_).
-The sequencer starts the oldest READY frame when no frame is in a pass and no flush runs.
+The sequencer starts the oldest READY frame when no frame is in a pass and no flush runs, whatever ``CTRL.enable`` is by then.
 Luma of frame f is read only after its slot is READY, because AXI does not order reads after writes.
 
 Level-0 handover
@@ -121,7 +121,7 @@ The prefetches and luma reads of the fine pass do not depend on the refine bitma
 Only the dispatch of fine lines, which carries the refine flag and the level-0 children, waits for the dilation and the level-0 handover.
 Once every read of the current frame has been issued and the other slot is READY, the sequencer commits to that frame and issues its first coarse-pass reads while the current frame finishes.
 The frame's dispatch still waits until its coarse pass starts, and lines are dispatched in order throughout.
-A committed frame starts even if ``CTRL.enable`` is cleared after the commitment, and a flush is refused while a frame is committed.
+A flush is refused while a frame is committed.
 An abort clears the commitment.
 The 48-line prefetch window is counted across the two frames.
 
@@ -877,7 +877,7 @@ A register behind an inserted gate is clocked exactly in the cycles in which it 
 - while its domain's reset is asserted, if the register takes the reset, because synthesis includes the reset in the enable;
 - in every shift cycle, because each inserted gate's SE is ``scan_en``, and in capture as in the functional mode.
 
-The stitched netlist is proven equal to the RTL with the gates taken as enables, and passes the scan shift through all 16 chains and the four-state reset check.
+The stitched netlist is proven equal to the RTL with the gates taken as enables. The scan shift through all 16 chains runs on the stitched placement in CI and on the final database at sign-off, and the four-state reset check on the synthesized netlist in CI and on the hand-off netlist at sign-off.
 
 Resets
 ------
@@ -1161,7 +1161,10 @@ keeps building when ``CTRL.enable`` is cleared (924fd5e, from two failing testbe
 the kept scan reset bypass (401ccb8, from sign-off's crossing check). From the freeze on, an RTL
 change needs a reason from a sign-off report, a review finding or a failing test, named in its
 commit and in a run record. The lookup rule of the state cache was changed after the freeze
-(2592912), from the failing hit-latency check of the testbench.
+(2592912), from the failing hit-latency check of the testbench. Release 1.2 changed the frame
+start, the flush refusal, the hold of ``CTRL.enable`` during an abort and the flush assertion of the
+cache (665669c, 8caa65f, 398a718, be6d275, 76d6f01), each from a testbench check that failed before
+the change (the run record of release 1.2).
 
 
 Cache protocol model
@@ -1248,4 +1251,4 @@ The timing rules that the ports do not show (clock gating, slot release, frame r
    * - model counterexamples
      - One directed run for each counterexample of the two cache-protocol models, named after its finding.
 
-The flow adds the scan shift simulation through all 16 chains, a four-state simulation in which no control output is unknown after reset, and the floorplan check in CI.
+The flow adds the scan shift simulation through all 16 chains, a four-state simulation in which no control output is unknown after reset, and the floorplan check in CI. At sign-off the scan shift runs on the final database and the reset check on the hand-off netlist.
