@@ -171,7 +171,8 @@ if {[env_or FLOW_CLOCK_GATE_BITS 0] > 0} {
 }
 # Hold repair of a gated build keeps this much setup slack above each stage's setup margin, the
 # release's setup goal of 40 ps. With the kit's cell lists alone it needs about 1.5 times the cells
-# of the delay cells that it had used before, and on run gated-22 it put two buffers on the stem of
+# of the delay cells that it had used before, and on run gated-23 it put two buffers on the stem of
 # m_axi_arready that four clock-gate enables share, for three slice flops with branches of their
-# own. Sign-off then read the enables at +32 ps, against +83 ps on final-13.
+# own. Sign-off read the enables at +32.0 ps there, where the router's extraction reads +83.4 ps
+# on final-13.
 set hold_setup_reserve 40
