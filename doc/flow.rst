@@ -95,7 +95,7 @@ floorplan and placement checks hold that netlist to the 53% band of the frozen o
 the gated one must stay under it.
 
 Four steps of ``flow/gated.tcl`` act in the gated build alone, so that a build with the setting at
-0 stays release 1.0 byte for byte.
+0 keeps release 1.0's flow.
 
 - Gate latency before the tree. The built tree clocks a gate ahead of its flops, by 15 to 74 ps
   and 56 ps on average on the first gated layout (``runs/gated_1.rst``). With ideal clocks the
@@ -104,12 +104,13 @@ Four steps of ``flow/gated.tcl`` act in the gated build alone, so that a build w
   (56 ps) and the pins behind it a latency of 0. Without the zero, the latency on the gate's pin
   holds for its flops too and moves all of them. The clock tree stage reads the constraints
   without either latency, because the tree builder must balance the real tree.
-- Delay cells for hold. The kit's HB2xp67, HB3xp67 and HB4xp67 (20, 27 and 35 ps at the fast
-  corner, against 14 ps for a BUFx2) stay on the dont-use list with a written reason
-  (``hold_delay_cells`` in ``build/tech``), and the hold repair of the tree, global-route and both
-  routed ECO stages frees them. They took the hold cells of the gated layout from 12,179 to 6,905
-  (``runs/gated_3.rst`` to ``runs/gated_5.rst``). HB1xp67 is left out, because it gives a BUFx2's
-  delay and repair took it for area alone.
+- Hold repair within the set-up's cell lists, with a setup reserve. Hold repair uses only the
+  cells that the set-up allows, so the kit's delay cells (HB1xp67 to HB4xp67), which its dont-use
+  list bars with every ``*xp*`` cell, are never placed, and the layout check fails on any cell of
+  the dont-use list. Hold repair then pads with buffers of 14 ps at the fast corner and needs
+  about 1.5 times the cells (``runs/gated_23.rst``). It also keeps ``hold_setup_reserve`` (40 ps,
+  the setup goal) above the stage's setup margin, because without it a hold buffer for a few flops
+  landed on a stem that late clock-gate enables share and took 51 ps of setup from them.
 - Hold repair at missed endpoints only. The router's hold repair also pads endpoints that meet
   the margin narrowly, so every hold repair of the gated build gets ``-hold_missed_only``, which
   took the hold cells from 6,905 to 4,081 (``runs/gated_7.rst``). Nothing then lies above a margin

@@ -346,3 +346,30 @@ line cut short and one mode left out, it failed each time::
     check_goals: miss: 6412 hold buffers, more than 6000
     check_goals: ERROR unparsed line 529 of /tmp/bad_func.csv: ['func', 'input', 'x']
     check_goals: ERROR no input port path timed in mode shift
+
+Cells of the dont-use list in the layout
+----------------------------------------
+
+``scripts/check_placed.py`` also fails on any cell of the set-up's dont-use list
+(``build/tech*/dont_use.txt``). On final-13, which release 1.1's hold repair padded with the kit's
+delay cells, it failed as it should::
+
+    check_placed: FAIL 1545 cells of HB2xp67_ASAP7_75t_R, which the set-up's dont-use list bars
+    check_placed: FAIL 703 cells of HB3xp67_ASAP7_75t_R, which the set-up's dont-use list bars
+    check_placed: FAIL 309 cells of HB4xp67_ASAP7_75t_R, which the set-up's dont-use list bars
+
+On gated-23, built with the set-up's lists alone, it passed.
+
+Scan chains through the routed netlist
+--------------------------------------
+
+The chain trace of the scan shift (``tests/scan/chain_order.py``) follows each chain from
+``scan_in`` through SI and QN to ``scan_out``. On the final netlist the shift paths pass through
+the buffers that hold repair, driver sizing and the shift ECO put there, which the earlier trace
+took for broken chains (on final-13 it reported all 16 broken at their first flop). It now
+follows buffers and inverters and fails a chain with an odd number of inverters on a shift path.
+On final-13 it traced 23,459 flops with 2,057 shift paths through buffers, and the shift through
+all 16 chains of the final database and the reset check of the hand-off netlist passed. With the
+buffer ``hold15697`` on chain 10 replaced by an inverter in a copy of that netlist, it failed::
+
+    chain_order: chain 10: flop 377 (u_cache.u_wb.data_queue[379]$_DFFE_PP_) takes SI through an odd number of inverters from _019729_
