@@ -57,8 +57,8 @@ step equivalence make equivalence
 # constraints and taps on the placed design
 step signoff_early make early
 
-# release 1.0's build without gates at the register enables, through the stitch, with its proof
-# and shift
+# the build without gates at the register enables (release 1.0's clock structure), through the
+# stitch, with its proof, shift and reset check
 ungated=(CLOCK_GATE_BITS=0 FLOW_DIR=build/ungated/flow EQ_DIR=build/ungated/eq)
 step ungated_global_place make "${ungated[@]}" gpl check_gpl
 step ungated_equivalence make "${ungated[@]}" equivalence
