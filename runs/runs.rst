@@ -52,6 +52,8 @@ gated-20       15695dd    shift ECO       0 (+20)   0         +16.0            u
 gated-21       d3eac75    shift ECO       0 (+46)   0         +6.4             569        0     38,307
 gated-22       d3eac75-   shift ECO       0 (+26)   0         +7.4             not read   0     38,222
 final-13       d3eac75+   shift ECO       0 (+46)   0         +6.4             569        0     38,307
+gated-23       fc832d1+   shift ECO       0 (+29)   0         +8.6             540        0     38,500
+final-14       68ace4a    shift ECO       0 (+46)   0         +6.4             536        0     38,482
 ============== ========== =============== ========= ========= ================ ========== ===== ============
 
 The figure in brackets is the worst setup slack where WNS is 0. DRC counts the detailed router's
@@ -93,6 +95,11 @@ default, on the flow of d3eac75 with the default switched (``d3eac75+``). It equ
 for byte (``final.def`` and every stage's database compared with
 ``cmp``), and it is the layout of signoff-11, which recorded its figures, and of the release run
 signoff-12. Its hold is the router's extraction, where sign-off reads +13.5 ps.
+gated-23 is final-13's flow on release 1.1's RTL with hold repair kept to the set-up's cell
+lists, without the kit's delay cells (``gated_23.rst``). final-14 is the layout of release 1.2: its
+RTL with the five control faults mended, hold repair within the set-up's cell lists and a setup
+reserve, and the layout of signoff-13. A second build of final-14 from the clock tree on gave the
+same ``final.def``. The hold of both is the router's extraction.
 
 The records of the runs that decided something are in this folder: ``synth_lanes.rst`` (the first
 synthesis and the lane count), ``place.rst`` (the three placements), ``throughput.rst`` (the
@@ -100,15 +107,15 @@ workload figure and the 8K run), ``mutants.rst`` (the mutant runs), ``equivalenc
 netlist), ``coverage.rst`` (coverage and the two RTL faults it found), ``cts.rst`` (where the
 memories hang in the clock tree), ``route.rst`` (the first routes), ``own_checks.rst`` (the
 project's own layout checks), ``views.rst`` (the GDS merge and hand-off views),
-``signoff_1.rst`` to ``signoff_4.rst``, ``signoff_6.rst`` to ``signoff_12.rst`` (the full sign-off
+``signoff_1.rst`` to ``signoff_4.rst``, ``signoff_6.rst`` to ``signoff_13.rst`` (the full sign-off
 runs, signoff-8 from a fresh clone, signoff-10 the release run of release 1.0, signoff-11 the
-recording run and signoff-12 the release run of release 1.1, with the stopped signoff-5 at the end
+recording run and signoff-12 the release run of release 1.1, signoff-13 the recording run of release 1.2, with the stopped signoff-5 at the end
 of ``signoff_4.rst``), ``worst_paths.rst`` (the worst
 paths of signoff-7 and the congestion of final-11), ``clock_gating.rst`` (the
 cell-count trial), ``gating_baseline.rst`` (the release 1.0 figures that clock gating moves:
 power by class and unit, registers by enable group, hold buffers by cause), ``gated_1.rst`` (the
 first layout with clock gates at the register enables, built with ``CLOCK_GATE_BITS=8``),
-``gated_2.rst`` (the same without the clock buffer under each gate), ``gated_3.rst`` to ``gated_9.rst`` (the gate latency, delay cells for hold, the shift ECO kept off late functional paths, port margins from the tree on, which gained nothing and whose overflow and area were not recorded before its build folder was reused, hold repair at missed endpoints only, and the gated build's routed margins, with the whole sign-off of gated-8 and the timing sign-off of gated-9), ``gated_10.rst`` (clock trunks on M6 and M7), ``gated_11.rst`` (gated-11 to gated-13: late nets guided to the upper layers and a router that keeps to the guides, each built from bbb877d with its change in a working copy of its own, marked ``bbb877d+``), ``gated_14.rst`` (gated-14 to gated-18: the M7 calibration, the trunk without a spacing rule and the router by the guides together, built on the working state that 6ce449b and 4466039 committed, marked ``6ce449b-`` where a setting differed, with the timing, clock and power sign-off of gated-16, and two builds from 4466039 that guided more nets, marked ``4466039+``), ``gated_19.rst`` (gated-19 and gated-20: the cause of the port and memory misses, the estimate's pessimism on sparse wires, and stronger drivers on the paths to ports and memories, taken out again), ``gated_21.rst`` (gated-21 and gated-22: every driver of a long net sized to a drive step for each 10 um of span, which met every endpoint class, with and without the flops; gated-22 ran on the working state of d3eac75 with the flops left out, marked ``d3eac75-``), ``flow_split.rst`` (the split into shared stages, which kept the layout),
+``gated_2.rst`` (the same without the clock buffer under each gate), ``gated_3.rst`` to ``gated_9.rst`` (the gate latency, delay cells for hold, the shift ECO kept off late functional paths, port margins from the tree on, which gained nothing and whose overflow and area were not recorded before its build folder was reused, hold repair at missed endpoints only, and the gated build's routed margins, with the whole sign-off of gated-8 and the timing sign-off of gated-9), ``gated_10.rst`` (clock trunks on M6 and M7), ``gated_11.rst`` (gated-11 to gated-13: late nets guided to the upper layers and a router that keeps to the guides, each built from bbb877d with its change in a working copy of its own, marked ``bbb877d+``), ``gated_14.rst`` (gated-14 to gated-18: the M7 calibration, the trunk without a spacing rule and the router by the guides together, built on the working state that 6ce449b and 4466039 committed, marked ``6ce449b-`` where a setting differed, with the timing, clock and power sign-off of gated-16, and two builds from 4466039 that guided more nets, marked ``4466039+``), ``gated_19.rst`` (gated-19 and gated-20: the cause of the port and memory misses, the estimate's pessimism on sparse wires, and stronger drivers on the paths to ports and memories, taken out again), ``gated_21.rst`` (gated-21 and gated-22: every driver of a long net sized to a drive step for each 10 um of span, which met every endpoint class, with and without the flops; gated-22 ran on the working state of d3eac75 with the flops left out, marked ``d3eac75-``), ``gated_23.rst`` (hold repair without the kit's delay cells, and the setup reserve that followed), ``control_faults.rst`` (the five control faults of release 1.2, each with the bench part that failed before its mend), ``flow_split.rst`` (the split into shared stages, which kept the layout),
 ``hit_latency.rst`` (the lookup change after the hit-latency check failed),
 ``route_markers.rst`` (the router's markers at the ISP pins), and ``new_user.rst`` (a build of the
 hand-off from a fresh clone by the documents alone). ``routed.png`` is the routed block of
