@@ -13,22 +13,23 @@ DFFHQNx1, x2 and x3 is counted at the area of its SDFH twin, because the scan sw
 floorplan. The die height is then solved so that cells and macros fill 53% of the L core, and
 the height and width are snapped to whole rows (0.27 um) and sites (0.054 um).
 
-================================ ======================= ======================= =======================
-Figure                           Plan                    Run final-12            Run final-13
-================================ ======================= ======================= =======================
-Cell area after the scan swap    about 9,500 um2         15,061 um2              13,439 um2
-Macro area (19 macros)           22,600 um2              22,595 um2              22,595 um2
-Die                              333 x 208 um            366.768 x 229.230 um    366.768 x 229.230 um
-Inside corner                    (200, 135)              (220.050, 149.040)      (220.050, 149.040)
-L core area                      about 60,600 um2        71,026 um2              71,026 um2
-Utilization on the L             53%                     53.02%                  50.73%
-================================ ======================= ======================= =======================
+================================ ==================== ==================== ==================== ====================
+Figure                           Plan                 Run final-12         Run final-13         Run final-14
+================================ ==================== ==================== ==================== ====================
+Cell area after the scan swap    about 9,500 um2      15,061 um2           13,439 um2           13,423 um2
+Macro area (19 macros)           22,600 um2           22,595 um2           22,595 um2           22,595 um2
+Die                              333 x 208 um         366.768 x 229.230 um 366.768 x 229.230 um 366.768 x 229.230 um
+Inside corner                    (200, 135)           (220.050, 149.040)   (220.050, 149.040)   (220.050, 149.040)
+L core area                      about 60,600 um2     71,026 um2           71,026 um2           71,026 um2
+Utilization on the L             53%                  53.02%               50.73%               50.71%
+================================ ==================== ==================== ==================== ====================
 
 The run columns are what ``build/flow/floorplan.log`` prints for final-12, the layout of release
-1.0 (final-11 printed the same), and for final-13, that of release 1.1, which this checkout builds.
-The outline was frozen at 53% for the netlist without inserted clock gates, and release 1.1's gated
-netlist fills 50.73% of it. The earlier run place-3 (commit a5b095a) had 15,018 um2 of cells after the scan
-swap on the same outline.
+1.0 (final-11 printed the same), for final-13, that of release 1.1, and for final-14, that of
+release 1.2, which this checkout builds. The outline was frozen at 53% for the netlist without
+inserted clock gates, and release 1.2's gated netlist fills 50.71% of it (release 1.1's 50.73%).
+The earlier run place-3 (commit a5b095a) had 15,018 um2 of cells after the scan swap on the same
+outline.
 
 The real netlist has about 58% more cell area than the plan's estimate, so the outline grew by
 about 10% in each direction. The macro rows still fit: the bank row runs from x = 1.08 to 183.09 um
@@ -81,7 +82,8 @@ Ports                   Side                                         Layer
 ======================= ============================================ =======
 ``isp_*``               notch's horizontal edge, centred on it and   M5
                         at least 15 um from the inside corner (the
-                        first at 32.5 um in final-12), 1.2 um apart
+                        first at 32.5 um in final-12 and final-14),
+                        1.2 um apart
 ``m_axi_*``             bottom                                       M5
 ``apb_*``, ``irq``,     left                                         M4
 ``scan_*``, clocks and
@@ -103,7 +105,8 @@ the current of each array still reached M7 through the two M6 straps of each net
 At an M6 pitch of 5.12 um four straps of each net cross every tag array, and the worst drop was
 1.67% (run final-8, ``signoff run --only ir``; ``runs/signoff_2.rst``), as it is on final-12
 (signoff-9 and the release run signoff-10: 1.67% on VDD, 1.50% on VSS). On final-13, release
-1.1, it is 1.50% on VDD and 1.76% on VSS (signoff-11).
+1.1, it is 1.50% on VDD and 1.76% on VSS (signoff-11), and on final-14, release 1.2, 1.60% on VDD
+and 1.77% on VSS (signoff-13).
 
 ================ ============ ============ =======================
 Layer            Width (um)   Pitch (um)   Cut pitch to next (um)

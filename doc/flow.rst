@@ -65,13 +65,16 @@ Clock           Sinks              Latency (ps)   Skew (ps)         Run
 ``apb_clk``     88                 147 to 149     1.7               final-11 and final-12, slow
 ``core_clk``    23,390             375 to 399     23.5              final-13, slow
 ``apb_clk``     88                 178 to 182     3.8               final-13, slow
+``core_clk``    23,390             391 to 413     22.3              final-14, slow
+``apb_clk``     88                 231 to 236     4.9               final-14, slow
 =============== ================== ============== ================= ===========================
 
-The figures are the tree builder's own, on estimated wires. final-13, release 1.1, has 1,755
-inserted clock gates below the four unit gates, so the tree is built through them to 3,053 clock
-buffers, against 1,864 on final-12. The builder reached the gates of ``core_clk`` up to 235 ps
-before the last register and counts that as skew of its own. Sign-off measures the skew over the
-registers alone (``doc/integration.rst``, Clocks).
+The figures are the tree builder's own, on estimated wires. final-14, release 1.2, has 1,740
+inserted clock gates and 45 clones of them below the four unit gates, so the tree is built through
+them to 3,109 clock buffers, against 3,053 on final-13 and 1,864 on final-12. The builder reached
+the gates of ``core_clk`` up to 216.5 ps before the last register (235 ps on final-13) and counts
+that as skew of its own. Sign-off measures the skew over the registers alone (Lampwork-BGS
+integration, Clocks).
 
 Clock gating at the register enables
 ------------------------------------
@@ -108,9 +111,12 @@ Four steps of ``flow/gated.tcl`` act in the gated build alone, so that a build w
   cells that the set-up allows, so the kit's delay cells (HB1xp67 to HB4xp67), which its dont-use
   list bars with every ``*xp*`` cell, are never placed, and the layout check fails on any cell of
   the dont-use list. Hold repair then pads with buffers of 14 ps at the fast corner and needs
-  about 1.5 times the cells (``runs/gated_23.rst``). It also keeps ``hold_setup_reserve`` (40 ps,
-  the setup goal) above the stage's setup margin, because without it a hold buffer for a few flops
-  landed on a stem that late clock-gate enables share and took 51 ps of setup from them.
+  more cells (``runs/gated_23.rst``). final-14 has 7,271 hold buffers, 4,309 of them at the memory
+  pins, against 5,135 hold cells on final-13, and misses release 1.1's goal of at most 6,000, which
+  ``signoff/pending`` lists. Hold repair also keeps ``hold_setup_reserve`` (40 ps, the setup goal)
+  above the stage's setup margin, because without it a hold buffer for a few flops landed on a
+  stem that late clock-gate enables share and took 51 ps of setup from them. With the reserve,
+  signoff-13 reads +60.5 ps of setup on final-14.
 - Hold repair at missed endpoints only. The router's hold repair also pads endpoints that meet
   the margin narrowly, so every hold repair of the gated build gets ``-hold_missed_only``, which
   took the hold cells from 6,905 to 4,081 (``runs/gated_7.rst``). Nothing then lies above a margin
@@ -125,11 +131,13 @@ Four steps of ``flow/gated.tcl`` act in the gated build alone, so that a build w
   leaves them alone, and it clears the marks when it ends.
 
 The gating checks have no margins of their own. With the gate latency in place, the register
-margins hold in the gating class on gated-5 to gated-8 and on final-13: no gating endpoint that
-met them at placement, after the tree or at global route fails after extraction. On final-13 the
-worst gating paths after extraction have +77 ps of setup, from the input ``m_axi_arready`` into
-four gates' enables, and the cache lookup's hit result into the miss table is not among the five worst
-(``build/flow/reports/final_extracted_gating_paths.rpt``).
+margins hold in the gating class on gated-5 to gated-8, on final-13 and on final-14: no gating
+endpoint that met them at placement, after the tree or at global route fails after extraction. On
+final-14 the worst gating paths after extraction have +63.8 ps of setup, from the cache fill
+unit's ``u_cache.u_fill.return_head[2]`` into five gates' enables, and the cache lookup's hit
+result into the miss table is not among the five worst
+(``build/flow/reports/final_extracted_gating_paths.rpt``). On final-13 the worst had +77 ps, from
+the input ``m_axi_arready``.
 
 Six more settings of the gated build bring the global route's estimate into line with the routed
 layout, because the first gated layouts missed the specification's slack correlation (84.2% on
@@ -190,8 +198,8 @@ internal     a pin of a combinational cell at which a path-delay bound ends beca
 ============ ==================================================================================
 
 On final-12 (release 1.0) there are 46,825 register, 4 gating, 2,233 memory, 278 port and 2
-internal endpoints, and on the gated layout gated-21 46,624 register, 1,759 gating, 2,233 memory,
-278 port and 2 internal endpoints.
+internal endpoints, and on release 1.2's final-14 46,624 register, 1,789 gating, 2,233 memory,
+278 port and 2 internal endpoints (1,759 gating on release 1.1's final-13).
 ``write_endpoint_slacks`` in ``flow/endpoints.tcl`` writes the class beside the slacks in
 ``build/flow/reports/STAGE_endpoints.csv``. The placement, clock tree and global route stages and
 extraction also write ``STAGE_gating_paths.rpt`` with the five worst setup paths at the slow corner
@@ -231,7 +239,8 @@ slack is the routed sign-off's own, so they have no drop to a later stage. The p
 hold margin that both ECOs give port-to-register and register-to-port paths (``flow/port_hold.tcl``),
 so that a parent that times the block flat, and sees hold 4 to 6 ps worse than the block alone,
 keeps at least 10 ps. On final-10 it raised the worst port hold at sign-off from +6.3 ps to
-+25.0 ps, on final-11 sign-off read +21.3 ps (signoff-7), and on final-12 +22.6 ps (signoff-9 and the release run signoff-10).
++25.0 ps, on final-11 sign-off read +21.3 ps (signoff-7), on final-12 +22.6 ps (signoff-9 and the
+release run signoff-10), on final-13 +22.3 ps (signoff-11) and on final-14 +22.9 ps (signoff-13).
 
 The margins in the table are those of the register class, and every other class takes them
 unless it has a margin of its own, named after the stage's margin with the class appended
@@ -243,7 +252,8 @@ the repair. ``bgs_top`` sets no class margin yet. ``check_stage_margins.py`` jud
 against its margin and prints, for every class, stage and check, the endpoints that met the margin,
 how many of them fail after extraction and the worst drop among them. On final-12 no endpoint of
 any class that met its margin fails (``runs/own_checks.rst``), nor on final-13, the layout of
-release 1.1, over 254,463 endpoint checks in five classes (``runs/signoff_11.rst``).
+release 1.1, over 254,463 endpoint checks in five classes (``runs/signoff_11.rst``), nor on
+final-14, the layout of release 1.2, over 254,614 (signoff-13).
 
 A drop larger than the margin does not fail by itself, because each later stage repairs again to
 its own margin. The drops include that repair's work as well as wire and tree changes, and the
@@ -271,10 +281,10 @@ the slow corner, and hold at the fast corner is reported only. The slack check p
 least 95% of the 500 endpoints with the worst extracted setup slack have an estimate within 25 ps
 of it, which is the specification's target.
 
-Release 1.1 also holds each endpoint class to that target (``make check-correlation-classes``,
-the check's ``--by-class``): in every class with at least 50 endpoints, at least 95% of the
-class's own 500 worst endpoints (all of them, where the class has fewer) must be within 25 ps. A
-class with fewer than 50 endpoints is reported and not judged. ``make check-correlation`` reports
+From release 1.1 on, each endpoint class is also held to that target
+(``make check-correlation-classes``, the check's ``--by-class``): in every class with at least 50
+endpoints, at least 95% of the class's own 500 worst endpoints (all of them, where the class has
+fewer) must be within 25 ps. A class with fewer than 50 endpoints is reported and not judged. ``make check-correlation`` reports
 the same split without judging it, so the hand-off of release 1.0 keeps its correlation report. For each class the report gives
 its part of the 500 worst overall and its own worst, each with the share within 25 ps, the mean
 and the worst difference, taken as estimate minus extracted slack. A positive mean is an optimistic
@@ -283,9 +293,10 @@ estimate, which promises more slack than extraction finds.
 On release 1.0's final-12 the overall share is 99.0%, but the memory class has 92.0% of its 500
 worst and the port class 87.8% of its 278 within 25 ps, so the check by class fails there. Every
 endpoint outside the 25 ps is estimated pessimistically and has 101 ps or more of extracted slack
-(``runs/own_checks.rst``). Release 1.1's layout meets the check in every class, with at least 96.8%
-in each (``runs/gated_21.rst``), because its long nets get drivers sized to their span (Clock gating
-at the register enables, above).
+(``runs/own_checks.rst``). Release 1.1's final-13 meets the check in every class, with at least
+96.8% in each (``runs/gated_21.rst``), and release 1.2's final-14 with 99.6% overall and at least
+97.5% in each, the lowest in the port class (signoff-13). Both layouts size the drivers of long
+nets to their span (Clock gating at the register enables, above).
 
 Routing and fill
 ----------------

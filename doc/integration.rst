@@ -8,12 +8,15 @@ It needs a 1.0 GHz core clock, a 100 MHz APB clock, one AXI4 port on the NoC rou
 stream and a level-0 writer that follows the handover below.
 The ports and registers are specified in the interface specification.
 
-This is release 1.1, with clock gates at the register enables. Every layout figure here was read
-from its routed layout, run final-13, and sign-off figures come from signoff-11, the run that
-recorded them, unless a row names another run. The release run signoff-12 rebuilt the same layout
-byte for byte from a fresh clone of the release commit 2ff2366 and gave the same figures. Release
-1.0's layout final-12 has the same outline, pins and memory placement, and where its figures differ
-they are given beside.
+This is release 1.2, with clock gates at the register enables. Every layout figure here was read
+from its routed layout, run final-14, and sign-off figures come from signoff-13, the run that
+recorded them, unless a row names another run. The release commit e9afc4f is the one that records
+signoff-13, which gave SIGNOFF PASS. Of the project's own checks in that run seven passed, and the
+eighth failed because final-14 has 7,271 hold buffers against release 1.1's goal of at most 6,000.
+Release 1.1's layout final-13 and release 1.0's final-12 have the same outline, memory placement
+and power grid, and where their figures differ they are given beside. The pins keep their edges and
+layers, but the pin placer spreads the AXI and left-edge pins anew for each netlist, so the offsets
+below are those of final-14.
 
 Outline
 =======
@@ -22,7 +25,7 @@ The die is the L polygon itself, and the abstract's size is its bounding box.
 Coordinates are in um from the die's lower-left corner.
 
 =================== ===============================================================
-Item                Value (final-12 and final-13)
+Item                Value (final-12 to final-14)
 =================== ===============================================================
 Bounding box        366.768 x 229.230 um (1.600:1), 84,074 um2
 L polygon           (0, 0), (0, 229.230), (220.050, 229.230), (220.050, 149.040),
@@ -88,42 +91,42 @@ The table gives each group's span, and `Offsets by bit`_ gives every bit.
 ======================== ===== ====== =========================
 Pins                     Dir   Count  x (um)
 ======================== ===== ====== =========================
-``m_axi_araddr[39:0]``   out   40     144.204 to 153.804
-``m_axi_arlen[7:0]``     out   8      147.756 to 197.964
-``m_axi_arid[3:0]``      out   4      150.060 to 197.388
-``m_axi_arsize[2:0]``    out   3      179.436 to 198.252
-``m_axi_arburst[1:0]``   out   2      178.380 to 180.300
-``m_axi_arcache[3:0]``   out   4      179.724 to 198.732
-``m_axi_arprot[2:0]``    out   3      181.260 to 199.020
-``m_axi_arvalid``        out   1      150.732
-``m_axi_arready``        in    1      150.156
-``m_axi_rdata[127:0]``   in    128    63.852 to 157.452
-``m_axi_rid[3:0]``       in    4      152.940 to 154.764
-``m_axi_rresp[1:0]``     in    2      156.492 to 156.876
-``m_axi_rlast``          in    1      154.476
-``m_axi_rvalid``         in    1      155.340
-``m_axi_rready``         out   1      155.532
-``m_axi_awaddr[39:0]``   out   40     146.700 to 171.468
-``m_axi_awlen[7:0]``     out   8      172.332 to 199.788
-``m_axi_awid[3:0]``      out   4      171.660 to 180.972
-``m_axi_awsize[2:0]``    out   3      192.396 to 199.308
-``m_axi_awburst[1:0]``   out   2      197.772 to 198.828
-``m_axi_awcache[3:0]``   out   4      177.420 to 198.348
-``m_axi_awprot[2:0]``    out   3      178.092 to 197.868
-``m_axi_awvalid``        out   1      171.564
-``m_axi_awready``        in    1      171.372
-``m_axi_wdata[127:0]``   out   128    190.380 to 237.228
-``m_axi_wstrb[15:0]``    out   16     177.996 to 199.692
-``m_axi_wlast``          out   1      196.140
-``m_axi_wvalid``         out   1      184.140
-``m_axi_wready``         in    1      183.948
-``m_axi_bid[3:0]``       in    4      158.028 to 158.508
-``m_axi_bresp[1:0]``     in    2      157.932 to 158.220
-``m_axi_bvalid``         in    1      157.836
-``m_axi_bready``         out   1      157.740
+``m_axi_araddr[39:0]``   out   40     131.148 to 141.036
+``m_axi_arlen[7:0]``     out   8      137.388 to 198.444
+``m_axi_arid[3:0]``      out   4      138.060 to 198.828
+``m_axi_arsize[2:0]``    out   3      181.740 to 200.556
+``m_axi_arburst[1:0]``   out   2      199.020 to 200.844
+``m_axi_arcache[3:0]``   out   4      172.716 to 198.732
+``m_axi_arprot[2:0]``    out   3      179.820 to 202.476
+``m_axi_arvalid``        out   1      136.044
+``m_axi_arready``        in    1      135.756
+``m_axi_rdata[127:0]``   in    128    101.292 to 123.756
+``m_axi_rid[3:0]``       in    4      120.012 to 120.684
+``m_axi_rresp[1:0]``     in    2      122.028 to 122.412
+``m_axi_rlast``          in    1      121.932
+``m_axi_rvalid``         in    1      121.068
+``m_axi_rready``         out   1      121.164
+``m_axi_awaddr[39:0]``   out   40     134.316 to 164.556
+``m_axi_awlen[7:0]``     out   8      165.708 to 184.332
+``m_axi_awid[3:0]``      out   4      161.196 to 201.228
+``m_axi_awsize[2:0]``    out   3      182.124 to 201.420
+``m_axi_awburst[1:0]``   out   2      177.420 to 199.980
+``m_axi_awcache[3:0]``   out   4      178.860 to 198.156
+``m_axi_awprot[2:0]``    out   3      199.116 to 201.996
+``m_axi_awvalid``        out   1      162.444
+``m_axi_awready``        in    1      162.156
+``m_axi_wdata[127:0]``   out   128    203.628 to 262.956
+``m_axi_wstrb[15:0]``    out   16     173.388 to 201.612
+``m_axi_wlast``          out   1      203.436
+``m_axi_wvalid``         out   1      200.940
+``m_axi_wready``         in    1      201.324
+``m_axi_bid[3:0]``       in    4      153.228 to 153.516
+``m_axi_bresp[1:0]``     in    2      152.460 to 152.556
+``m_axi_bvalid``         in    1      152.364
+``m_axi_bready``         out   1      152.076
 ======================== ===== ====== =========================
 
-The 424 AXI pins lie between x = 63.852 and 237.228 um.
+The 424 AXI pins lie between x = 101.292 and 262.956 um.
 
 APB, interrupt, scan, clocks and resets, left edge
 --------------------------------------------------
@@ -131,25 +134,26 @@ APB, interrupt, scan, clocks and resets, left edge
 ======================== ===== ====== =========================
 Pins                     Dir   Count  y (um)
 ======================== ===== ====== =========================
-``scan_in[15:1]``        in    15     2.028 to 3.372
-``scan_en``              in    1      89.196
-``apb_pwdata[31:0]``     in    32     90.636 to 102.348
-``apb_prdata[31:0]``     out   32     93.132 to 100.140
-``clk``                  in    1      93.804
-``pclk``                 in    1      96.588
-``rst_n``                in    1      96.780
-``apb_pwrite``           in    1      96.972
-``apb_pslverr``          out   1      97.068
-``scan_mode``            in    1      97.164
-``apb_pready``           out   1      97.356
-``apb_psel``             in    1      97.452
-``apb_paddr[11:2]``      in    10     97.548 to 98.988
-``presetn``              in    1      97.932
-``irq``                  out   1      101.100
-``scan_out[15:0]``       out   16     109.356 to 119.628
-``scan_in[0]``           in    1      226.860
-``apb_penable``          in    1      226.956
-``apb_paddr[1:0]``       in    2      227.052 (bit 1), 227.148 (bit 0)
+``scan_in[15:0]``        in    16     2.028 to 3.468
+``apb_penable``          in    1      3.564
+``scan_en``              in    1      56.364
+``apb_pwdata[31:14]``    in    18     98.892 to 112.332
+``apb_pwdata[7:0]``      in    8      101.004 to 102.540
+``apb_paddr[11:2]``      in    10     101.580 to 103.404
+``apb_pwrite``           in    1      104.268
+``apb_prdata[31:0]``     out   32     104.364 to 109.740
+``scan_out[15:0]``       out   16     105.804 to 118.188
+``rst_n``                in    1      106.476
+``pclk``                 in    1      106.860
+``scan_mode``            in    1      107.052
+``presetn``              in    1      107.628
+``apb_pslverr``          out   1      108.396
+``apb_psel``             in    1      108.492
+``apb_pready``           out   1      108.684
+``irq``                  out   1      109.068
+``clk``                  in    1      118.956
+``apb_pwdata[13:8]``     in    6      210.156 to 227.148
+``apb_paddr[1:0]``       in    2      226.860 (bit 1), 226.956 (bit 0)
 ======================== ===== ====== =========================
 
 Offsets by bit
@@ -160,83 +164,83 @@ Each row gives eight bits of a bus, lowest bit first, in um from the die's corne
 .. code-block:: text
 
    bottom edge, x (um)
-   m_axi_araddr 0..7        153.708  152.268  152.652  151.404  153.036  153.420  153.324  153.228
-   m_axi_araddr 8..15       152.076  151.692  152.556  153.612  153.804  153.516  151.884  150.636
-   m_axi_araddr 16..23      149.196  149.292  147.852  147.564  146.220  146.604  146.124  145.836
-   m_axi_araddr 24..31      144.492  144.684  144.588  144.300  144.780  144.204  144.876  145.644
-   m_axi_araddr 32..39      145.068  145.164  146.508  147.948  148.332  149.676  149.484  151.308
-   m_axi_arburst 0..1       178.380  180.300
-   m_axi_arcache 0..3       198.732  179.724  180.588  180.012
-   m_axi_arid 0..3          150.060  150.252  197.388  179.532
-   m_axi_arlen 0..7         151.500  147.756  148.908  148.812  197.964  180.108  197.580  177.900
-   m_axi_arprot 0..2        198.540  181.260  199.020
-   m_axi_arsize 0..2        180.780  198.252  179.436
-   m_axi_rdata 0..7         148.140  145.260  155.724  144.108  152.460  154.572  145.740  148.236
-   m_axi_rdata 8..15        154.860  155.436  156.396  156.204  155.916  151.788  145.548  149.100
-   m_axi_rdata 16..23        63.948  122.028  155.628  120.972   98.124   65.196  155.148   66.252
-   m_axi_rdata 24..31        65.484  128.940  156.300  137.388  151.980  139.692  152.364  148.044
-   m_axi_rdata 32..39        89.580  124.428   86.124  153.132   72.108  124.524   64.140  127.980
-   m_axi_rdata 40..47       122.892  109.452  157.164  157.068  154.668  156.588  156.780  154.284
-   m_axi_rdata 48..55        97.932  154.092  146.316  101.580   68.076  149.004  156.012   66.924
-   m_axi_rdata 56..63       149.868   99.180  133.740  149.964  153.900  156.108  141.996  155.820
-   m_axi_rdata 64..71       150.540  125.868   97.260  150.924   64.428  122.796  146.028  145.356
-   m_axi_rdata 72..79       121.068  151.596  152.844  143.916  151.212  149.388  155.244  151.116
-   m_axi_rdata 80..87       137.484  125.196  144.012   65.868   63.852   98.892  154.956   97.548
-   m_axi_rdata 88..95        66.060   93.900  150.828  105.900  148.716  143.820  146.412  152.748
-   m_axi_rdata 96..103       64.332  125.292   98.412  147.276   71.436  123.372   64.236  144.972
-   m_axi_rdata 104..111     116.652   67.884  157.356  156.972  144.396  157.452  156.684  147.468
-   m_axi_rdata 112..119      64.044  120.396  145.452   65.100   68.460  114.252   87.756   93.036
-   m_axi_rdata 120..127     118.476   96.780  136.236  145.932  154.380  155.052  138.444  150.348
-   m_axi_rid 0..3           154.188  154.764  152.940  153.996
-   m_axi_rresp 0..1         156.492  156.876
-   m_axi_awaddr 0..7        169.932  168.876  167.340  168.012  171.468  170.604  171.180  170.508
-   m_axi_awaddr 8..15       169.452  168.108  168.780  167.436  170.412  169.644  166.572  168.492
-   m_axi_awaddr 16..23      163.116  162.156  161.868  160.716  158.124  157.644  157.548  157.260
-   m_axi_awaddr 24..31      147.660  146.796  147.372  146.892  146.988  147.084  146.700  147.180
-   m_axi_awaddr 32..39      148.524  148.620  148.428  149.580  149.772  150.444  151.020  152.172
-   m_axi_awburst 0..1       198.828  197.772
-   m_axi_awcache 0..3       198.348  180.492  177.420  177.804
-   m_axi_awid 0..3          171.852  171.660  180.972  179.820
-   m_axi_awlen 0..7         172.620  172.428  172.332  172.524  196.908  199.788  181.164  178.188
-   m_axi_awprot 0..2        181.932  197.868  178.092
-   m_axi_awsize 0..2        192.396  199.308  197.100
-   m_axi_wdata 0..7         213.516  225.804  200.748  235.692  213.036  236.364  237.036  209.964
-   m_axi_wdata 8..15        212.364  208.236  191.916  203.724  225.132  233.196  210.636  192.780
-   m_axi_wdata 16..23       202.668  237.228  196.428  192.108  211.692  237.132  233.964  228.108
-   m_axi_wdata 24..31       210.732  218.508  211.404  194.124  234.828  206.316  224.460  226.476
-   m_axi_wdata 32..39       196.716  236.556  194.220  202.476  222.252  210.444  230.508  205.932
-   m_axi_wdata 40..47       204.780  232.524  206.892  217.548  234.444  215.340  236.652  201.804
-   m_axi_wdata 48..55       219.372  196.044  229.260  198.156  232.332  197.484  219.468  208.620
-   m_axi_wdata 56..63       203.244  209.580  234.252  192.300  199.212  221.580  219.276  205.836
-   m_axi_wdata 64..71       214.764  215.532  197.292  235.308  213.708  232.620  229.452  207.564
-   m_axi_wdata 72..79       216.492  207.180  195.756  205.164  218.124  220.908  191.820  193.452
-   m_axi_wdata 80..87       190.668  231.084  199.884  190.764  209.676  231.180  228.684  218.412
-   m_axi_wdata 88..95       208.044  225.420  209.004  192.492  233.388  205.068  222.540  219.180
-   m_axi_wdata 96..103      196.812  226.380  190.572  199.596  191.724  206.220  219.564  202.092
-   m_axi_wdata 104..111     190.476  227.436  203.532  217.164  204.684  215.148  231.564  198.636
-   m_axi_wdata 112..119     212.076  197.196  235.020  207.468  214.380  195.372  217.452  204.300
-   m_axi_wdata 120..127     190.380  209.196  230.028  194.700  212.844  215.244  216.876  203.436
-   m_axi_wstrb 0..7         179.148  182.316  198.924  177.996  178.956  197.676  199.692  198.060
-   m_axi_wstrb 8..15        198.444  180.396  179.916  178.572  199.116  199.404  199.500  197.004
-   m_axi_bid 0..3           158.028  158.316  158.412  158.508
-   m_axi_bresp 0..1         157.932  158.220
+   m_axi_araddr 0..7        138.444  138.348  138.636  138.540  140.844  140.652  141.036  140.460
+   m_axi_araddr 8..15       140.556  140.748  140.940  140.364  136.332  136.236  135.852  136.140
+   m_axi_araddr 16..23      135.372  135.180  134.988  135.084  132.684  132.588  132.492  131.532
+   m_axi_araddr 24..31      131.148  131.244  131.340  131.436  131.820  131.628  131.724  131.916
+   m_axi_araddr 32..39      132.780  132.972  133.068  138.252  139.020  139.212  139.404  139.308
+   m_axi_arburst 0..1       199.020  200.844
+   m_axi_arcache 0..3       179.916  176.268  198.732  172.716
+   m_axi_arid 0..3          138.156  138.060  198.828  178.188
+   m_axi_arlen 0..7         137.868  137.676  137.388  137.580  176.364  183.468  174.060  198.444
+   m_axi_arprot 0..2        179.820  197.676  202.476
+   m_axi_arsize 0..2        181.740  182.892  200.556
+   m_axi_rdata 0..7         123.180  123.372  123.468  123.756  122.508  110.796  110.988  110.892
+   m_axi_rdata 8..15        109.452  109.356  109.644  109.740  110.700  112.332  112.236  113.388
+   m_axi_rdata 16..23       112.812  113.484  112.428  113.580  113.676  120.108  119.340  119.244
+   m_axi_rdata 24..31       119.148  119.052  120.396  120.204  120.588  116.172  116.076  115.980
+   m_axi_rdata 32..39       114.828  115.404  115.116  115.212  115.884  115.020  114.060  113.868
+   m_axi_rdata 40..47       113.964  115.308  114.924  114.156  115.500  117.228  117.612  117.420
+   m_axi_rdata 48..55       118.188  118.476  117.324  117.804  117.516  123.276  123.660  122.988
+   m_axi_rdata 56..63       123.564  123.084  122.220  122.316  122.124  117.996  117.708  117.132
+   m_axi_rdata 64..71       118.092  116.748  116.844  117.900  116.652  105.708  104.556  104.460
+   m_axi_rdata 72..79       104.364  105.900  104.652  105.804  105.612  104.940  105.132  105.228
+   m_axi_rdata 80..87       103.980  103.788  103.884  104.268  105.036  102.540  101.868  102.060
+   m_axi_rdata 88..95       101.580  102.156  101.676  101.964  102.348  101.388  102.828  102.924
+   m_axi_rdata 96..103      103.020  101.292  101.772  102.732  101.484  108.204  108.876  109.548
+   m_axi_rdata 104..111     108.300  108.108  109.260  109.164  109.932  112.620  112.524  112.716
+   m_axi_rdata 112..119     111.276  111.468  111.084  111.372  111.180  106.476  107.436  107.148
+   m_axi_rdata 120..127     107.724  106.572  107.532  107.628  106.380  119.436  119.628  119.532
+   m_axi_rid 0..3           120.684  120.492  120.012  120.300
+   m_axi_rresp 0..1         122.412  122.028
+   m_axi_awaddr 0..7        164.364  164.556  164.460  164.268  160.908  160.812  161.100  161.004
+   m_axi_awaddr 8..15       159.372  159.756  159.084  158.796  147.180  147.084  146.988  146.892
+   m_axi_awaddr 16..23      144.684  144.588  144.204  144.300  136.428  136.524  135.660  135.948
+   m_axi_awaddr 24..31      135.276  134.508  134.412  134.796  134.700  134.604  134.316  134.892
+   m_axi_awaddr 32..39      137.292  137.484  137.772  148.236  148.524  148.428  148.908  149.388
+   m_axi_awburst 0..1       177.420  199.980
+   m_axi_awcache 0..3       178.860  198.156  182.316  179.148
+   m_axi_awid 0..3          161.196  161.292  181.356  201.228
+   m_axi_awlen 0..7         165.708  165.900  165.804  165.996  180.300  184.332  177.804  172.524
+   m_axi_awprot 0..2        200.076  201.996  199.116
+   m_axi_awsize 0..2        182.124  191.052  201.420
+   m_axi_wdata 0..7         261.996  262.476  261.324  261.900  262.284  261.516  261.420  262.380
+   m_axi_wdata 8..15        207.852  208.908  207.948  208.812  208.620  207.660  208.716  207.756
+   m_axi_wdata 16..23       258.348  258.444  259.116  259.020  258.156  259.308  259.212  258.252
+   m_axi_wdata 24..31       233.484  234.540  234.252  234.444  233.580  233.388  234.348  233.676
+   m_axi_wdata 32..39       255.948  255.564  255.852  255.660  255.756  256.044  255.468  255.372
+   m_axi_wdata 40..47       218.892  217.836  217.644  219.084  218.508  218.988  217.932  217.740
+   m_axi_wdata 48..55       243.084  243.948  242.988  243.852  244.140  243.180  244.044  243.276
+   m_axi_wdata 56..63       209.676  210.636  209.772  209.580  210.540  210.348  210.444  210.732
+   m_axi_wdata 64..71       248.748  247.980  248.940  248.652  247.788  248.844  247.884  249.036
+   m_axi_wdata 72..79       205.740  205.260  205.452  205.644  205.164  205.836  205.548  205.356
+   m_axi_wdata 80..87       262.956  261.708  262.188  262.764  262.668  262.860  262.092  226.380
+   m_axi_wdata 88..95       225.996  225.516  225.324  226.092  225.612  225.420  230.988  231.084
+   m_axi_wdata 96..103      235.788  236.172  236.076  235.980  235.884  222.924  223.116  223.020
+   m_axi_wdata 104..111     218.412  218.220  218.316  218.604  216.300  216.492  216.204  216.396
+   m_axi_wdata 112..119     221.676  221.868  221.772  220.236  220.620  220.428  220.332  220.524
+   m_axi_wdata 120..127     209.868  209.964  204.012  203.916  203.628  203.820  203.724  204.108
+   m_axi_wstrb 0..7         183.276  183.660  173.388  199.884  182.412  188.460  197.100  201.612
+   m_axi_wstrb 8..15        181.164  184.044  200.172  188.364  180.684  200.460  179.436  199.404
+   m_axi_bid 0..3           153.420  153.516  153.324  153.228
+   m_axi_bresp 0..1         152.460  152.556
    left edge, y (um)
-   apb_paddr 0..7           227.148  227.052   98.892   98.988   98.412   98.700   98.124   98.220
-   apb_paddr 8..11           98.604   98.508   97.740   97.548
-   apb_prdata 0..7           98.316  100.044   99.180   99.948   99.852   98.796   99.084   99.756
-   apb_prdata 8..15          93.612   98.028  100.140   99.276   97.836   99.660   97.644   99.468
-   apb_prdata 16..23         97.260   96.204   95.532   95.148   94.860   94.956   94.188   93.900
-   apb_prdata 24..31         96.876   96.012   96.108   96.684   93.132   93.516   93.420   93.324
-   apb_pwdata 0..7          100.908  101.388  100.236  100.332  102.156  101.964  101.868  101.292
-   apb_pwdata 8..15         102.060  102.348  101.772  102.252   95.724   94.764   95.628  100.620
-   apb_pwdata 16..23        100.812   91.788  101.196  101.580   93.228   91.020  101.004  101.676
-   apb_pwdata 24..31         91.596   91.884   91.692   92.652   90.924   90.828   90.636   90.732
-   scan_in 0..7             226.860    2.796    2.700    2.604    2.508    2.412    2.316    2.220
+   apb_paddr 0..7           226.956  226.860  101.580  101.676  101.964  101.868  102.924  103.116
+   apb_paddr 8..11          103.308  103.404  102.828  102.732
+   apb_prdata 0..7          105.324  105.132  105.036  104.364  104.652  105.516  104.556  104.460
+   apb_prdata 8..15         106.380  106.668  109.260  107.820  105.996  108.876  108.108  109.452
+   apb_prdata 16..23        106.956  106.284  106.188  109.356  107.340  108.300  106.764  108.204
+   apb_prdata 24..31        108.780  109.164  109.740  109.644  108.012  108.588  107.916  108.972
+   apb_pwdata 0..7          101.004  101.772  102.156  101.196  102.444  102.060  102.540  101.100
+   apb_pwdata 8..15         227.052  222.156  210.156  210.252  221.772  227.148  112.332  103.020
+   apb_pwdata 16..23        103.692  103.884  103.212  103.980  103.788  103.500  102.636  102.252
+   apb_pwdata 24..31        101.292  101.388  101.484  102.348  100.716   98.988   98.892   99.084
+   scan_in 0..7               3.468    2.796    2.700    2.604    2.508    2.412    2.316    2.220
    scan_in 8..15              2.124    2.028    3.372    3.276    3.180    3.084    2.988    2.892
-   scan_out 0..7            111.180  111.084  112.716  118.668  119.532  119.628  109.356  119.244
-   scan_out 8..15           118.476  118.188  118.380  118.860  119.436  111.468  109.932  118.956
+   scan_out 0..7            113.676  117.036  107.724  112.236  112.428  118.188  114.732  114.156
+   scan_out 8..15           113.580  115.404  109.548  115.212  117.324  114.348  106.092  105.804
 
-The abstract of final-13 (``bgs_top.lef`` in the hand-off) carries the same layer and rectangle
+The abstract of final-14 (``bgs_top.lef`` in the hand-off) carries the same layer and rectangle
 for every one of the 612 pins.
 
 Clocks
@@ -258,16 +262,16 @@ on the cells and 10% on the memories.
 Your clock tree must balance the block's insertion delay, which the timing models of the hand-off
 carry as clock-tree-path arcs on ``clk`` and ``pclk``.
 The table gives them for a rising edge at the pin with no input slew.
-They grow by about 10 ps at 40 ps of input slew.
+At 40 ps of input slew they grow by about 10 ps at SS and 6 ps at FF.
 
 ============ ======= ================================= ========================================
 Clock        Corner  Insertion delay, earliest to      Run
                      latest register
 ============ ======= ================================= ========================================
-``core_clk`` SS      295.9 to 356.5 ps                 final-13, timing model after extraction
-``core_clk`` FF      187.4 to 219.4 ps                 final-13, timing model after extraction
-``apb_clk``  SS      128.2 to 145.9 ps                 final-13, timing model after extraction
-``apb_clk``  FF      82.9 to 93.3 ps                   final-13, timing model after extraction
+``core_clk`` SS      307.7 to 361.8 ps                 final-14, timing model after extraction
+``core_clk`` FF      189.0 to 222.1 ps                 final-14, timing model after extraction
+``apb_clk``  SS      181.0 to 195.3 ps                 final-14, timing model after extraction
+``apb_clk``  FF      108.1 to 114.0 ps                 final-14, timing model after extraction
 ============ ======= ================================= ========================================
 
 The earliest and latest figures include the block's early and late derates of 5%, so they lie
@@ -287,42 +291,44 @@ it was the same in both modes.
      - Run
    * - ``core_clk``
      - SS
-     - 321.5 to 365.4 ps
-     - 44.0 ps
-     - 340.5 ps
-     - signoff-11
+     - 331.6 to 369.1 ps
+     - 37.5 ps
+     - 349.8 ps
+     - signoff-13
    * - ``core_clk``
      - FF
-     - 200.7 to 224.4 ps
-     - 23.7 ps
-     - 209.2 ps
-     - signoff-11
+     - 202.1 to 228.3 ps
+     - 26.2 ps
+     - 213.0 ps
+     - signoff-13
    * - ``apb_clk``
      - SS
-     - 150.0 to 158.2 ps
-     - 8.2 ps
-     - 156.5 ps
-     - signoff-11
+     - 206.9 to 213.8 ps
+     - 6.9 ps
+     - 209.2 ps
+     - signoff-13
    * - ``apb_clk``
      - FF
-     - 94.0 to 101.1 ps
-     - 7.0 ps
-     - 97.2 ps
-     - signoff-11
+     - 119.5 to 122.1 ps
+     - 2.6 ps
+     - 120.6 ps
+     - signoff-13
 
 The reference register is the one at the mean clock arrival, from which the port budgets count
 (see `Port timing`_).
 ``core_clk`` reaches 23,371 registers and the clock pins of the 19 memories, and ``apb_clk`` 88
 registers.
-The earliest ``core_clk`` registers are the pyramid builder's stream input (``u_pyramid``) and
-the latest in the cache crossbar (``u_cache.u_xbar``).
-Below the four unit gates, 1,755 inserted ICGx1 gates and their clones stop the registers of each
-enable group while their enable is low, so most registers reach the tree through one or two gates.
-The tree has 3,053 clock buffers, against 1,864 in release 1.0, and its trunk is routed on M6 and
-M7 without a spacing rule. After extraction signoff-11 measured a clock skew of 44.0 ps and a port
-skew of 22.5 ps (``core_clk`` at SS, against the 50 ps limit). Release 1.0 (signoff-10) had 321.3
-to 369.1 ps at SS, a skew of 47.9 ps and a port skew of 19.9 ps, and its ``apb_clk`` reached its
-registers at 127.3 to 130.3 ps, without gates.
+Most of the earliest ``core_clk`` registers are in the pyramid builder (``u_pyramid``), its stream
+input among them, and the latest are in the cache crossbar (``u_cache.u_xbar``).
+Below the four unit gates, 1,740 inserted ICGx1 gates and 45 clones of them stop the registers of
+each enable group while their enable is low, so most registers reach the tree through one or two
+gates.
+The tree has 3,109 clock buffers, against 3,053 in release 1.1 and 1,864 in release 1.0, and its
+trunk is routed on M6 and M7 without a spacing rule. After extraction signoff-13 measured a clock
+skew of 37.5 ps and a port skew of 19.1 ps (``core_clk`` at SS, against the 50 ps limit).
+Release 1.1 (signoff-11) had 321.5 to 365.4 ps at SS, a skew of 44.0 ps and a port skew of
+22.5 ps. Release 1.0 (signoff-10) had 321.3 to 369.1 ps at SS, a skew of 47.9 ps and a port skew
+of 19.9 ps, and its ``apb_clk`` reached its registers at 127.3 to 130.3 ps, without gates.
 
 The 8K throughput run at commit 43ec18e (``throughput_8k``) took at most 15,993,865 cycles for a
 steady-state frame, 96.0% of the 60 Hz period. A longer frame is absorbed only because the ISP
@@ -455,20 +461,23 @@ keeps room.
    * - Hold at FF
      - Slack
      - Run
-   * - Worst port-to-register path, ``func`` and ``shift`` (``apb_pwdata[27]`` into ``u_regs.u_bridge.req_wdata[27]``)
-     - +22.3 ps
-     - signoff-11
-   * - Worst register-to-port path, ``func`` and ``shift`` (``u_axi.u_w_slice.main_data[111]`` to ``m_axi_wdata[111]``)
-     - +52.2 ps
-     - signoff-11
+   * - Worst port-to-register path, ``func`` and ``shift`` (``apb_pwdata[7]`` into ``u_regs.u_bridge.req_wdata[7]``)
+     - +22.9 ps
+     - signoff-13
+   * - Worst register-to-port path, ``func`` and ``shift`` (``u_axi.u_w_slice.main_data[117]`` to ``m_axi_wdata[117]``)
+     - +41.9 ps
+     - signoff-13
    * - ``presetn`` into the APB reset synchronizer (``u_rst_sync_apb``), ``shift``
-     - +23.7 ps
-     - signoff-11
+     - +28.0 ps
+     - signoff-13
    * - ``rst_n`` into the core reset synchronizer (``u_rst_sync_core``), ``shift``
-     - +38.9 ps
-     - signoff-11
-   * - Worst endpoint of the block, ``func`` and ``shift`` (a write-data input of the line buffer ``u_pyramid.u_lb_3``, an estimate)
-     - +13.5 ps
+     - +32.4 ps
+     - signoff-13
+   * - Worst endpoint of the block, ``func`` and ``shift`` (a write-data input of the state bank ``u_cache.u_bank_6``, an estimate)
+     - +12.3 ps
+     - signoff-13
+   * - Worst port path on final-13, release 1.1, ``func`` and ``shift`` (``apb_pwdata[27]`` into ``u_regs.u_bridge.req_wdata[27]``)
+     - +22.3 ps
      - signoff-11
    * - Worst port path on final-12, release 1.0, ``func`` and ``shift`` (``m_axi_rdata[72]`` into ``u_axi.u_r_slice.main_data[75]``)
      - +22.6 ps
@@ -481,8 +490,8 @@ keeps room.
      - so-final-10, the sign-off of final-10
 
 A parent that times the block flat sees hold 4 to 6 ps worse than the block alone.
-At the worst port of final-13 that leaves at least +16.3 ps, and at ``presetn`` in ``shift``
-+17.7 ps, so your paths to and from the block's ports may be that much faster than the 0 ps
+At the worst port of final-14 that leaves at least +16.9 ps, and at ``presetn`` in ``shift``
++22.0 ps, so your paths to and from the block's ports may be that much faster than the 0 ps
 minimum of the budget.
 
 Clock crossings
@@ -519,7 +528,7 @@ In ``shift`` the reset pins are timed as ports, hold included.
      - 10,000 ps
 
 Each bound is a ``set_max_delay`` that ignores clock latency.
-Sign-off's crossing check passed all 8 of its items on final-13 (signoff-11). It checks the
+Sign-off's crossing check passed all 8 of its items on final-14 (signoff-13). It checks the
 structure of each crossing only and leaves pulse widths and the stability of the held data to
 the testbench.
 The timing models leave out exceptions that name ``-to``, so they do not hold the two bounds
@@ -621,24 +630,24 @@ Take the limit, not the measured figure, as the block's share.
      - Value
      - Run
    * - Worst static drop on VDD
-     - 1.50% (10.5 mV at the 0.70 V of the analysis), estimate
-     - signoff-11
+     - 1.60% (11.2 mV at the 0.70 V of the analysis), estimate (1.50% in release 1.1, signoff-11)
+     - signoff-13
    * - Worst static drop on VSS
-     - 1.76% (12.3 mV), estimate
-     - signoff-11
+     - 1.77% (12.4 mV), estimate (1.76% in release 1.1, signoff-11)
+     - signoff-13
    * - Total power in the drop analysis
      - 151 mW, estimate
-     - signoff-11
+     - signoff-13
    * - Power on the workload run
-     - 151.0 mW, 121.1 mW of it in the memories, estimate (163.9 mW in release 1.0, signoff-10)
-     - signoff-11
+     - 151.4 mW, 121.1 mW of it in the memories, estimate (151.0 mW in release 1.1, signoff-11, and 163.9 mW in release 1.0, signoff-10)
+     - signoff-13
    * - Memory power for the drop analysis in the specification
      - 66.6 mW for the 19 macros, 32 mW of it in the bank row at the top of the left column
      - the specification's figures
 
-Layout final-13 keeps the grid of final-8, and sign-off's grid check found every shape of VDD and
-of VSS connected on it (signoff-11).
-The drop check of signoff-11 passed on both rails, with each net fed at its 36 M9 pin shapes as ideal
+Layout final-14 keeps the grid of final-8, and sign-off's grid check found every shape of VDD and
+of VSS connected on it (signoff-13).
+The drop check of signoff-13 passed on both rails, with each net fed at its 36 M9 pin shapes as ideal
 supplies.
 
 Scan
@@ -676,7 +685,7 @@ No chain ends on the first stage of a synchronizer.
      - Ports
      - Shift clock
      - Domain
-     - Flops in each chain (final-13)
+     - Flops in each chain (final-14)
    * - 0 to 13
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``clk``
@@ -696,9 +705,9 @@ No chain ends on the first stage of a synchronizer.
 The chains hold 23,459 flops in all.
 A full load takes 1,559 shift cycles, 15.6 us at 100 MHz.
 The chains keep the registers of one clock gate together and take the gates' groups in placement
-order, so a shift path crosses from one gated branch to another only between groups, 2,048 times
-in all. The project's shift simulation passed through all 16 chains of final-13 in the run of
-signoff-11.
+order, so a shift path crosses from one gated branch to another only between groups, 2,065 times
+in all. The project's shift simulation passed through all 16 chains of final-14 in the run of
+signoff-13.
 Sign-off times ``func`` and ``shift`` only, so capture with ``scan_mode`` at 1 is not timed as a
 mode of its own.
 
@@ -713,7 +722,7 @@ These figures are therefore estimates:
 - setup at SS and hold at FF on every path that starts or ends at a memory, including the
   memories' clock-to-output time (0.22 ns in the typical view) and the hold that they ask of
   their inputs
-- the memories' share of the workload power (121.1 mW of 151.0 mW in signoff-11)
+- the memories' share of the workload power (121.1 mW of 151.4 mW in signoff-13)
 - the static drop, which takes the memories' power from the specification's figures
 
 The kit has no layout for the memories either, so the GDS holds each as an empty structure and

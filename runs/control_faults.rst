@@ -8,31 +8,42 @@ below are from ``tests/run_bench.sh`` on fc832d1 with the new bench, the passes 
 script on the merge of both (and ``make bench-4state``, ``make unit-bound``, ``make unit-cache``,
 all passing).
 
-============================ =================== ============================================== ======================
-Fault, RTL commit            Run, part           Failure on fc832d1                             On release 1.2
-============================ =================== ============================================== ======================
-Taken frame waits while      ``overrun``,        ``check enable_in_stream: frame 8 not done     done at cycle 134,416
-``CTRL.enable`` is 0,        ``enable_in_       within 60000 cycles with CTRL.enable at 0
-case a (665669c)             stream``            (STATUS 0x000000a0)``
-the same, case b             ``overrun``,        ``check enable_after_stream: frame 5 not done  done at cycle 101,539
-                             ``enable_after_     within 60000 cycles ... (STATUS 0x00000140)``
-                             stream``
-the same, case c             ``overrun``,        ``check ready_behind_handover: frame 1 not     done at cycle 60,767
-                             ``ready_behind_     done within 100000 cycles ... (STATUS
-                             handover``          0x00000140)``
-``CTRL.enable`` written 1    ``abort``,          ``CTRL.enable written 1 while the abort        ``CTRL`` reads 0, no
-during an abort (8caa65f)    ``enable_during_    runs``, then the frame started during the      pyramid write
-                             abort``             abort made 20 pyramid write requests
-Abort and flush in one       ``flush``,          ``IRQ_STATUS 0x00000014 after CTRL 0x6,        ``IRQ_STATUS`` 0x18,
-write while idle (398a718)   ``abort_with_       expected flush_refused only`` (0x7 the same)   both writes
-                             flush``
-Second flush while a flush   ``flush``,          ``IRQ_STATUS 0x00000008, flush_refused set by  ``IRQ_STATUS`` 0
-runs (be6d275)               ``flush_in_flush``  the second flush``
-Flush assertion of the       ``lookup_during_    ``Assertion failed in                          flush accepted with 16
-cache (76d6f01)              fill``, ``flush_    bgs_tb.dut.u_cache.u_lookup.flush_when_idle``  write-backs open, DRAM
-                             with_write_backs_   with 16 write-backs waiting                    models equal the model
-                             open``
-============================ =================== ============================================== ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 34 20
+
+   * - Fault, RTL commit
+     - Run, part
+     - Failure on fc832d1
+     - On release 1.2
+   * - Taken frame waits while ``CTRL.enable`` is 0, case a (665669c)
+     - ``overrun``, ``enable_in_stream``
+     - ``check enable_in_stream: frame 8 not done within 60000 cycles with CTRL.enable at 0 (STATUS 0x000000a0)``
+     - done at cycle 134,416
+   * - the same, case b
+     - ``overrun``, ``enable_after_stream``
+     - ``check enable_after_stream: frame 5 not done within 60000 cycles ... (STATUS 0x00000140)``
+     - done at cycle 101,539
+   * - the same, case c
+     - ``overrun``, ``ready_behind_handover``
+     - ``check ready_behind_handover: frame 1 not done within 100000 cycles ... (STATUS 0x00000140)``
+     - done at cycle 60,767
+   * - ``CTRL.enable`` written 1 during an abort (8caa65f)
+     - ``abort``, ``enable_during_abort``
+     - ``CTRL.enable written 1 while the abort runs``, then the frame started during the abort made 20 pyramid write requests
+     - ``CTRL`` reads 0, no pyramid write
+   * - Abort and flush in one write while idle (398a718)
+     - ``flush``, ``abort_with_flush``
+     - ``IRQ_STATUS 0x00000014 after CTRL 0x6, expected flush_refused only`` (0x7 the same)
+     - ``IRQ_STATUS`` 0x18 after both writes
+   * - Second flush while a flush runs (be6d275)
+     - ``flush``, ``flush_in_flush``
+     - ``IRQ_STATUS 0x00000008, flush_refused set by the second flush``
+     - ``IRQ_STATUS`` 0
+   * - Flush assertion of the cache (76d6f01)
+     - ``lookup_during_fill``, ``flush_with_write_backs_open``
+     - ``Assertion failed in bgs_tb.dut.u_cache.u_lookup.flush_when_idle`` with 16 write-backs waiting
+     - flush accepted with 16 write-backs open, DRAM models equal the model
 
 Causes and fixes
 ----------------
