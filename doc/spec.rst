@@ -90,7 +90,7 @@ Each slot steps through four states:
 
 A frame that starts while ``CTRL.enable`` is 0 is discarded without any status and holds no slot.
 A frame whose slot is not FREE when it starts is dropped. Its stream is taken, nothing is written, and the overrun status is raised (see `Overrun`_).
-The sequencer starts the oldest READY frame when no frame is in a pass and no flush runs.
+The sequencer starts the oldest READY frame when no frame is in a pass and no flush runs, whatever ``CTRL.enable`` is by then.
 Luma of frame f is read only after its slot is READY, because AXI does not order reads after writes.
 
 Level-0 handover
@@ -99,7 +99,7 @@ Level-0 handover
 Level 0 is written to DRAM by another master (the ISP's own DMA), into the level-0 buffer ``l0_base[f mod 2]`` of frame f.
 The engine reads it only during the fine pass, and it learns that the buffer is complete from software:
 
-- The writer may start to write buffer f mod 2 only after frame f-2 is released.
+- The writer may start to write buffer f mod 2 only after frame f-2 is released and every earlier frame whose level 0 is in the buffer is released.
   Frame f-2 is released by its ``frame_done``, by its drop, by ``abort_done`` of an abort that abandoned it, or because it was discarded with ``CTRL.enable`` at 0.
   Frames 0 and 1 after a core reset find both buffers released.
 - When every write of the buffer has its B response, software writes f to ``L0_DONE``.
@@ -109,7 +109,7 @@ The engine reads it only during the fine pass, and it learns that the buffer is 
 
 The engine decides at the frame's first beat whether it takes frame f, and the writer learns that decision only later (from ``DROP_NUM`` and ``FRAME_NUM``).
 If the engine takes frame f, frame f-2 was released before that first beat.
-The writer therefore skips frame f only when the engine has dropped or discarded it, and otherwise waits for the release of frame f-2 and then writes the buffer.
+The writer therefore skips frame f only when the engine has dropped or discarded it, and otherwise waits for the release of frame f-2 and of every earlier frame whose level 0 is in the buffer, and then writes the buffer.
 A write after a late release is harmless when the engine has dropped frame f, because its ``L0_DONE`` is then ignored.
 If the engine took frame f and no handover comes, the fine pass of frame f waits, and only an abort ends the wait.
 
@@ -121,7 +121,7 @@ The prefetches and luma reads of the fine pass do not depend on the refine bitma
 Only the dispatch of fine lines, which carries the refine flag and the level-0 children, waits for the dilation and the level-0 handover.
 Once every read of the current frame has been issued and the other slot is READY, the sequencer commits to that frame and issues its first coarse-pass reads while the current frame finishes.
 The frame's dispatch still waits until its coarse pass starts, and lines are dispatched in order throughout.
-A committed frame starts even if ``CTRL.enable`` is cleared after the commitment, and a flush is refused while a frame is committed.
+A flush is refused while a frame is committed.
 An abort clears the commitment.
 The 48-line prefetch window is counted across the two frames.
 
@@ -156,7 +156,7 @@ The coarse levels, level 0 and the masks have one buffer for each frame slot s, 
      - raster, 16 bits a pixel, row pitch 2 W2 bytes, size 128 T bytes
    * - level-0 luma, slot s
      - ``l0_base[s]``
-     - raster, 16 bits a pixel, row pitch 2 W0 bytes, written by another master
+     - raster, 16 bits a pixel with the luma in the low 10 bits and the upper 6 bits ignored, row pitch 2 W0 bytes, written by another master
    * - models
      - ``model_base``
      - model line n at ``model_base`` + 256 n, size 5,120 T bytes (158.2 MiB at 8K)
@@ -760,7 +760,7 @@ Each further per cent of active tiles adds 0.083 M read cycles, so the read load
 With two lanes the lane load at a quarter of the tiles active is 9.33 M cycles, 56%.
 
 The requirement is 8K60, which is 33,177,600 x 60 level-0 pixels a second, or 1,991 pixels per 1,000 cycles.
-The testbench's workload measures it on frames of 8 x 4 tiles with a quarter of the tiles active, against a memory model with a read latency of 150 cycles and one beat a cycle on each of R and W.
+The testbench's workload measures it on frames of 8 x 4 tiles with a quarter of the tiles active, against a memory model with a read latency of 150 cycles, one beat a cycle on each of R and W, and each B response in the cycle after its burst's last W beat.
 The testbench offers each frame as soon as the slot that it will use is free, so that no frame is dropped, and counts the cycles from frame start to frame start.
 A frame of 8 x 4 tiles holds 32,768 pixels, so the steady-state frames must take at most 16,458 cycles on average.
 At that size the start and end of a frame and the dilation weigh far more than at 8K, so the run ``throughput_8k`` measures full 8K frames in the same way, outside the bench.
@@ -877,7 +877,7 @@ A register behind an inserted gate is clocked exactly in the cycles in which it 
 - while its domain's reset is asserted, if the register takes the reset, because synthesis includes the reset in the enable;
 - in every shift cycle, because each inserted gate's SE is ``scan_en``, and in capture as in the functional mode.
 
-The stitched netlist is proven equal to the RTL with the gates taken as enables, and passes the scan shift through all 16 chains and the four-state reset check.
+The stitched netlist is proven equal to the RTL with the gates taken as enables. The scan shift through all 16 chains runs on the stitched placement in CI and on the final database at sign-off, and the four-state reset check on the synthesized netlist in CI and on the hand-off netlist at sign-off.
 
 Resets
 ------
@@ -1161,7 +1161,10 @@ keeps building when ``CTRL.enable`` is cleared (924fd5e, from two failing testbe
 the kept scan reset bypass (401ccb8, from sign-off's crossing check). From the freeze on, an RTL
 change needs a reason from a sign-off report, a review finding or a failing test, named in its
 commit and in a run record. The lookup rule of the state cache was changed after the freeze
-(2592912), from the failing hit-latency check of the testbench.
+(2592912), from the failing hit-latency check of the testbench. Release 1.2 changed the frame
+start, the flush refusal, the hold of ``CTRL.enable`` during an abort and the flush assertion of the
+cache (665669c, 8caa65f, 398a718, be6d275, 76d6f01), each from a testbench check that failed before
+the change (the run record of release 1.2).
 
 
 Cache protocol model
@@ -1208,7 +1211,7 @@ The timing rules that the ports do not show (clock gating, slot release, frame r
    * - run
      - what it does
    * - ``workload``
-     - Sustained frames of 8 x 4 tiles with a quarter of the tiles active, a memory model with 150 cycles of read latency and one beat a cycle on R and W, and a level-0 writer model that follows the handover. It prints ``FIGURE px_per_kcycle N`` for the steady-state frames, fails below 1,991 and on a dropped frame, and gives the activity for power. It also checks that ``frame_done`` follows the last mask B response.
+     - Sustained frames of 8 x 4 tiles with a quarter of the tiles active, a memory model with 150 cycles of read latency, one beat a cycle on R and W and each B response in the cycle after its burst's last W beat, and a level-0 writer model that follows the handover. It prints ``FIGURE px_per_kcycle N`` for the steady-state frames, fails below 1,991 and on a dropped frame, and gives the activity for power. It also checks that ``frame_done`` follows the last mask B response.
    * - ``throughput_8k``
      - Outside the bench and CI (``make throughput-8k``). Frames of 240 x 135 tiles with the workload's memory and a quarter of the tiles active, the last tile row among them. It prints ``FIGURE px_per_kcycle_8k N`` for three steady-state frames, fails below 1,991 and on a dropped frame, and checks the pyramid, the masks and the refine bitmap of every frame.
    * - ``lane_rate``
@@ -1248,4 +1251,4 @@ The timing rules that the ports do not show (clock gating, slot release, frame r
    * - model counterexamples
      - One directed run for each counterexample of the two cache-protocol models, named after its finding.
 
-The flow adds the scan shift simulation through all 16 chains, a four-state simulation in which no control output is unknown after reset, and the floorplan check in CI.
+The flow adds the scan shift simulation through all 16 chains, a four-state simulation in which no control output is unknown after reset, and the floorplan check in CI. At sign-off the scan shift runs on the final database and the reset check on the hand-off netlist.

@@ -88,7 +88,8 @@ set margin_runs {
 # region (um).
 set gate_region_span 40.0
 # On the tree of run gated-1 a gate's clock pin led its flops by 15 to 74 ps, 56.4 ps on average.
-# Placement and its repair time every gate's clock that much earlier (flow/gate_latency.tcl).
+# Placement and its repair time every gate's clock that much earlier (set_gate_latency in
+# flow/gated.tcl).
 set gate_clock_latency 56.0
 # The shift-mode hold ECO leaves alone the nets of functional paths with less setup slack than
 # this (ps), 285 endpoints on run gated-4 (flow/gated.tcl).
@@ -168,3 +169,10 @@ if {[env_or FLOW_CLOCK_GATE_BITS 0] > 0} {
   dict set margin_runs hold_margin_shift gated-9
   dict set margin_runs hold_margin_port gated-8
 }
+# Hold repair of a gated build keeps this much setup slack above each stage's setup margin, the
+# release's setup goal of 40 ps. With the kit's cell lists alone it needs about 1.5 times the cells
+# of the delay cells that it had used before, and on run gated-23 it put two buffers on the stem of
+# m_axi_arready that four clock-gate enables share, for three slice flops with branches of their
+# own. Sign-off read the enables at +32.0 ps there, where the router's extraction reads +83.4 ps
+# on final-13.
+set hold_setup_reserve 40
